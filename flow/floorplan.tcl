@@ -90,19 +90,31 @@ if {[llength $capture_macros] != 16} {
 set master [[lindex $capture_macros 0] getMaster]
 set capture_macro_width [expr {[$master getWidth] / double($dbu)}]
 set capture_macro_height [expr {[$master getHeight] / double($dbu)}]
-set pair_width [expr {2 * $capture_macro_width + $capture_channel}]
+set pair_width [expr {2 * $capture_macro_width + $capture_channel + $capture_pair_gap}]
 # macro pins sit on the M4 tracks, so the top row is rounded down to their pitch to stay in the core
 set m4_pitch [expr {[[[$block getTech] findLayer M4] getPitch] / double($dbu)}]
 set capture_top_row_y [expr {floor(($top - $capture_macro_height) / $m4_pitch) * $m4_pitch}]
 set capture_bottom_row_y [expr {$capture_top_row_y - $capture_row_gap - $capture_macro_height}]
+# A pin column centred on an M5 track draws the router into a via whose M4 landing reaches the
+# macro's supply stripes, so each macro is shifted to put its pin column midway between tracks.
+set m5_grid [$block findTrackGrid [[$block getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+proc between_tracks {x pin_offset} {
+  global m5_origin m5_step dbu
+  set centre [expr {round(($x + $pin_offset) * $dbu)}]
+  set target [expr {$m5_origin + $m5_step / 2 + round(($centre - $m5_origin - $m5_step / 2) / double($m5_step)) * $m5_step}]
+  return [expr {$x + ($target - $centre) / double($dbu)}]
+}
+set pin_half_width 0.012
 foreach inst $capture_macros {
   lassign [lrange [bracket_indexes [$inst getName]] end-1 end] bank macro
   set pair_x [expr {$core_margin + ($macro % 4) * $pair_width}]
   set y [expr {$macro < 4 ? $capture_bottom_row_y : $capture_top_row_y}]
   if {$bank == 1} {
-    place_at $inst $pair_x $y MY
+    place_at $inst [between_tracks $pair_x [expr {$capture_macro_width - $pin_half_width}]] $y MY
   } else {
-    place_at $inst [expr {$pair_x + $capture_macro_width + $capture_channel}] $y R0
+    set x [expr {$pair_x + $capture_macro_width + $capture_channel}]
+    place_at $inst [between_tracks $x $pin_half_width] $y R0
   }
 }
 
@@ -116,13 +128,22 @@ set log_macro_width [expr {[$master getWidth] / double($dbu)}]
 set log_macro_height [expr {[$master getHeight] / double($dbu)}]
 set log_right_x [expr {$right - $log_edge_strip - $log_macro_width}]
 set log_left_x [expr {$log_right_x - $log_channel - $log_macro_width}]
+# pins on M4 tracks, the first pin row is 60 nm above the macro's edge
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+proc on_m4_tracks {y} {
+  global m4_origin m4_step dbu
+  set pin [expr {round(($y + 0.06) * $dbu)}]
+  set steps [expr {int(ceil(($pin - $m4_origin) / double($m4_step)))}]
+  return [expr {$y + ($m4_origin + $steps * $m4_step - $pin) / double($dbu)}]
+}
 foreach inst $log_macros {
   set index [lindex [bracket_indexes [$inst getName]] end]
-  set y [expr {$core_margin + ($index % 2) * $log_macro_height}]
+  set y [on_m4_tracks [expr {$core_margin + ($index % 2) * ($log_macro_height + $log_row_gap)}]]
   if {$index < 2} {
-    place_at $inst $log_left_x $y MY
+    place_at $inst [between_tracks $log_left_x [expr {$log_macro_width - $pin_half_width}]] $y MY
   } else {
-    place_at $inst $log_right_x $y R0
+    place_at $inst [between_tracks $log_right_x $pin_half_width] $y R0
   }
 }
 
@@ -309,7 +330,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $capture_master $log_master] \
   -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing [expr {$macro_m5_pitch / 2 - $macro_m5_width}] \
-  -pitch $macro_m5_pitch -offset 0.3
+  -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
@@ -370,11 +391,11 @@ proc track_position {layer_name axis value} {
   return [expr {($origin + $index * $step) / double($dbu)}]
 }
 
-proc place_edge_pins {ports edge position inward span layers} {
+proc place_edge_pins {ports edge position inward span layers {inset 0.0}} {
   global pin_length
   lassign $span low high
   set step [expr {($high - $low) / [llength $ports]}]
-  set depth [expr {$position + $inward * $pin_length / 2}]
+  set depth [expr {$position + $inward * ($pin_length / 2 + $inset)}]
   set placed {}
   set index 0
   foreach port $ports {
@@ -413,9 +434,9 @@ set core_ports {core_clk core_rst_n}
 
 set pin_edges [dict create]
 dict set pin_edges capture [place_edge_pins $capture_ports vertical $capture_width -1 $capture_pin_span \
-                              $pin_layers_vertical_edge]
+                              $pin_layers_capture_edge $notch_pin_inset]
 dict set pin_edges settings [place_edge_pins $settings_ports horizontal $replica_height -1 $settings_pin_span \
-                               $pin_layers_horizontal_edge]
+                               $pin_layers_horizontal_edge $notch_pin_inset]
 dict set pin_edges ahb [place_edge_pins $ahb_ports vertical $replica_width -1 $ahb_pin_span $pin_layers_vertical_edge]
 dict set pin_edges core [place_edge_pins $core_ports horizontal 0 1 $core_clock_pin_x $pin_layers_horizontal_edge]
 

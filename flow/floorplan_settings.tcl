@@ -27,11 +27,14 @@ set macro_halo_y 0.54
 set capture_master fakeregfile_128x64
 set capture_channel 7.0
 set capture_row_gap 4.32
+# the router counts obstructions that meet as a fault, so neighbouring pairs keep apart
+set capture_pair_gap 1.0
 
 # trial-log macros, one facing pair of two-high columns at the far end
 set log_master fakeram_256x64
 set log_channel 7.0
 set log_edge_strip 8.0
+set log_row_gap 1.0
 
 # placement regions
 set replica_pattern {replica\\?\[([0-9]+)\\?\]}
@@ -49,6 +52,11 @@ set top_signal_layer M7
 
 # pins
 set pin_layers_vertical_edge {M4 M6}
+# M4 by the capture pins is left to the macro pins, which sit on M4 at the macros' edges
+set pin_layers_capture_edge {M6}
+# The router takes the space beyond a notch edge for wide metal, so pins there end one
+# wide-metal spacing short of the edge. The DSP reaches them across that gap.
+set notch_pin_inset 0.1
 set pin_layers_horizontal_edge {M5 M7}
 set capture_pin_span [list [expr {$replica_height + 1.0}] [expr {$die_height - 1.0}]]
 set settings_pin_span [list [expr {$replica_width - 48.0}] [expr {$replica_width - 4.0}]]
@@ -75,6 +83,8 @@ set m9_capture_width 3.2
 set macro_grid_halo 0.27
 set macro_m5_width 0.12
 set macro_m5_pitch 1.2
+# the first macro strap stands well inside the pin edge, clear of the pins' way out
+set macro_m5_offset 0.9
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3

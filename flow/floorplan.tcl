@@ -147,6 +147,24 @@ foreach inst $log_macros {
   }
 }
 
+# pin columns
+# Over the macros M5 is free, and a via dropped there reaches a pin from inside, where its M4
+# landing meets the macro's supply stripes. M5 is blocked over each pin column, so pins are
+# entered on M4 from outside the macro.
+set pin_column_inside 0.15
+set pin_column_outside 0.03
+foreach inst [concat $capture_macros $log_macros] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] - round($pin_column_inside * $dbu)}]
+    set x1 [expr {[$box xMax] + round($pin_column_outside * $dbu)}]
+  } else {
+    set x0 [expr {[$box xMin] - round($pin_column_outside * $dbu)}]
+    set x1 [expr {[$box xMin] + round($pin_column_inside * $dbu)}]
+  }
+  odb::dbObstruction_create $block [[$block getTech] findLayer M5] $x0 [$box yMin] $x1 [$box yMax]
+}
+
 # taps
 # Taps also end every row, so the short rows in the macro channels get one at each end.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

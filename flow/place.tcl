@@ -15,6 +15,8 @@ source flow/scan_stitch.tcl
 # electrical repair and legal rows
 estimate_parasitics -placement
 repair_design
+source flow/regions.tcl
+join_regions
 detailed_placement
 check_placement
 

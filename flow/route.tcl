@@ -14,6 +14,8 @@ global_route -congestion_report_file $layout_dir/4_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
+source flow/regions.tcl
+join_regions
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -24,6 +26,14 @@ report_tns -max >> $layout_dir/4_global_route_summary.rpt
 
 # detailed route
 detailed_route -output_drc $layout_dir/4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+
+# the router's markers left at the end, counted for CI
+set report [open $layout_dir/4_route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+set summary [open $layout_dir/4_route_summary.rpt w]
+puts $summary "router violations $markers"
+close $summary
 
 # fill every free site
 filler_placement {DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

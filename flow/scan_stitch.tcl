@@ -103,6 +103,38 @@ if {[llength [concat {*}$chains]] != $scan_flops} {
     error "scan: [llength [concat {*}$chains]] of $scan_flops scan flops are in a chain"
 }
 
+# Synthesis drives the tied-off scan outputs through a buffer from a shared tie net, so once a
+# chain takes the port, the buffer and tie that drive nothing else are removed.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set drivers {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || [llength $drivers] != 1} {
+            return
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match TIE* $master]} {
+            return
+        }
+        set next "NULL"
+        set input [$inst findITerm A]
+        if {$input ne "NULL"} {
+            set next [$input getNet]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # connect scan_in to the first flop, each QN to the next SI, the last QN to scan_out
 set number 0
 foreach chain $chains {
@@ -128,18 +160,7 @@ foreach chain $chains {
     set scan_out [$block findBTerm "scan_out\[$number\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-        set loads [$tied getITerms]
-        if {[llength $loads] == 1} {
-            set tie [[lindex $loads 0] getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-            }
-        }
-        if {[llength [$tied getITerms]] == 0} {
-            odb::dbNet_destroy $tied
-        }
-    }
+    remove_dead_drivers $tied
     $scan_out connect $input
     puts "scan: chain $number on [lindex $chain_clock $number] holds [llength $chain] flops"
     incr number

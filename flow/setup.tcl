@@ -2,8 +2,15 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-define_corners slow fast
+# a session that needs one corner alone sets corners before it sources this file
+if {![info exists corners]} {
+    set corners {slow fast}
+}
+define_corners {*}$corners
 foreach {corner tag} {slow SS fast FF} {
+    if {$corner ni $corners} {
+        continue
+    }
     foreach vt {LVT RVT SLVT} {
         foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib.gz

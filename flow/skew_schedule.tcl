@@ -88,97 +88,240 @@ proc tree_taps {clock corner} {
 }
 
 # macros of one channel share a buffer, fed from the tree net whose arrival plus the buffer's own delay is nearest the target
+# The two macros of a pair face each other across one channel, so their clock pins, a few
+# microns apart, share a buffer.
 proc channel_sets {pins} {
+    set reach 10000
     set sets {}
-    foreach iterm $pins {
+    foreach iterm [lsort -command compare_pin_place $pins] {
         set box [$iterm getBBox]
-        set key [expr {int(([$box xMin] + [$box xMax]) / 2 / 2000)}]_[expr {int([$box yMin] / 20000)}]
-        dict lappend sets $key $iterm
+        set placed 0
+        for {set index 0} {$index < [llength $sets]} {incr index} {
+            set first [[lindex $sets $index 0] getBBox]
+            if {abs([$first xMin] - [$box xMin]) <= $reach && abs([$first yMin] - [$box yMin]) <= $reach} {
+                lset sets $index end+1 $iterm
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend sets [list $iterm]
+        }
     }
-    dict values $sets
+    return $sets
+}
+
+proc compare_pin_place {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a yMin] != [$b yMin]} {
+        return [expr {[$a yMin] < [$b yMin] ? -1 : 1}]
+    }
+    expr {[$a xMin] < [$b xMin] ? -1 : ([$a xMin] > [$b xMin] ? 1 : 0)}
+}
+
+proc tap_cost {tap target buffer_delay x y dbu} {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    expr {abs($arrival + $buffer_delay - $target) + 0.1 * $distance}
+}
+
+# tree nets ordered by how near their arrival plus the buffer's own delay comes to the target,
+# with a small charge for distance
+proc ranked_taps {taps target buffer_delay x y dbu} {
+    set costed {}
+    foreach tap $taps {
+        lappend costed [list [lindex $tap 0] [tap_cost $tap $target $buffer_delay $x $y $dbu]]
+    }
+    lmap entry [lsort -real -index 1 $costed] {lindex $entry 0}
 }
 
 proc choose_tap {taps target buffer_delay x y dbu} {
-    set best ""
-    set best_cost 1e9
-    foreach tap $taps {
-        lassign $tap net arrival tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($arrival + $buffer_delay - $target) + 0.1 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $net
-        }
-    }
-    return $best
+    lindex [ranked_taps $taps $target $buffer_delay $x $y $dbu] 0
 }
 
-proc attach_scheduled_sinks {buffer_master buffer_delay} {
-    global scheduled_groups scheduled_targets scheduled_buffers
+proc new_clock_cell {master_name name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+proc output_net {inst} {
+    [$inst findITerm Y] getNet
+}
+
+# a trunk stands beside the driver of its tree net, so the tree sees a short stub and the
+# trunk drives the long wire to its group
+proc move_to_driver {inst net} {
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set location [[$iterm getInst] getLocation]
+            $inst setLocation {*}$location
+            return
+        }
+    }
+}
+
+proc connect_input {inst net} {
+    set input [$inst findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    if {[string match *_clock_trunk [$inst getName]]} {
+        move_to_driver $inst $net
+    }
+}
+
+# The cap_clk pin lies beside the capture leg, so the write group's channel buffers hang straight
+# on it. That loads the pin's net and makes the cap_clk registers later, which the offset needs.
+set untrunked_groups {capture_write}
+
+# A trunked group gets a trunk buffer beside the driver of one tree net, a hub buffer at the
+# group's centre and a buffer for each channel of macros, so the tree sees one short load and
+# the long wire between trunk and hub carries a single input.
+proc attach_scheduled_sinks {buffer_master trunk_master stage_delay} {
+    global scheduled_groups scheduled_targets scheduled_buffers scheduled_trunks untrunked_groups
     source /opt/signoff/sdc.tcl
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $buffer_master]
     set scheduled_targets {}
     set scheduled_buffers {}
+    set scheduled_trunks {}
     foreach {group clock master_name pin offset} $scheduled_groups {
         set mean [mean_clock_arrival $clock slow]
         set target [expr {$mean + $offset}]
         dict set scheduled_targets $group [list $clock $mean $target]
+        set pins [scheduled_pins $master_name $pin]
         set taps [tree_taps $clock slow]
-        set index 0
-        foreach pins [channel_sets [scheduled_pins $master_name $pin]] {
+
+        set trunk ""
+        set feed ""
+        if {$group ni $untrunked_groups} {
             lassign [centroid $pins] x y
-            set tap [choose_tap $taps $target $buffer_delay $x $y $dbu]
-            if {$tap eq ""} {
-                error "skew schedule: no tree net of $clock for $group"
+            set trunk [new_clock_cell $trunk_master "${group}_clock_trunk" $x $y]
+            connect_input $trunk [choose_tap $taps $target [expr {3 * $stage_delay}] $x $y $dbu]
+            set hub [new_clock_cell $trunk_master "${group}_clock_hub" $x $y]
+            connect_input $hub [output_net $trunk]
+            set feed [output_net $hub]
+        }
+        dict set scheduled_trunks $group $trunk
+
+        set index 0
+        foreach channel [channel_sets $pins] {
+            lassign [centroid $channel] x y
+            set buffer [new_clock_cell $buffer_master "${group}_clock_buffer_$index" $x $y]
+            if {$feed ne ""} {
+                connect_input $buffer $feed
+            } else {
+                connect_input $buffer [choose_tap $taps $target $stage_delay $x $y $dbu]
             }
-            set buffer [odb::dbInst_create $block $master "${group}_clock_buffer_$index"]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block "${group}_clock_$index"]
-            $output setSigType CLOCK
-            [$buffer findITerm A] connect $tap
-            [$buffer findITerm Y] connect $output
-            foreach iterm $pins {
-                $iterm connect $output
+            foreach iterm $channel {
+                $iterm connect [output_net $buffer]
             }
             dict lappend scheduled_buffers $group $buffer
             incr index
         }
-        puts [format "skew schedule: %s on %s, mean %.1f ps, target %.1f ps, %d buffers" \
-                  $group $clock $mean $target $index]
+        puts [format "skew schedule: %s on %s, mean %.1f ps, target %.1f ps, %s, %d buffers" $group $clock \
+                  $mean $target [expr {$trunk eq "" ? "no trunk" : "trunk on [[[$trunk findITerm A] getNet] getName]"}] $index]
     }
 }
 
-# move each buffer's input to the tap that takes out the error measured at its sinks
-proc trim_scheduled_sinks {} {
-    global scheduled_groups scheduled_targets scheduled_buffers
+proc sink_arrivals {buffer clock} {
+    set arrivals {}
+    foreach iterm [[output_net $buffer] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            lappend arrivals [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock slow]
+        }
+    }
+    return $arrivals
+}
+
+proc midrange {values} {
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
+}
+
+proc buffer_midrange {buffer clock} {
+    midrange [sink_arrivals $buffer $clock]
+}
+
+proc group_midrange {group clock} {
+    global scheduled_buffers
+    set arrivals {}
+    foreach buffer [dict get $scheduled_buffers $group] {
+        lappend arrivals {*}[sink_arrivals $buffer $clock]
+    }
+    midrange $arrivals
+}
+
+# the tree net, of the four ranked first, that brings a measured arrival nearest its target
+proc retap {inst clock target measure} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+    set input [[$inst findITerm A] getNet]
+    set achieved [uplevel #0 $measure]
+    set own_delay [expr {$achieved - [driver_arrival $input $clock slow]}]
+    set box [$inst getBBox]
+    set candidates [lrange [ranked_taps [tree_taps $clock slow] $target $own_delay [$box xMin] [$box yMin] \
+                            [$block getDbUnitsPerMicron]] 0 3]
+    set best_tap $input
+    set best_error [expr {abs($achieved - $target)}]
+    foreach tap $candidates {
+        connect_input $inst $tap
+        estimate_parasitics -placement
+        set error [expr {abs([uplevel #0 $measure] - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_tap $tap
+        }
+    }
+    connect_input $inst $best_tap
+    estimate_parasitics -placement
+}
+
+# the size of one cell that brings a measured arrival nearest its target
+proc size_to_target {inst masters target measure} {
+    set best_master [$inst getMaster]
+    set best_error 1e9
+    foreach name $masters {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        set error [expr {abs([uplevel #0 $measure] - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_master [$inst getMaster]
+        }
+    }
+    $inst swapMaster $best_master
+}
+
+# Setup repair moves the trees a little, so each group's trunk, or each buffer of an untrunked
+# group, is moved to the tree net that takes out the error and sized, and then every channel
+# buffer is sized.
+proc trim_scheduled_sinks {masters} {
+    global scheduled_groups scheduled_targets scheduled_buffers scheduled_trunks
     foreach {group clock master_name pin offset} $scheduled_groups {
         set mean [mean_clock_arrival $clock slow]
         set target [expr {$mean + $offset}]
         dict set scheduled_targets $group [list $clock $mean $target]
-        set taps [tree_taps $clock slow]
+        set trunk [dict get $scheduled_trunks $group]
+        if {$trunk ne ""} {
+            retap $trunk $clock $target [list group_midrange $group $clock]
+            size_to_target $trunk $masters $target [list group_midrange $group $clock]
+        }
         foreach buffer [dict get $scheduled_buffers $group] {
-            set arrivals {}
-            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-                if {[$iterm getInst] ne $buffer} {
-                    lappend arrivals [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock slow]
-                }
+            if {$trunk eq ""} {
+                retap $buffer $clock $target [list buffer_midrange $buffer $clock]
             }
-            set achieved [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
-            set input [[$buffer findITerm A] getNet]
-            set tap_arrival [driver_arrival $input $clock slow]
-            set own_delay [expr {$achieved - $tap_arrival}]
-            set x [[$buffer getBBox] xMin]
-            set y [[$buffer getBBox] yMin]
-            set tap [choose_tap $taps $target $own_delay $x $y $dbu]
-            if {$tap ne $input} {
-                [$buffer findITerm A] disconnect
-                [$buffer findITerm A] connect $tap
-            }
+            size_to_target $buffer $masters $target [list buffer_midrange $buffer $clock]
         }
     }
 }

@@ -6,10 +6,10 @@ LAYOUT_DIR := $(BUILD)/layout
 SIGNOFF_CONFIG := signoff/asv_top.toml
 STAGE := python3 scripts/stage.py
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK)
-LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_HOOK) constraints
+LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints
 
 .PHONY: all cases synth floorplan place cts route final picture check-floorplan early equivalence \
-        function test signoff views clean
+        function test signoff views scan clock-report cell-mix x-check project-checks clean
 
 all: final
 
@@ -65,8 +65,38 @@ function:
 test:
 	bash scripts/test.sh
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# hand-off views, one corner a session
+views: final
+	$(STAGE) $(LAYOUT_DIR)/views.stamp $(LAYOUT_DIR)/5_final.stamp flow/views.tcl $(LAYOUT_COMMON) -- \
+	    sh -c 'for corner in slow fast; do $(LAYOUT_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 || { tail -30 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; done'
+
+# the project's own checks of what the sign-off command does not measure
+SCAN_NETLIST ?= $(LAYOUT_DIR)/5_final.v
+scan:
+	python3 scripts/scan_shift.py $(SCAN_NETLIST)
+
+CLOCK_STAGE ?= 5_final
+clock-report:
+	LAYOUT="$(LAYOUT)" $(LAYOUT_ENV) python3 scripts/clock_report.py --stage $(CLOCK_STAGE)
+
+cell-mix:
+	python3 scripts/cell_mix.py $(LAYOUT_DIR)/5_final.def
+
+x-check:
+	python3 scripts/x_check.py
+
+project-checks: final
+	status=0; \
+	for target in scan clock-report cell-mix check-floorplan x-check; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

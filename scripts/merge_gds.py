@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Stream the final DEF to GDS with the kit's cell layouts; the fake macros stay LEF abstracts.
-
-usage: merge_gds.py LAYOUT_DIR   (reads 5_final.def, writes 5_final.gds)
-"""
+"""usage: merge_gds.py LAYOUT_DIR   (reads 5_final.def, writes 5_final.gds)"""
 import glob
 import os
 import subprocess
@@ -41,7 +38,8 @@ def main():
     layout = db.Layout()
     layout.read(os.path.join(layout_dir, "5_final.def"), options)
 
-    # the kit's cell layouts replace the LEF abstracts of the standard cells
+    # the kit's cell layouts replace the LEF abstracts of the standard cells; the kit
+    # has no layout of the fake macros, so their cells stay empty under their names
     top = layout.top_cell()
     cells = db.Layout()
     for path in sorted(glob.glob(os.path.join(PLATFORM, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
@@ -61,8 +59,10 @@ def main():
                      and not name.startswith("VIA") and "via" not in name.lower())
     if missing:
         sys.exit("merge_gds: no layout for " + " ".join(missing[:10]))
+    empty = sorted(name for name in used if layout.cell(name).is_empty())
     layout.write(os.path.join(layout_dir, "5_final.gds"))
-    print(f"merge_gds: {replaced} cell layouts merged into {os.path.join(layout_dir, '5_final.gds')}")
+    print(f"merge_gds: {replaced} cell layouts merged into {os.path.join(layout_dir, '5_final.gds')}, "
+          f"empty cells: {' '.join(empty) or 'none'}")
 
 
 if __name__ == "__main__":

@@ -26,7 +26,11 @@ check synthesis make synth
 check placement make place
 check early signoff run signoff/asv_top.toml --early build/layout/2_place.def --out build/ci/early
 check floorplan python3 scripts/check_floorplan.py build/layout/2_place.def
-check equivalence make equivalence
+check routing make route
+check router-markers python3 scripts/route_markers.py build/layout/4_route_summary.rpt
+check final make final
+check routed signoff run signoff/asv_top.toml --only placement,macros,grid,routing,constrained,exceptions,sdc,slack --out build/ci/routed
+check equivalence make equivalence EQUIVALENCE_NETLIST=build/layout/5_final.v
 
 if [ -n "$failures" ]; then
     echo "failed:$failures"

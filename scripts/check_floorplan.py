@@ -162,18 +162,22 @@ def port_groups(settings):
     replica_width = number(settings, "replica_width")
     replica_height = number(settings, "replica_height")
     capture_width = number(settings, "capture_width")
+    inset = number(settings, "notch_pin_inset")
+    capture_layers = settings["pin_layers_capture_edge"].split()
+    vertical_layers = settings["pin_layers_vertical_edge"].split()
+    horizontal_layers = settings["pin_layers_horizontal_edge"].split()
+    # the notch pins end short of the notch edges by the inset, the outer edges' pins on them
     return [
-        ("capture", capture, "x", capture_width, numbers(settings, "capture_pin_span")),
-        ("settings", settings_port, "y", replica_height, numbers(settings, "settings_pin_span")),
-        ("ahb and scan", ahb, "x", replica_width, numbers(settings, "ahb_pin_span")),
-        ("core clock", core, "y", 0.0, numbers(settings, "core_clock_pin_x")),
+        ("capture", capture, "x", capture_width, numbers(settings, "capture_pin_span"), inset, capture_layers),
+        ("settings", settings_port, "y", replica_height, numbers(settings, "settings_pin_span"), inset,
+         horizontal_layers),
+        ("ahb and scan", ahb, "x", replica_width, numbers(settings, "ahb_pin_span"), 0.0, vertical_layers),
+        ("core clock", core, "y", 0.0, numbers(settings, "core_clock_pin_x"), 0.0, horizontal_layers),
     ]
 
 
 def check_pins(block, settings, report, dbu, notch):
     top_layer = LAYER_ORDER.index(settings["top_signal_layer"])
-    vertical_layers = settings["pin_layers_vertical_edge"].split()
-    horizontal_layers = settings["pin_layers_horizontal_edge"].split()
     groups = port_groups(settings)
     owner = {}
     for group in groups:
@@ -199,14 +203,19 @@ def check_pins(block, settings, report, dbu, notch):
     report.figure("pins with an edge", f"{len(homeless)} ports on no edge or unplaced {' '.join(homeless[:3])}",
                   not homeless)
 
-    for label, bases, axis, position, span in groups:
+    for label, bases, axis, position, span, inset, layers in groups:
         pins = found[label]
         low, high = span[0] - EDGE_TOLERANCE, span[1] + EDGE_TOLERANCE
-        layers = vertical_layers if axis == "x" else horizontal_layers
         wrong = []
         for name, base, bit, layer, centre, edge_box in pins:
             along = centre[1] if axis == "x" else centre[0]
-            touches = edge_box[0] <= position <= edge_box[2] if axis == "x" else edge_box[1] <= position <= edge_box[3]
+            if inset > 0.0:
+                outer = edge_box[2] if axis == "x" else edge_box[3]
+                touches = abs(outer - (position - inset)) < 0.0015
+            elif axis == "x":
+                touches = edge_box[0] <= position <= edge_box[2]
+            else:
+                touches = edge_box[1] <= position <= edge_box[3]
             if not touches or not low <= along <= high or layer not in layers:
                 wrong.append(name)
             elif LAYER_ORDER.index(layer) > top_layer:

@@ -84,7 +84,7 @@ Minor findings
      - test=phy (coef_ready held low past TIMEOUT)
    * - Every costed candidate is logged and four sweeps can pass 512 records.
      - The log wraps, and LOG_COUNT counts records since the start.
-     - test=workload (records read back against the model)
+     - test=ahb (case log_wrap, 527 records, read back against the model)
    * - Candidates in 6 bits wrap (48 + 32 gives 16) and pass the bounds check.
      - Candidates are computed in 7 bits.
      - test=gain (case bounds)

@@ -89,23 +89,25 @@ The trial record holds the setting, the cost and, for each level, min(65,535, H[
 Search
 ------
 
-A setting is the phase p (6 bits, unsigned) and the taps c0 to c3 and h1 (6 bits, signed). Each axis has a programmed minimum, maximum, start value and start step S = 2^s (s from the AXIS register, at most 5). Candidates are computed in 7 bits before the bounds check, so c + S never wraps into range, and a candidate outside the axis bounds is skipped (not costed and not logged).
+A setting is the phase p (6 bits, unsigned) and the taps c0 to c3 and h1 (6 bits, signed). Each axis has a programmed minimum, maximum, start value and start step S = 2^s (s from the AXIS register, at most 5). Candidates are computed in 7 bits before the bounds check, so c + S never wraps into range, and a candidate outside the axis bounds is skipped (not costed and not logged). A skipped candidate takes no phase request, capture or replica, and it cannot win: a step compares the centre only with the candidates that were costed.
 
 An axis step follows the parallel hierarchical one-dimensional search ("pesquisa paralela hierárquica a uma dimensão") of the Portuguese text on motion-estimation search algorithms, chapter "Algoritmos para estimação de movimento", section 3.3.1, on one axis at a time with the estimated SER as the cost: it compares the centre c with c - S and c + S, moves to the strictly cheapest, keeps the centre on a tie, takes c - S when c - S and c + S tie below the centre, and halves S. The axis ends after the step with S = 1.
 
 A search runs in this order:
 
 1. The phase axis, with the start taps. Each phase candidate is a capture of its own: the search sends a phase request, arms the free bank with that tag once the request is taken, and costs the capture in one pass on replica 0. The first capture is the start phase, which gives the centre cost. Within a step the capture of c + S is taken into the free bank while c - S replays.
-2. The tap capture. If a bank still holds the winning phase's capture, it is kept. Otherwise it is taken again (phase request, arm, capture).
+2. The tap capture. If a bank still holds the winning phase's capture from this search, it is kept; a capture left by an earlier search or measure never counts. Otherwise it is taken again (phase request, arm, capture).
 3. A centre pass replays the current setting alone on the tap capture, also when the capture was kept, and its cost replaces the stored centre cost. A stored cost from an older capture is never compared with costs from the tap capture.
 4. Tap sweeps over c0, c1, c2, c3 and h1 in that order, each axis from its current value with its programmed start step. Every pass replays the tap capture. The sweep repeats while any axis moved in it, up to SWEEP times.
 5. The setting word with the winning setting. The search is done when it has been taken.
 
-A pass costs up to ``REPLICAS`` candidates at once, in replica order: c - S and c + S, and, with 4 or more replicas and S of 2 or more, also c - S/2 and c + S/2. When the centre holds, the next step's candidates are already costed and its pass is skipped. The decisions are exactly those of the plain search; the replica count changes only the number of passes. Replicas without a candidate are clock-gated. A step whose candidates c - S and c + S are both out of bounds takes no pass, even where c - S/2 or c + S/2 would be in bounds, and S halves. A speculative candidate that is needed again after the centre has moved is costed and logged again. Records are written in replica order after each pass.
+A pass costs up to ``REPLICAS`` candidates at once, in replica order: c - S and c + S, and, with 4 or more replicas and S of 2 or more, also c - S/2 and c + S/2. Only tap passes speculate: a phase pass, like the centre pass, costs one candidate on replica 0. The candidates of one pass are distinct settings and none is the centre, so no pass costs a setting twice. When the centre holds, the next step's candidates are already costed and its pass is skipped. The decisions are exactly those of the plain search; the replica count changes only the number of passes. Replicas without a candidate are clock-gated. A step whose candidates c - S and c + S are both out of bounds takes no pass, even where c - S/2 or c + S/2 would be in bounds, and S halves. A speculative candidate that is needed again after the centre has moved is costed and logged again. Records are written in replica order after each pass.
 
 A measure costs the start setting (the start values of all axes) over SWEEP's measure count plus one fresh captures at the start phase, accumulating one histogram on replica 0, and writes one record. It sends one phase request first and no setting word.
 
-The search controller waits for three things: a capture's done, the settings port's ready, and the writer's return to idle after a cancel. Each wait is limited by TIMEOUT (16 core cycles a unit). A capture wait that runs out, for done or for the writer's return to idle, ends the search with RESULT 2, and a settings wait with RESULT 3. A search that ends other than with RESULT 1 sends no setting word and leaves the centre of the axis in progress and its cost in the result registers.
+The search controller waits for three things: a capture's done, the settings port's ready, and the writer's return to idle before each arm (see Crossings). Each wait is limited by TIMEOUT (16 core cycles a unit). The settings wait runs from the request for a word until the DSP takes it, so it includes the time that an older word, left on the port by an ended search, still waits. A capture wait that runs out, for done or for the writer's return to idle, ends the search with RESULT 2, and a settings wait with RESULT 3.
+
+A stop (ABORT, hresetn, a capture reset, or a wait that runs out) ends a search or measure in the core cycle after the core sees it. It puts no word on the port after that cycle, but a word that is already valid, even the setting word, stays until the DSP takes it. It cancels an arm in progress. A pass in progress runs to its end without writing its remaining records, and STATUS.CORE_IDLE rises only after it. When stops coincide, RESULT takes the first of 5 (capture reset), 4 (abort), 2 and 3. A search or measure that a stop ends with RESULT 2 to 5 leaves the centre of the axis in progress and its cost in the result registers. Until a pass has costed the start setting, that cost reads 2^28 - 1, and while the centre pass on the tap capture runs, the cost from the phase axis stands.
 
 Pipeline and fill
 -----------------
@@ -169,7 +171,7 @@ Crossings
 
 Every crossing uses two-flop synchronizers behind ``asv_sync``. Data that crosses is held stable from before its qualifying level changes until the other side has answered.
 
-- Arm and done (core and capture). The core raises arm with a bank and tag that it holds. The writer answers by raising done with the bank and tag, and the core drops arm, after which the writer drops done. The writer also returns its synchronized arm level. The core cancels by dropping arm. After any cancel or core reset it arms again only after seeing both that level and done low, and after at least 16 core cycles, so a short low on arm can never be missed by a writer that has seen the earlier arm. A reset on either side ends the exchange with an abort that STATUS shows.
+- Arm and done (core and capture). The core raises arm with a bank and tag that it holds. The writer answers by raising done with the bank and tag, and the core drops arm, after which the writer drops done. The writer also returns its synchronized arm level. The core cancels by dropping arm. After every fall of arm, whether done answered it or the core cancelled it, and after a core reset, the core arms again only after seeing both that level and done low, and after at least 16 core cycles with arm low, so a short low on arm can never be missed by a writer that has seen the earlier arm. If the writer does not return to idle within TIMEOUT, the search ends with RESULT 2. A reset on either side ends the exchange with an abort that STATUS shows.
 - Start (hclk to core). A START or MEASURE write sets BUSY and raises the request, with the command and configuration held. The core copies them, keeps the copy only if the request is still high after the copy, and raises its run level. The hclk side drops the request on seeing run. The core drops run when the search has ended and the request is low, and the hclk side then clears BUSY and takes RESULT and the result registers, which the core held since before run fell.
 - Abort. CTRL.ABORT raises an abort level that the core samples through a synchronizer. The core sees hresetn through a synchronizer too and treats it as an abort that leaves no result.
 - Trial-log reads. The hclk side raises a request with a held slot and word and inserts wait states. The core reads the record when the log's writer leaves the macro free, holds the word and raises an acknowledge. The hclk side takes the word, ends the transfer and drops the request, and the core then drops the acknowledge. While the core is in reset, such reads end with ERROR.

@@ -24,6 +24,10 @@ Where the specification leaves a choice, the model takes the following reading. 
      - it is costed again in the next pass and logged again
    * - the result registers after a capture timeout, abort or capture reset
      - the centre of the axis in progress and its cost (the testbench accepts the centre before or after the pass that was running)
+   * - the result registers of a search or measure stopped before a pass has costed its start setting
+     - the start setting with the cost 2^28 - 1, which the RTL sets at the start
+   * - the replica of each candidate of a tap pass
+     - c - S, c + S, c - S/2 and c + S/2 in replicas 0 to 3, also when some of them are out of bounds and their replicas idle; this decides only which records count as equal pairs
    * - the last word of a search that ends with RESULT 2
      - no setting word is sent
 
@@ -70,7 +74,7 @@ Case files
    * - from 32
      - register writes (address, data), settings words (low, high), records (four words, bits 31:0 first), trace entries (records written, setting low, setting high, cost), equal pairs (two record indices)
 
-A trace entry is the search's centre and cost after a decision, which a search cut short must report. An equal pair is one setting costed twice on one capture in two replicas, each after a different earlier candidate.
+A trace entry is the search's centre and cost after a decision, which a search cut short must report. The first entry, after 0 records, is the start setting with the cost 2^28 - 1. An equal pair is one setting costed twice on one capture in two replicas, each after a different earlier candidate.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +102,12 @@ A trace entry is the search's centre and cost after a decision, which a search c
      - second capture never arrives
    * - start21
      - configuration that differs from reset in every field, for resets during the start handshake
+   * - tie
+     - c0 = -8 and c0 = +8 both cost 0 (bins too wide for any tail) below the starved centre c0 = 0, so the step must take c - S; a phase axis from its minimum, where only c + S is in bounds; c1 and h1 with step exponents 6 and 7, which count as 5
+   * - occupancy_l0, occupancy_l1, occupancy_l2, occupancy_l3
+     - the capture holds fewer symbols of level 0, 1, 2 or 3 than of the others (1,959, 1,970, 1,852 and 1,949), and OCCUPANCY puts the limit a few symbols above that count (62, 62, 58 and 61): every setting that decides well starves that level alone, in every replica. l0 and l3 hold their start with the largest cost, l1 and l2 end on c1 = -2 instead of the setting with the fewest tail symbols. A replica that miscounts a level by a few symbols changes records.
+   * - log_wrap
+     - tap sweeps from the corners of the range over a rugged, unevenly weighted cost with the occupancy test off, 527 records at 4 replicas, so the log wraps and LOG_COUNT passes 512
 
 Testbench
 ---------
@@ -115,13 +125,13 @@ The testbench drives core_clk at the period given by ``+period_ns``, cap_clk at 
    * - measure
      - measure_stale right after reset and again after other searches, the stale search, the 128-capture measure with saturated tail sums, and the largest cost
    * - gain
-     - the four gain cases, retake and bounds; the chosen c0 must be neither the gain of three nor of one third
+     - the four gain cases, the four occupancy cases, tiny, tie, retake and bounds; the chosen c0 must be neither the gain of three nor of one third, occupancy_l1 and occupancy_l2 must end on c1 = -2, occupancy_l0 and occupancy_l3 on the largest cost, and tie on c0 = -8 (c - S). Nine searches in a row take one capture each at phase 40, the last five from other data each, so a bank filled by an earlier search that still counted as holding the winning phase would be replayed.
    * - ahb
-     - reset values of every register, byte and halfword writes by lane, reads of every size, every ERROR case of the interface with its two-cycle response, an ERROR followed at once by a transfer, IDLE and BUSY transfers, another slave's wait states on hready, CTRL writes without byte lane 0, START with ABORT when idle and when busy, a step exponent read back as written, START followed back to back by a configuration write, a second START and a MEASURE (all refused), and trial-log reads that race the search's writes. In every run a CTRL write must take exactly one wait state and every other register access none.
+     - reset values of every register, byte and halfword writes by lane, reads of every size, every ERROR case of the interface with its two-cycle response, an ERROR followed at once by a transfer, IDLE and BUSY transfers, another slave's wait states on hready, CTRL writes without byte lane 0, START with ABORT when idle and when busy, a step exponent read back as written, START followed back to back by a configuration write, a second START and a MEASURE (all refused), trial-log reads that race the search's writes, four trial-log reads back to back (each taken while the core still acknowledges the one before), and log_wrap, whose 527 records wrap the log (LOG_COUNT 527, the latest 512 records read back). In every run a CTRL write must take exactly one wait state and every other register access none.
    * - phy
-     - full search with gaps and foreign tags inside frames and 40% DSP stalls, a capture that never arrives (RESULT 2), a settings word and a phase request left untaken past TIMEOUT (RESULT 3, the word stays valid), and a new search started while the old word waits
+     - full search with gaps and foreign tags inside frames and 40% DSP stalls, a capture that never arrives (RESULT 2), a settings word and a phase request left untaken past TIMEOUT (RESULT 3, the word stays valid), a new search whose TIMEOUT runs out while the old word still waits (RESULT 3, no word of its own, start setting and cost 2^28 - 1), a new search started while the old word waits, and a search whose wait before its arm runs out because cap_clk stands while the writer still holds a cancelled arm (RESULT 2 after its phase request, start setting and cost 2^28 - 1)
    * - abort
-     - ABORT in the phase axis, in the tap sweeps and as the search ends; BUSY falls within 100 ns, and the result and the log so far match the model
+     - ABORT in the phase axis, in the tap sweeps and as the search ends; BUSY falls within 100 ns, and the result and the log so far match the model. ABORT halfway through the start phase's pass must leave LOG_COUNT 0, the start setting and the cost 2^28 - 1, and halfway through the centre pass on a tap capture taken again, the phase axis's records, its winner and its cost from the older capture.
    * - core_reset
      - core reset in mid-capture with a START in the first hclk cycle after it and a new search behind it, START and a trial-log read during the reset (ERROR, the read after one wait state), coef_valid low, CORE_RESET falling within 8 hclk cycles, result registers and log kept; the reset swept one core cycle at a time over the start handshake, over a trial-log read and over the arm and done exchange
    * - cap_reset
@@ -133,7 +143,7 @@ The testbench drives core_clk at the period given by ``+period_ns``, cap_clk at 
 
 ``+test=xcheck`` is the four-state run behind ``scripts/x_check.py``, which fails if hreadyout, hresp, coef_valid, coef_data while valid or hrdata on a read is unknown once reset has acted. It is not one of the sign-off runs because a two-state simulator cannot fail it. The simulator command is in ``tools/``.
 
-The ten runs together take about 5 s in Verilator and 6 s in the four-state simulator on this machine.
+The ten runs together take 6 to 10 s in Verilator, depending on the machine's load (9.9 s in the function run of 24 December 2026), and about 7 s in the four-state simulator on this machine.
 
 Limits
 ------
@@ -143,23 +153,24 @@ Every capture that follows one phase request is the same frame, so the captures 
 Surviving mutants
 -----------------
 
-The mutant check passes its bars (26 of 30 and 14 of 20 needed), but six mutants of the last run survived (four of the general draw and two of the control draw), and each still needs a test that catches it.
+The function run of 24 December 2026 (``signoff run signoff/asv_top.toml --only lock,design,bench,mutants``, kept in /var/cache/arnica-asv/verif/function) passes both bars with 27 of 30 mutants caught in the general draw (26 needed) and 19 of 20 in the control draw (14 needed), where one more was proved equivalent by the tool. Of the six survivors of the run before it, two are now caught: the pair count of replica 1's histogram (mutant 3, a middle bin of level 1) by test=gain's four occupancy cases (copies of the RTL with that fault on each middle bin of each level in each replica, 96 in all, all fail test=gain), and the centre-cost case select (mutant 96) by test=abort's stops halfway through a pass. The four that remain change no output, for the reasons below. The tool's proof on the whole design did not decide them within its minute. ``tb/formal/prove_survivors.py`` proves two of them with ABC's pdr on the units around them, from a start of zeros as the tool does, after checking each harness on a mutant that does change an output.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 22 56
 
    * - place
      - change
-     - why no run sees it
-   * - asv_histogram.sv, line 21
-     - bit 1 of a pair count stuck at 1 in replica 1
-     - replica 1 is not given a beat in which exactly that pair of symbols hits one bin
-   * - asv_replay_reader.sv, line 46
-     - the bank taken at pass_start inverted
-     - no run starts a pass back to back with a bank change
-   * - asv_clock_gate.sv, line 8
+     - why no output can differ
+   * - asv_replay_reader.sv, line 46 (mutant 8)
+     - the condition pass_start of ``pass_start ? pass_bank : bank`` inverted
+     - asv_search_pass writes pass_bank only in the cycle in which it leaves IDLE, and pass_start is high two cycles later, so in the mutant bank already holds the new pass_bank when the pass starts, and during a pass both designs read pass_bank. They differ only in the bank register between passes, which selects the data of beats that are not valid, and a replica zeroes its held samples and its decision on the first beat and counts only valid beats. The script proves that, with asv_search_pass driving both readers and update_last made as the replicas make it, the read enables, rows, beat flags and the data of every valid beat are equal. A pass started back to back with a bank change, as every phase step does, does not show it.
+   * - asv_clock_gate.sv, line 8 (mutant 15)
      - replica 0's clock enable stuck at 1
-     - an always-open gate changes no output
-   * - asv_search.sv, lines 421 and 457, asv_search_capture.sv, line 105
-     - log restart settle count, centre-cost case select and arm tag hold
-     - not analysed yet
+     - An always-open gate only clocks replica 0 also between its passes. Its candidate register still loads only on load, the FFE's held samples and the DFE's decision are reset on the first beat of every pass, and its histogram restarts at the first update of every trial. The counts that it gathers in a pass that does not use it are not read: the SER keeps a cost and tail sums only for the replicas of the pass's mask, and a record is written only for them. A measure's later captures do not restart the histogram, but replica 0 is active in every pass of a measure and no beat flows between them, so its per-bin counts add zero there. Only power differs. The tool's proof, which counts a clock gate's extra loads that nothing uses as equivalent, did not finish on the whole design.
+   * - asv_search.sv, line 421 (mutant 17)
+     - log_restart in every CHECK cycle with the request seen, not only after the fourth
+     - The restart then comes up to three cycles early, when no record can be written, and also in a copy that is abandoned because the request fell within CHECK, which only hresetn causes. The core's record count then differs, but hresetn also clears LOG_COUNT on the hclk side, the count reaches the hclk side only when a run ends, and every run restarts the count in its own CHECK before its first record. Slots are the count after that restart, so no record moves either.
+   * - asv_search_capture.sv, line 105 (mutant 103)
+     - arm_tag taken on every capture request, not only in IDLE
+     - The search raises a capture request only in PHASE_CAPTURE, MEASURE_CAPTURE and SETTING, which follow a wait for the capture unit to be idle or a cancel, and in PHASE_PASS and MEASURE_PASS right after such a wait, so a request never meets a busy capture unit and arm_tag holds while armed in both designs. The script proves that a mutant capture unit fed from the same signals inside asv_search gives the same outputs as the original in every cycle.

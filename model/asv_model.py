@@ -156,11 +156,12 @@ class Search:
         self.records = []
         self.passes = 0
         self.decisions = []
-        self.trace = []
         self.slots = []
         self.banks = []
         self.result = None
-        self.best = (config.start_setting(), None)
+        # before the first pass has costed the start setting, the result registers hold it with the largest cost
+        self.best = (config.start_setting(), COST_MAX)
+        self.trace = [(0, config.start_setting(), COST_MAX)]
         self.replica_state = [None] * replicas
         self.cache = {}
         self.phase_passes = 0
@@ -191,11 +192,16 @@ class Search:
         self.replica_state[replica] = last_state
         return counts
 
-    def run_pass(self, capture, settings):
+    # replicas[i] is the replica that costs settings[i]: a tap pass keeps c - S, c + S, c - S/2 and c + S/2
+    # in replicas 0 to 3 even when some of them are out of bounds and their replicas idle
+    def run_pass(self, capture, settings, replicas=None):
         assert 1 <= len(settings) <= self.replicas
+        if replicas is None:
+            replicas = list(range(len(settings)))
+        assert len(replicas) == len(settings) and max(replicas) < self.replicas
         self.passes += 1
         costs = []
-        for replica, setting in enumerate(settings):
+        for replica, setting in zip(replicas, settings):
             counts = self.counts(capture, setting, replica)
             cost = cost_of(counts, self.config.weights, self.config.occupancy, 1)
             self.records.append(record_of(setting, cost, counts))
@@ -262,7 +268,8 @@ class Search:
                 if self.replicas >= 4 and step >= 2:
                     wanted += [centre - step // 2, centre + step // 2]
                     speculated = True
-                candidates = [value for value in wanted if self.in_bounds(axis, value)]
+                used = [replica for replica, value in enumerate(wanted) if self.in_bounds(axis, value)]
+                candidates = [wanted[replica] for replica in used]
                 # a step whose c-S and c+S are out of bounds takes no pass, speculation included
                 if not self.speculate_past_bounds and not any(self.in_bounds(axis, v) for v in wanted[:2]):
                     candidates = []
@@ -273,7 +280,7 @@ class Search:
                     for value in candidates:
                         setting[axis] = value
                         trials.append(tuple(setting))
-                    costed = dict(zip(candidates, self.run_pass(capture, trials)))
+                    costed = dict(zip(candidates, self.run_pass(capture, trials, used)))
             move = self.choose(centre_cost, costed.get(centre - step), costed.get(centre + step))
             self.decisions.append((axis, step, centre, move))
             if move:

@@ -79,6 +79,41 @@ def stale_config():
     return cfg
 
 
+# the centre c0 = 0 (all taps 0) puts every symbol on level 2 and starves, while c0 = -8 and c0 = +8 both cost 0
+# with bins too wide for any tail, so they tie below the centre; the phase axis has only c + S in bounds, and
+# c1 and h1 have step exponents 6 and 7, which count as 5
+def tie_config():
+    cfg = config(axis_start=[40, 0, 0, 0, 0, 0], level_a=208, bin_shift=13, sweeps=1)
+    bounded(cfg, model.PHASE, 40, 63, 40, 3)
+    bounded(cfg, model.C0, -32, 31, 0, 3)
+    bounded(cfg, model.C1, -32, 31, 0, 6)
+    pinned(cfg, [model.C2, model.C3])
+    bounded(cfg, model.H1, -32, 31, 0, 7)
+    return cfg
+
+
+# Each seed's capture at phase 40 holds fewer symbols of one level than of the others: seed 71 1,959 of level 0,
+# seed 133 1,970 of level 1, seed 49 1,852 of level 2 and seed 57 1,949 of level 3, and at least 89 more of
+# every other level. OCCUPANCY puts the limit a few symbols above that level's count (62: 1,983.3, 58: 1,855.5,
+# 61: 1,951.3 symbols), so a setting that decides well starves that level alone, by a few symbols, in every
+# replica.
+def occupancy_edge_config(occupancy):
+    cfg = config(axis_start=[40, 19, 2, -2, 0, 10], sweeps=1, occupancy=occupancy)
+    pinned(cfg, [model.PHASE, model.C2, model.C3])
+    bounded(cfg, model.C0, 12, 28, 19, 2)
+    bounded(cfg, model.C1, -6, 6, 2, 2)
+    bounded(cfg, model.H1, 0, 20, 10, 2)
+    return cfg
+
+
+# unevenly weighted narrow tails with the occupancy test off give a rugged cost that keeps the tap sweeps moving
+# from the corners of the range: 527 records at 4 replicas, so the log wraps
+def log_wrap_config():
+    cfg = config(axis_start=[40, 31, 31, 30, -32, -31], level_a=192, bin_shift=5, occupancy=0, sweeps=15,
+                 weights=[163, 36, 59, 182, 57, 60, 203, 158], axis_step=[0, 5, 5, 5, 5, 5])
+    return pinned(cfg, [model.PHASE])
+
+
 def pinned_config(start, **fields):
     cfg = config(axis_start=start, **fields)
     return pinned(cfg, range(6))
@@ -113,6 +148,12 @@ CASES = {
     "measure_stale": (KIND_MEASURE, 14, lambda: config(axis_start=[40, 1, 0, 0, 0, -32], level_a=1024, bin_shift=3,
                                                        occupancy=0), {}),
     "stale": (KIND_SEARCH, 15, stale_config, {}),
+    "tie": (KIND_SEARCH, 19, tie_config, {}),
+    "occupancy_l0": (KIND_SEARCH, 71, lambda: occupancy_edge_config(62), {}),
+    "occupancy_l1": (KIND_SEARCH, 133, lambda: occupancy_edge_config(62), {}),
+    "occupancy_l2": (KIND_SEARCH, 49, lambda: occupancy_edge_config(58), {}),
+    "occupancy_l3": (KIND_SEARCH, 57, lambda: occupancy_edge_config(61), {}),
+    "log_wrap": (KIND_SEARCH, 1740, log_wrap_config, {}),
 }
 
 

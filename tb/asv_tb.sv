@@ -619,6 +619,8 @@ module asv_tb;
       int b;
       a = int'(case_words[case_pairs + 2 * i]);
       b = int'(case_words[case_pairs + 2 * i + 1]);
+      // the log keeps the latest 512 records
+      if (a + 512 < header(12) || b + 512 < header(12)) continue;
       do_read_record(a % 512, first, response);
       do_read_record(b % 512, second, response);
       if (first !== second)
@@ -895,6 +897,30 @@ module asv_tb;
     run_case("gain_third", 200);
     read_register(RESULT_SETTING, setting);
     if (setting[11:6] < 6'd16) fail("the search chose a gain of one third");
+
+    // In each occupancy case one level, a different one in each, starves by a few symbols at every setting that
+    // decides well, in every replica: the searches hold the starved start or end where a few decisions differ.
+    // The gain cases before them and these cases each take one capture at phase 40, the last five from other
+    // data each, so a bank filled by an earlier search that still counted as holding the winning phase would
+    // be replayed.
+    run_case("occupancy_l0", 200);
+    expect_register(RESULT_COST, 32'h0fffffff, "occupancy_l0: RESULT_COST of a search where every setting starves");
+    run_case("occupancy_l1", 200);
+    read_register(RESULT_SETTING, setting);
+    if (setting[17:12] != 6'h3e) fail("occupancy_l1 did not end on c1 = -2, where no level starves");
+    run_case("occupancy_l2", 200);
+    read_register(RESULT_SETTING, setting);
+    if (setting[17:12] != 6'h3e) fail("occupancy_l2 did not end on c1 = -2, where no level starves");
+    run_case("occupancy_l3", 200);
+    expect_register(RESULT_COST, 32'h0fffffff, "occupancy_l3: RESULT_COST of a search where every setting starves");
+    run_case("tiny", 100);
+
+    // c0 = -8 and c0 = +8 tie below the starved centre c0 = 0: the search must take c - S. The phase axis has
+    // only c + S in bounds, and c1 and h1 start with step exponents 6 and 7, which count as 5.
+    run_case("tie", 200);
+    read_register(RESULT_SETTING, setting);
+    if (setting[11:6] != 6'h38) fail($sformatf("the tie of c0 = -8 and c0 = +8 below the centre went to c0 = %0d",
+                                               $signed(setting[11:6])));
     run_case("retake", 400);
     run_case("bounds", 400);
   endtask
@@ -1060,6 +1086,24 @@ module asv_tb;
     end
     wait_not_busy(100, status);
     check_result(status);
+
+    // trial-log reads back to back, each taken while the core still acknowledges the one before
+    add_transfer(TRANS_OURS, 1'b0, LOG, 3'd2, 32'h0);
+    add_transfer(TRANS_OURS, 1'b0, LOG + 16'h4, 3'd2, 32'h0);
+    add_transfer(TRANS_OURS, 1'b0, LOG + 16'h18, 3'd2, 32'h0);
+    add_transfer(TRANS_OURS, 1'b0, LOG + 16'h1c, 3'd0, 32'h0);
+    run_sequence();
+    for (int i = 0; i < 4; i++)
+      if (sequence_response[i] != OKAY) fail($sformatf("log read %0d of four back to back refused", i));
+    expect_equal("back-to-back log read 0", sequence_rdata[0], case_record(0) [31:0]);
+    expect_equal("back-to-back log read 1", sequence_rdata[1], case_record(0) [63:32]);
+    expect_equal("back-to-back log read 2", sequence_rdata[2], case_record(1) [95:64]);
+    expect_equal("back-to-back log read 3", sequence_rdata[3], case_record(1) [127:96]);
+
+    // a search of more than 512 records: LOG_COUNT counts on past 512, slot k mod 512 holds record k, and the
+    // log keeps the latest 512 records
+    run_case("log_wrap", 400);
+    if (header(12) <= 512) fail("log_wrap does not write more than 512 records");
   endtask
 
   task automatic run_phy();
@@ -1102,6 +1146,21 @@ module asv_tb;
     expect_register(RESULT_COST, case_words[7], "settings timeout: RESULT_COST");
     if (coef_valid !== 1'b1 || coef_data !== case_coef_word(1)) fail("settings word dropped after its timeout");
     waiting = coef_data;
+
+    // the settings wait of a new search includes the older word: past the new search's TIMEOUT it ends with
+    // RESULT 3 without a word of its own, at its start setting with the largest cost, and the older word stays
+    load_case("tiny");
+    configure_case();
+    write_register(TIMEOUT, 32'd4);
+    arm_bench(1'b0);
+    issue_command(START);
+    wait_not_busy(100, status);
+    expect_equal("older word past TIMEOUT: STATUS.RESULT", status[7:4], 3);
+    check_cut_short(status, 3);
+    check_stopped_after(0);
+    if (coef_valid !== 1'b1 || coef_data !== waiting) fail("the older word changed under a search that timed out");
+    if (words_taken != 0) fail("a word was taken while coef_ready was held low");
+
     load_case("short_b");
     configure_case();
     arm_bench(1'b0);
@@ -1114,6 +1173,32 @@ module asv_tb;
     arm_bench(1'b1);
     wait_not_busy(200, status);
     check_result(status);
+
+    // the writer does not return to idle: cap_clk stands while the writer still holds an arm that the core has
+    // cancelled, so the next search's wait before its arm runs out after its phase request (RESULT 2)
+    load_case("tiny");
+    configure_case();
+    arm_bench(1'b1);
+    issue_command(START);
+    wait_requests(1);
+    repeat (40) @(posedge cap_clk);
+    cap_clock_run = 1'b0;
+    write_register(CTRL, ABORT);
+    wait_not_busy(50, status);
+    expect_equal("abort with cap_clk standing: STATUS.RESULT", status[7:4], 4);
+    load_case("tiny_b");
+    configure_case();
+    write_register(TIMEOUT, 32'd4);
+    arm_bench(1'b1);
+    issue_command(START);
+    wait_not_busy(100, status);
+    cap_clock_run = 1'b1;
+    expect_equal("re-arm wait past TIMEOUT: STATUS.RESULT", status[7:4], 2);
+    if (words_taken != 1) fail($sformatf("re-arm wait past TIMEOUT: %0d words taken, expected the phase request",
+                                         words_taken));
+    check_cut_short(status, 2);
+    check_stopped_after(0);
+    run_case("tiny", 100);
 
     // a phase request that is not taken
     load_case("short_c");
@@ -1132,15 +1217,35 @@ module asv_tb;
     run_case("short_c", 200);
   endtask
 
+  // a stop before a pass has ended, or in the middle of one: LOG_COUNT and the result registers show the last
+  // decision before that pass, which is the start setting with the largest cost before the first pass has ended
+  task automatic check_stopped_after(input int count_wanted);
+    logic [31:0] count;
+    int last_before;
+    last_before = 0;
+    for (int j = 0; j < header(13); j++)
+      if (case_words[case_trace + 4 * j] <= count_wanted) last_before = j;
+    read_register(LOG_COUNT, count);
+    expect_equal($sformatf("%s: LOG_COUNT of a stopped search", case_name), count, count_wanted);
+    expect_register(RESULT_SETTING, case_words[case_trace + 4 * last_before + 1],
+                    $sformatf("%s: RESULT_SETTING of a stopped search", case_name));
+    expect_register(RESULT_PHASE_H1, {28'd0, case_words[case_trace + 4 * last_before + 2][3:0]},
+                    $sformatf("%s: RESULT_PHASE_H1 of a stopped search", case_name));
+    expect_register(RESULT_COST, case_words[case_trace + 4 * last_before + 3],
+                    $sformatf("%s: RESULT_COST of a stopped search", case_name));
+  endtask
+
   task automatic run_abort();
     logic [31:0] status;
     realtime written;
-    int points [0:3];
+    int points [0:5];
     points[0] = 3;
     points[1] = 6;
     points[2] = -1;
     points[3] = -2;
-    for (int i = 0; i < 4; i++) begin
+    points[4] = -3;
+    points[5] = -4;
+    for (int i = 0; i < 6; i++) begin
       load_case("retake");
       configure_case();
       arm_bench(1'b1);
@@ -1151,8 +1256,13 @@ module asv_tb;
       end else if (points[i] == -1) begin
         wait_requests(header(17) + 1);
         repeat (3000) @(posedge core_clk);
-      end else begin
+      end else if (points[i] == -2) begin
         wait_setting();
+      end else begin
+        // halfway through the pass that follows a capture: the start phase's pass (-3), or the centre pass
+        // on the tap capture (-4), which the retake case takes again
+        wait_requests(points[i] == -3 ? 1 : header(17) + 1);
+        repeat (capture_end_cycles() * 1543 / 1000 + 520) @(posedge core_clk);
       end
       written = $realtime;
       write_register(CTRL, ABORT);
@@ -1165,6 +1275,17 @@ module asv_tb;
       $display("abort at point %0d: RESULT %0d", points[i], status[7:4]);
       if (status[7:4] == 1) check_result(status);
       else check_cut_short(status, 4);
+      if (points[i] == -3) begin
+        expect_equal("abort in the first pass: STATUS.RESULT", status[7:4], 4);
+        if (words_taken != 1) fail($sformatf("abort in the first pass: %0d words taken", words_taken));
+        check_stopped_after(0);
+        expect_register(RESULT_COST, 32'h0fffffff, "abort in the first pass: RESULT_COST");
+      end else if (points[i] == -4) begin
+        expect_equal("abort in the centre pass: STATUS.RESULT", status[7:4], 4);
+        if (words_taken != header(17) + 1)
+          fail($sformatf("abort in the centre pass: %0d words taken", words_taken));
+        check_stopped_after(header(17));
+      end
     end
     run_case("short_a", 200);
   endtask

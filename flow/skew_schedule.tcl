@@ -145,7 +145,8 @@ proc new_clock_cell {master_name name x y} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # an instance and a net of one name cannot both stand in a Verilog netlist
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     return $inst

@@ -1,10 +1,10 @@
 Floorplan
 =========
 
-The block is an L: a 220 um x 170 um bounding box less a 116 um x 80 um notch at the top
+The block is an L: a 255 um x 170 um bounding box less a 151 um x 80 um notch at the top
 right, where the receiver DSP abuts. The die is drawn as a rectilinear polygon of six
 vertices, so the notch lies outside the die and needs no blockage. The replica leg is the
-bottom of the L (x 0 to 220, y 0 to 90) and the capture leg is the upper part of the left
+bottom of the L (x 0 to 255, y 0 to 90) and the capture leg is the upper part of the left
 side (x 0 to 104, y 90 to 170). The core is inset by 1.08 um (four rows) on every edge.
 
 The numbers are set in ``flow/floorplan_settings.tcl`` and drawn by ``flow/floorplan.tcl``,
@@ -35,14 +35,14 @@ replica leg beside a sparse macro leg. The first sizing rests on the plan's esti
      - 16 x 280.9 = 4,494
      - 664
    * - replica
-     - x 0 to 220, y 0 to 90
-     - 19,800
+     - x 0 to 255, y 0 to 90
+     - 22,950
      - 4 x 702.2 = 2,809
-     - 9,467
+     - 11,420
 
-The capture leg is set by its macros. Four facing pairs of 2 x 8.36 um plus a 7 um channel
-take 94.9 um, the core margin 1.1 um, and a strip of about 7 um along the notch edge holds the
-capture input registers, which gives 104 um. Two macro rows of 33.6 um, a gap of 4.3 um
+The capture leg is set by its macros. Four facing pairs of 2 x 8.36 um plus a 7 um channel,
+with 1 um between neighbouring pairs, take 97.9 um, the core margin 1.1 um, and a strip of about 7 um along the notch edge holds the
+capture input registers, which gives 104 um (the strip is 4 um wide since the pairs moved apart). Two macro rows of 33.6 um, a gap of 4.3 um
 between them, a strip of 7.2 um at the bottom where the read data gathers toward the corner,
 and the top margin give 80 um.
 
@@ -72,7 +72,7 @@ names (bank, then macro).
      - place
      - orientation
    * - capture pair m = 0 to 3
-     - bottom row (y 97.2), column m from x 1.08, 23.72 um apart
+     - bottom row (y 97.2), column m from x 1.08, 24.72 um apart
      - bank B MY, bank A R0
    * - capture pair m = 4 to 7
      - top row (y 135.1), column m - 4
@@ -88,9 +88,16 @@ The pins of both memory types are all on one edge on M4. A capture macro has 80 
 need hold repair (64 write data, the two addresses and the two enables). At about five
 buffers of 0.073 um2 an input, a pair takes 58 um2 of hold buffers, and with its 64-bit pair
 register about 80 um2, which fills half of the 4.8 um x 33.6 um of rows left in its channel.
-Neighbouring pairs stand back to back with no rows between them. The trial-log columns face
-each other across a 7 um channel, and the 8 um strip to the far edge holds the AHB registers
-beside their pins.
+Neighbouring pairs stand 1 um apart, and the two macros of each trial-log column 1 um apart,
+because the router counts macro obstructions that meet as a fault (DRT-9957). The trial-log
+columns face each other across a 7 um channel, and the 8 um strip to the far edge holds the AHB
+registers beside their pins.
+
+A macro's signal pins are 24 nm squares at its edge, and its M4 supply stripes start 24 nm
+further in, level with every eighth pin. A via dropped from M5 over the macro onto such a pin
+puts its M4 landing on the stripe, so M5 is blocked over each pin column, from 0.03 um outside
+the edge to 0.15 um inside, and the pins are entered on M4 from outside. Each macro is also
+placed with its pin column midway between M5 tracks and its pins on M4 tracks.
 
 Rows are cut 1.08 um beside a macro and 0.54 um above and below it. The macro power grid
 reaches only 0.27 um beyond a macro, so the rails of the cut rows keep their vias up.
@@ -125,24 +132,27 @@ in waves outward from the registers: in each wave a cell takes the group that mo
 neighbours of the last wave belong to, counting only nets of at most 16 pins. Cells that no
 wave reaches, and named cells of other units, belong to no group.
 
-The placer keeps every cell of no group out of all regions, clock and repair buffers
-included, whatever the region type. The regions are therefore sized from their own contents
-at a density of 70%. They stop 4.3 um below the top of the replica leg, which leaves a spine
+The placer keeps every cell of no group out of all regions, whatever the region type. The
+regions are therefore sized from their own contents at a density of 70%, and before every
+legalization after placement the cells that a step added (tree, repair and hold buffers) join
+the region in which the step put them (``flow/regions.tcl``), so that they stay beside their
+loads. They stop 4.3 um below the top of the replica leg, which leaves a spine
 along the leg for the broadcast registers, buffers and the wires that turn the corner, and the
 rest of the leg is left as equal channels behind each replica, at least 2 um wide. The far-end region covers the
 trial-log block and grows westward only where its free rows are too few. The number of
 replicas follows the netlist (2 to 5), and the script stops where the leg is too short for
-the channels. The regions serve global placement. A later stage can remove them
-(``odb::dbRegion_destroy``) before the clock tree and repair, so that new buffers can go
-inside.
+the channels.
 
 Pins
 ----
 
 ASAP7 routes M4 and M6 horizontally and M5 and M7 vertically, so pins on the vertical edges
-use M4 and M6, and pins on the horizontal edges M5 and M7, alternating pin by pin. Every pin is
-0.2 um long, on a track, and lies inside the die against its edge. No signal pin or wire is
-above M7.
+use M4 and M6, and pins on the horizontal edges M5 and M7, alternating pin by pin. The capture
+pins use M6 alone, which leaves M4 by the notch to the macro pins. Every pin is 0.2 um long
+and on a track. Pins on the outer edges lie against the edge. The router takes the space
+beyond a notch edge for wide metal, so the capture and settings pins end 0.1 um short of the
+notch edges (one wide-metal spacing of 72 nm and a margin), and the DSP's wires reach them
+across that gap. No signal pin or wire is above M7.
 
 .. list-table::
    :header-rows: 1
@@ -160,11 +170,11 @@ above M7.
        ``cap_clk``, ``cap_rst_n``, ``cap_data[256]`` to ``[511]``
    * - settings
      - notch horizontal edge, y = 90
-     - x 172 to 216
+     - x 207 to 251
      - 66
      - eastward: ``coef_data[0]`` to ``[63]``, ``coef_valid``, ``coef_ready``
    * - AHB and scan
-     - far edge, x = 220
+     - far edge, x = 255
      - y 2 to 88
      - 110
      - upward: ``scan_out``, ``scan_in``, ``scan_mode``, ``scan_en``, ``hclk``, ``hresetn``,
@@ -176,7 +186,7 @@ above M7.
      - 2
      - eastward: ``core_clk``, ``core_rst_n``
 
-The capture pins are 0.15 um apart, 0.3 um on each layer. The capture controls stand between
+The capture pins are 0.15 um apart, all on M6. The capture controls stand between
 the halves of the data bus, so ``cap_clk`` enters mid-edge. ``1_floorplan_pins.rpt`` lists every pin
 with its layer and centre, edge by edge, and is the pin order handed to the DSP owner.
 
@@ -237,8 +247,8 @@ The block is fed from bump pads above it. VDD bumps stand on a 50 um grid from (
 and VSS bumps on the same grid moved by 25 um in x and y, so each rail's bumps are 50 um
 apart and the two rails interleave. Each pad is 16 um square. A pad is modelled by feed points
 every 2 um along each M9 strap of its net under it, and a pad whose centre lies outside the
-die (in the notch) is left out. On this outline that gives 14 VDD pads with 248 points and
-10 VSS pads with 164 points.
+die (in the notch) is left out. On this outline that gives 14 VDD pads with 248 points and 12 VSS pads with 192 points, as
+``scripts/bump_sources.py`` lists.
 
 ``scripts/bump_sources.py 1_floorplan.def`` reads the M9 straps from the DEF and prints the
 points in the ``[power]`` sources form of the sign-off configuration
@@ -265,7 +275,8 @@ another interpreter.
    * - notch
      - no instance in it
    * - pins
-     - every port on its edge and span, on the edge's layers, buses in bit order
+     - every port on its edge and span, on the edge's layers, buses in bit order, notch pins
+       set back by 0.1 um
    * - macros
      - 16 capture macros in the capture leg and 4 trial-log macros in the replica leg,
        each pair facing with its channel

@@ -21,7 +21,7 @@ check() {
 }
 
 check cases python3 model/make_cases.py --check
-check function signoff run signoff/asv_top.toml --only lock,design,bench,mutants --out build/ci/function
+check function signoff run signoff/asv_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 check synthesis make synth
 check placement make place
 check early signoff run signoff/asv_top.toml --early build/layout/2_place.def --out build/ci/early

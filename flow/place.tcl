@@ -12,6 +12,9 @@ source flow/scan_insert.tcl
 global_placement -timing_driven -density 0.68
 source flow/scan_stitch.tcl
 
+# a buffer on every port, so the block's logic sees its own drive and load at each pin
+buffer_ports -inputs -outputs
+
 # electrical repair and legal rows
 estimate_parasitics -placement
 repair_design

@@ -241,6 +241,8 @@ module asv_tb;
   bit previous_waiting = 1'b0;
   logic [63:0] previous_word = '0;
   bit core_reset_window = 1'b1;
+  // outputs are judged only once the first reset has acted, since the start state is arbitrary
+  bit powered_up = 1'b0;
 
   task automatic take_word(input logic [63:0] word);
     if (words_taken < 256) word_log[words_taken] = word;
@@ -283,7 +285,7 @@ module asv_tb;
     end else begin
       previous_waiting = 1'b0;
     end
-    if (coef_valid === 1'b1 && coef_ready === 1'b1) take_word(coef_data);
+    if (powered_up && coef_valid === 1'b1 && coef_ready === 1'b1) take_word(coef_data);
     coef_ready <= !ready_hold && next_random(100) < ready_percent;
   end
 
@@ -510,6 +512,7 @@ module asv_tb;
     cap_rst_n = 1'b1;
     release_hresetn();
     wait_core_ready();
+    powered_up = 1'b1;
     read_register(ID, id);
     if (id[31:4] != 28'h4153561 || id[3:0] < 2 || id[3:0] > 5) fail($sformatf("ID %h", id));
     else replicas = int'(id[3:0]);

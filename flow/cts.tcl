@@ -9,18 +9,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M4
 
-# trees for the flops, then the scheduled macro groups on their own buffers
+# trees for the flops and the read group, then the other scheduled groups on their own buffers
 # The tree is built of low-threshold buffers, which cut insertion delay by about a fifth.
 source flow/skew_schedule.tcl
 source flow/regions.tcl
+remove_regions
 detach_scheduled_sinks
+set_tree_latencies
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-    -max_skew 40 -sink_clustering_size 20 -sink_clustering_max_diameter 20
+    -max_skew 40 -sink_clustering_size 20 -sink_clustering_max_diameter 20 -latency_as_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
-attach_scheduled_sinks BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_L 20.0
-join_regions
+attach_scheduled_sinks BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L 20.0
 detailed_placement
 estimate_parasitics -placement
 
@@ -30,14 +31,13 @@ repair_timing -setup -setup_margin 5
 
 # Setup repair also moves register clocks, so the scheduled groups are trimmed to the new means
 # after it. Hold repair touches data paths alone.
-set schedule_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set schedule_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 foreach round {1 2 3 4} {
     trim_scheduled_sinks $schedule_masters
     detailed_placement
     estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin 5
-join_regions
 detailed_placement
 check_placement
 estimate_parasitics -placement

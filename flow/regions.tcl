@@ -29,3 +29,21 @@ proc join_regions {} {
     }
     puts "regions: $joined added cells joined the region they lie in"
 }
+
+# The regions serve global placement. The tree builder and the repairs put their cells legally
+# outside every region, so the regions go before the tree and the cells already placed stay.
+proc remove_regions {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                $group removeInst $inst
+            }
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+        incr count
+    }
+    puts "regions: $count removed"
+}

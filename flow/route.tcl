@@ -14,8 +14,6 @@ global_route -congestion_report_file $layout_dir/4_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
-source flow/regions.tcl
-join_regions
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

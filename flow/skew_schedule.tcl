@@ -15,11 +15,29 @@ proc scheduled_pins {master_name pin} {
     return $pins
 }
 
-# macro clock pins leave the tree builder's view, so it balances the flops alone
+# The read group's pins stay on the tree, which builds their offset as skew from a latency set
+# on them: the capture leg lies furthest from the core_clk pin, and no buffer chain of its own
+# reached the offset. The other groups leave the tree builder's view and are hung on buffers
+# after it, so the builder balances the registers alone.
+set tree_groups {capture_read}
+
+proc set_tree_latencies {} {
+    global scheduled_groups tree_groups
+    foreach {group clock master pin offset} $scheduled_groups {
+        if {$group in $tree_groups} {
+            set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name == $pin"]
+            set_clock_latency -clock $clock $offset $pins
+        }
+    }
+}
+
 proc detach_scheduled_sinks {} {
-    global scheduled_groups scheduled_nets
+    global scheduled_groups scheduled_nets tree_groups
     set scheduled_nets {}
     foreach {group clock master pin offset} $scheduled_groups {
+        if {$group in $tree_groups} {
+            continue
+        }
         foreach iterm [scheduled_pins $master $pin] {
             dict set scheduled_nets $group [[$iterm getNet] getName]
             $iterm disconnect
@@ -88,17 +106,16 @@ proc tree_taps {clock corner} {
 }
 
 # macros of one channel share a buffer, fed from the tree net whose arrival plus the buffer's own delay is nearest the target
-# The two macros of a pair face each other across one channel, so their clock pins, a few
-# microns apart, share a buffer.
-proc channel_sets {pins} {
-    set reach 10000
+# macros whose clock pins lie within reach of a set's first pin, in x and in y, share a buffer
+proc channel_sets {pins reach_x reach_y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set sets {}
     foreach iterm [lsort -command compare_pin_place $pins] {
         set box [$iterm getBBox]
         set placed 0
         for {set index 0} {$index < [llength $sets]} {incr index} {
             set first [[lindex $sets $index 0] getBBox]
-            if {abs([$first xMin] - [$box xMin]) <= $reach && abs([$first yMin] - [$box yMin]) <= $reach} {
+            if {abs([$first xMin] - [$box xMin]) <= $reach_x * $dbu && abs([$first yMin] - [$box yMin]) <= $reach_y * $dbu} {
                 lset sets $index end+1 $iterm
                 set placed 1
                 break
@@ -184,15 +201,21 @@ proc connect_input {inst net} {
     }
 }
 
-# The cap_clk pin lies beside the capture leg, so the write group's channel buffers hang straight
-# on it. That loads the pin's net and makes the cap_clk registers later, which the offset needs.
+# The cap_clk pin lies beside the capture leg, so the write group's buffers hang straight on it.
+# That loads the pin's net and makes the cap_clk registers later, which the offset needs.
 set untrunked_groups {capture_write}
 
-# A trunked group gets a trunk buffer beside the driver of one tree net, a hub buffer at the
-# group's centre and a buffer for each channel of macros, so the tree sees one short load and
-# the long wire between trunk and hub carries a single input.
+# Sinks that share a buffer: a row of macros, or the two macros of a pair, whose clock pins face
+# each other across the channel. Reach in microns, x then y.
+set group_reach {
+    capture_write {10 10}
+    trial_log     {200 10}
+}
+
+# A trunked group gets a trunk buffer beside the driver of one tree net, so the tree sees one
+# short load, and a buffer for each row of macros behind it.
 proc attach_scheduled_sinks {buffer_master trunk_master stage_delay} {
-    global scheduled_groups scheduled_targets scheduled_buffers scheduled_trunks untrunked_groups
+    global scheduled_groups scheduled_targets scheduled_buffers scheduled_trunks untrunked_groups group_reach tree_groups
     source /opt/signoff/sdc.tcl
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -200,6 +223,9 @@ proc attach_scheduled_sinks {buffer_master trunk_master stage_delay} {
     set scheduled_buffers {}
     set scheduled_trunks {}
     foreach {group clock master_name pin offset} $scheduled_groups {
+        if {$group in $tree_groups} {
+            continue
+        }
         set mean [mean_clock_arrival $clock slow]
         set target [expr {$mean + $offset}]
         dict set scheduled_targets $group [list $clock $mean $target]
@@ -207,23 +233,19 @@ proc attach_scheduled_sinks {buffer_master trunk_master stage_delay} {
         set taps [tree_taps $clock slow]
 
         set trunk ""
-        set feed ""
         if {$group ni $untrunked_groups} {
             lassign [centroid $pins] x y
             set trunk [new_clock_cell $trunk_master "${group}_clock_trunk" $x $y]
-            connect_input $trunk [choose_tap $taps $target [expr {3 * $stage_delay}] $x $y $dbu]
-            set hub [new_clock_cell $trunk_master "${group}_clock_hub" $x $y]
-            connect_input $hub [output_net $trunk]
-            set feed [output_net $hub]
+            connect_input $trunk [choose_tap $taps $target [expr {2 * $stage_delay}] $x $y $dbu]
         }
         dict set scheduled_trunks $group $trunk
 
         set index 0
-        foreach channel [channel_sets $pins] {
+        foreach channel [channel_sets $pins {*}[dict get $group_reach $group]] {
             lassign [centroid $channel] x y
             set buffer [new_clock_cell $buffer_master "${group}_clock_buffer_$index" $x $y]
-            if {$feed ne ""} {
-                connect_input $buffer $feed
+            if {$trunk ne ""} {
+                connect_input $buffer [output_net $trunk]
             } else {
                 connect_input $buffer [choose_tap $taps $target $stage_delay $x $y $dbu]
             }
@@ -308,8 +330,11 @@ proc size_to_target {inst masters target measure} {
 # group, is moved to the tree net that takes out the error and sized, and then every channel
 # buffer is sized.
 proc trim_scheduled_sinks {masters} {
-    global scheduled_groups scheduled_targets scheduled_buffers scheduled_trunks
+    global scheduled_groups scheduled_targets scheduled_buffers scheduled_trunks tree_groups
     foreach {group clock master_name pin offset} $scheduled_groups {
+        if {$group in $tree_groups} {
+            continue
+        }
         set mean [mean_clock_arrival $clock slow]
         set target [expr {$mean + $offset}]
         dict set scheduled_targets $group [list $clock $mean $target]

@@ -56,24 +56,25 @@ An offset built from buffer delay is smaller at the fast corner, so hold at FF i
 Building the trees
 ------------------
 
-The trees are built of LVT buffers (BUFx12 at the root, BUFx4 to BUFx8 below) in sink clusters of at most 20 um, which keeps the leaf wires short. The tree builder's buffers, like repair and hold buffers, belong to no placement group, and the placer keeps such cells out of every region. Before every legalization each new cell therefore joins the region it was put in, or the far end's leaves would be pushed 60 um west into a channel.
+The trees are built of LVT buffers (BUFx12 at the root, BUFx4 to BUFx8 below) in sink clusters of at most 20 um, which keeps the leaf wires short. The placement regions serve global placement alone and are removed before the trees, because the tree builder puts its buffers legally outside every region: with the regions in place, hclk leaves stood at the top of the replica leg, 60 um from their sinks, and skew after the tree read 65 ps on core_clk and 89 ps on hclk (run 006).
 
-The macro clock pins are detached before clock tree synthesis, so the builder balances the registers alone. Each group is then hung on buffers of its own:
+The capture read pins stay on the tree. A latency of -80 ps is set on them before clock tree synthesis, and the builder makes it as skew and removes it (``-latency_as_skew``). The capture leg lies furthest from the core_clk pin, and a buffer chain of the group's own, from the core_clk pin through a trunk and a hub, arrived 22 to 48 ps late.
 
-- a trunk buffer (BUFx16f) beside the driver of one tree net, so the tree sees a single short load,
-- a hub buffer at the group's centre, so the long wire from the trunk carries one input,
-- a buffer for each macro pair, whose two clock pins face each other across the channel.
+The write and trial-log pins are detached before clock tree synthesis, so the builder balances the registers alone, and are then hung on buffers of their own:
 
-The write group has no trunk. Its pair buffers hang on the cap_clk pin's net, because the pin lies beside the capture leg. That loads the net and makes the cap_clk registers later, which is what the write offset needs. Setup repair also moves register clocks, so the groups are trimmed after it: each trunk (or each write buffer) is moved to the tree net, among the four ranked nearest in arrival and distance, that brings the group's measured midrange nearest its target, and every group buffer is then sized to the target. Four rounds are run, and hold repair follows.
+- the trial log gets a trunk buffer (BUFx16f) beside the driver of one tree net, so the tree sees a single short load, and a buffer for each row of two macros behind it,
+- the write group gets a buffer for each macro pair, whose two clock pins face each other across the channel, on the cap_clk pin's net. The pin lies beside the capture leg, and the load makes the cap_clk registers later, which is what the write offset needs.
 
-An earlier arrangement that hung the sixteen read buffers straight on early tree nets met the offsets, but loaded the root net to a slew of 257 ps and raised the register insertion delay to 404 ps (run 004).
+Setup repair also moves register clocks, so the buffered groups are trimmed after it: the trunk (or each write buffer) is moved to the tree net, among the four ranked nearest in arrival and distance, that brings the group's measured midrange nearest its target, and every group buffer is then sized to the target. Four rounds are run, and hold repair follows.
+
+An earlier arrangement that hung sixteen read buffers straight on early tree nets met the offsets, but loaded the root net to a slew of 257 ps and raised the register insertion delay to 404 ps (run 004).
 
 Measured
 --------
 
 scripts/clock_report.py reads each sink's clock arrival at both corners and in both modes from the routed database with the extracted SPEF, and writes the table below to ``build/layout/clock_report.rst``. Latency is the mean of the early and late arrival, which takes out the symmetric OCV derate, and insertion delay is the latest such latency. Clock-gate clock pins are nodes of the tree, so they are not counted in the skew.
 
-.. list-table:: routed layout at SS, func mode (shift gives the same); run 005
+.. list-table:: routed layout at SS, func mode (shift gives the same); run 006
    :header-rows: 1
 
    * - figure
@@ -81,24 +82,24 @@ scripts/clock_report.py reads each sink's clock arrival at both corners and in b
      - measured
    * - core_clk insertion delay
      - 380 ps
-     - 277.8 ps
+     - 310.9 ps
    * - core_clk skew among unscheduled sinks
      - 60 ps
-     - 48.5 ps
+     - 12.6 ps
    * - cap_clk skew
      - 60 ps
-     - 10.6 ps
+     - 11.8 ps
    * - hclk skew
      - 60 ps
-     - 27.8 ps
+     - 4.4 ps
    * - capture read offset, plan -80 ps
      - within 15 ps
-     - -71.1 ps (+8.9)
+     - -71.5 ps (+8.5)
    * - capture write offset, plan -80 ps
      - within 15 ps
-     - -68.9 ps (+11.1)
+     - -68.6 ps (+11.4)
    * - trial log offset, plan -60 ps
      - within 15 ps
-     - -64.8 ps (-4.8)
+     - -62.0 ps (-2.0)
 
-At FF the offsets are -28.2, -34.4 and -29.2 ps, and hold there is repaired against them.
+At FF the offsets are -40.5, -29.9 and -30.1 ps, and hold there is repaired against them.

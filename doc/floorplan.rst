@@ -133,10 +133,10 @@ neighbours of the last wave belong to, counting only nets of at most 16 pins. Ce
 wave reaches, and named cells of other units, belong to no group.
 
 The placer keeps every cell of no group out of all regions, whatever the region type. The
-regions are therefore sized from their own contents at a density of 70%, and before every
-legalization after placement the cells that a step added (tree, repair and hold buffers) join
-the region in which the step put them (``flow/regions.tcl``), so that they stay beside their
-loads. They stop 4.3 um below the top of the replica leg, which leaves a spine
+regions are therefore sized from their own contents at a density of 70%. After global placement
+the buffers that electrical repair adds join the region in which repair put them
+(``flow/regions.tcl``), and the regions are removed before the clock trees, whose builder puts its
+buffers outside every region. They stop 4.3 um below the top of the replica leg, which leaves a spine
 along the leg for the broadcast registers, buffers and the wires that turn the corner, and the
 rest of the leg is left as equal channels behind each replica, at least 2 um wide. The far-end region covers the
 trial-log block and grows westward only where its free rows are too few. The number of

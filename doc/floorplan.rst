@@ -213,18 +213,18 @@ carry power only.
      - straps, vias down to the M2 rails
    * - M6
      - 0.288
-     - 10.8
+     - 5.4
      - straps
    * - M7
      - 0.544
      - 10.8
      - straps
    * - M8
-     - 1.2, 2.0 over the capture leg
-     - 10
+     - 2.0
+     - 6
      - mesh
    * - M9
-     - 1.6, 3.2 over the capture leg
+     - 3.9
      - 10
      - mesh, block pins and bump feed points
    * - M5 over macros
@@ -234,11 +234,7 @@ carry power only.
 
 VDD and VSS straps of a layer stand half a pitch apart. The vias between M6 and M7 use a cut
 pitch of 0.078 um and those between M8 and M9 0.114 um, because the default arrays break the
-cut spacing rules there. The capture leg carries 48 mW of macros (3 mW for each two-clock
-macro) in 8,320 um2, so its M8 and M9 straps are widened: pdngen draws one width a layer, and
-the script adds a wider shape centred on each strap above y = 90. M8 stops at 2.0 um, the
-layer's maximum width. The platform gives M8 and M9 no resistance, so a session that analyses
-the drop sets 8.4e-3 and 8.9e-3 ohm a square with ``set_layer_rc``.
+cut spacing rules there. The capture leg carries the densest current, from the 16 two-clock macros. The whole sign-off's ir check of run 006 read 5.6% on both rails there with the first grid (M6 at 10.8 um, M8 and M9 at 10 um, widened by a second shape over the capture leg), and layer by layer the drop lay in the straps, not the vias: about 20 mV from the feed points through M9, 7 mV from M9 to M7, 11 mV from M7 to M6 and 12 mV along the M5 macro grid. M6 is therefore at half its first pitch, M8 at its maximum width of 2.0 um on a 6 um pitch (the 1.0 um spacing that wide M8 needs), and M9 3.9 um wide, all drawn by pdngen so that the vias fill the whole overlaps. The M9 strap centres did not move, so the feed points are the same. The platform gives M8 and M9 no resistance, so a session that analyses the drop sets 8.4e-3 and 8.9e-3 ohm a square with ``set_layer_rc``.
 
 Bumps
 -----

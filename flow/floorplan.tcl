@@ -333,10 +333,10 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$mesh_pitch / 2 - $m8_width}] \
-  -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$mesh_pitch / 2 - $m9_width}] \
-  -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -353,46 +353,6 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
-
-# wider mesh over the capture leg
-# pdngen draws one width a layer, so the capture leg's M8 and M9 straps are widened here
-# by a second shape on the same wire, centred on the first.
-proc widen_straps {layer_name width y_from} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set half [expr {round($width * $dbu / 2)}]
-  set floor [expr {round($y_from * $dbu)}]
-  set count 0
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} {
-          continue
-        }
-        set layer [$sbox getTechLayer]
-        if {[$layer getDirection] eq "HORIZONTAL"} {
-          set centre [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-          if {$centre < $floor} {
-            continue
-          }
-          odb::dbSBox_create $swire $layer [$sbox xMin] [expr {$centre - $half}] \
-            [$sbox xMax] [expr {$centre + $half}] STRIPE
-        } else {
-          if {[$sbox yMax] <= $floor} {
-            continue
-          }
-          set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-          odb::dbSBox_create $swire $layer [expr {$centre - $half}] [expr {max($floor, [$sbox yMin])}] \
-            [expr {$centre + $half}] [$sbox yMax] STRIPE
-        }
-        incr count
-      }
-    }
-  }
-  puts "widened $count $layer_name straps to $width um"
-}
-widen_straps M8 $m8_capture_width $replica_height
-widen_straps M9 $m9_capture_width $replica_height
 
 # pins
 # place_pin neither snaps to tracks nor keeps the shape inside a notch edge, so both are done here.

@@ -71,15 +71,15 @@ set m5_spacing 0.072
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
 set m7_spacing 0.128
 set m7_pitch 10.8
-set mesh_pitch 10.0
-set m8_width 1.2
-set m8_capture_width 2.0
-set m9_width 1.6
-set m9_capture_width 3.2
+# M8 is at its maximum width, and 6 um a net leaves the 1.0 um spacing that wide M8 needs
+set m8_width 2.0
+set m8_pitch 6.0
+set m9_width 3.9
+set m9_pitch 10.0
 set macro_grid_halo 0.27
 set macro_m5_width 0.12
 set macro_m5_pitch 1.2

@@ -13,6 +13,11 @@ and writes ``1_floorplan.odb``, ``1_floorplan.def`` and ``1_floorplan_pins.rpt``
 ``LAYOUT_DIR``.
 The script keeps to plain OpenROAD commands.
 
+Frozen outline
+--------------
+
+The RTL is frozen (since commit 65e8e9f), and with it the outline: a bounding box of 255 um x 170 um (43,350 um2) less the notch of 151 um x 80 um (12,080 um2) at the top right, an L of 31,270 um2. The capture leg is x 0 to 104 um, y 90 to 170 um, and the replica leg x 0 to 255 um, y 0 to 90 um.
+
 Leg sizes
 ---------
 

@@ -153,7 +153,7 @@ Every capture that follows one phase request is the same frame, so the captures 
 Surviving mutants
 -----------------
 
-The function run of 24 December 2026 (``signoff run signoff/asv_top.toml --only lock,design,bench,mutants``, kept in /var/cache/arnica-asv/verif/function) passes both bars with 27 of 30 mutants caught in the general draw (26 needed) and 19 of 20 in the control draw (14 needed), where one more was proved equivalent by the tool. Of the six survivors of the run before it, two are now caught: the pair count of replica 1's histogram (mutant 3, a middle bin of level 1) by test=gain's four occupancy cases (copies of the RTL with that fault on each middle bin of each level in each replica, 96 in all, all fail test=gain), and the centre-cost case select (mutant 96) by test=abort's stops halfway through a pass. The four that remain change no output, for the reasons below. The tool's proof on the whole design did not decide them within its minute. ``tb/formal/prove_survivors.py`` proves two of them with ABC's pdr on the units around them, from a start of zeros as the tool does, after checking each harness on a mutant that does change an output.
+The function run of 24 December 2026 (``signoff run signoff/asv_top.toml --only lock,design,bench,mutants``) passes both bars with 27 of 30 mutants caught in the general draw (26 needed) and 19 of 20 in the control draw (14 needed), where one more was proved equivalent by the tool. Of the six survivors of the run before it, two are now caught: the pair count of replica 1's histogram (mutant 3, a middle bin of level 1) by test=gain's four occupancy cases (copies of the RTL with that fault on each middle bin of each level in each replica, 96 in all, all fail test=gain), and the centre-cost case select (mutant 96) by test=abort's stops halfway through a pass. The four that remain change no output, for the reasons below. The tool's proof on the whole design did not decide them within its minute. ``tb/formal/prove_survivors.py`` proves two of them with ABC's pdr on the units around them, from a start of zeros as the tool does, after checking each harness on a mutant that does change an output.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +174,40 @@ The function run of 24 December 2026 (``signoff run signoff/asv_top.toml --only 
    * - asv_search_capture.sv, line 105 (mutant 103)
      - arm_tag taken on every capture request, not only in IDLE
      - The search raises a capture request only in PHASE_CAPTURE, MEASURE_CAPTURE and SETTING, which follow a wait for the capture unit to be idle or a cancel, and in PHASE_PASS and MEASURE_PASS right after such a wait, so a request never meets a busy capture unit and arm_tag holds while armed in both designs. The script proves that a mutant capture unit fed from the same signals inside asv_search gives the same outputs as the original in every cycle.
+
+Coverage
+--------
+
+All runs together reach 100% of the RTL's 798 lines and 333 branches in the sign-off's coverage check (function run of 24 December 2026). One exclusion stands in the sign-off configuration: the SER cost's saturation, which no legal input reaches because the weighted tail sum is at most 255 x 128 x 8,189 = 267,288,960, below 2^28.
+
+Checks of the layout
+--------------------
+
+asv_top is one flat level, so the flat timing across a hierarchy that the requirements ask of hardened partitions does not apply; the sign-off's slack check times the whole block at both corners in both modes. The project's own checks cover what the sign-off command does not measure, and ``make signoff`` runs them after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+     - what fails it
+   * - scan shift through every chain
+     - ``scripts/scan_shift.py NETLIST``
+     - a chain that cannot be traced from scan_in to scan_out in the netlist, a scan flop on no chain, a chain across clock domains or ending on a synchronizer's first stage, a scan_en pin off its buffer tree, or a pattern that does not come out after the chain's length with the traced polarity in the simulator
+   * - clock insertion, skew and skew schedule
+     - ``scripts/clock_report.py``
+     - a target of doc/clocking.rst missed at SS in either mode, a missing SPEF or clock net parasitics, or a sink whose arrival cannot be read
+   * - hold-buffer area and SLVT share
+     - ``scripts/cell_mix.py DEF``
+     - over 6% of standard-cell area or over 25% of cells
+   * - floorplan and scan targets
+     - ``scripts/check_floorplan.py DEF``
+     - any of its 22 figures (doc/floorplan.rst)
+   * - no control output unknown after reset
+     - ``scripts/x_check.py``
+     - an unknown hreadyout, hresp, coef_valid, coef_data while valid, or hrdata on a read
+   * - router markers left
+     - ``scripts/route_markers.py``
+     - a marker that signoff/pending does not list, or an unreadable count
+
+Each was seen to fail on a bad input: the scan check on netlist copies with a chain link cut, two flops swapped, a flop moved to another clock and a chain ending on a first stage; the clock report on a changed plan, a 300 ps limit, a missing SPEF, a clock net left out of the SPEF and an unreadable arrival; the floorplan check on the notch pins before its set-back rule; the marker check on a count of 3, an unparsed line and a missing file; the cell mix on a hold limit of 0.5%.

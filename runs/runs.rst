@@ -42,3 +42,30 @@ Each row is a run that decided something; its record is the file named in the fi
      - 7 edges, all with free tracks
      - not routed
      - 12,563
+   * - :doc:`004_routing_and_trees`
+     - 65e8e9f
+     - final (routed, extracted)
+     - +16.9 (flow's extraction)
+     - 0
+     - +1.3
+     - none
+     - 0
+     - 12,955
+   * - :doc:`005_first_signoff`
+     - 65e8e9f (frozen)
+     - whole sign-off
+     - +23.3 (sign-off, func SS)
+     - 0
+     - +3.7 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,955
+   * - :doc:`006_trees_without_regions`
+     - 65e8e9f (frozen)
+     - whole sign-off (commit a7d5a83)
+     - +20.0 (sign-off, func SS)
+     - 0
+     - +5.7 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,914

@@ -2,30 +2,46 @@
 
 Arnica-ASV is the margin-driven adaptation supervisor of a 112G PAM4 receiver lane. It stores ADC captures from the PHY in a ping-pong memory, replays them at 8 samples a core cycle through four replica equalizers (4-tap FFE and one-tap look-ahead DFE) that each cost one candidate setting by its error histograms, and runs a step-halving coordinate search over phase, FFE taps and DFE tap. The winning setting leaves on a 64-bit valid/ready port to the DSP, and software controls the block over AHB-Lite. It is one flat ASAP7 block, `asv_top`, at 1.35 GHz, with 16 two-clock capture macros and 4 trial-log macros in an L-shaped outline.
 
-![placed asv_top](doc/images/placed.png)
+![routed asv_top](doc/images/layout.png)
 
-The picture is the placed design of commit 65e8e9f's RTL (run 003): the capture leg with its eight facing macro pairs at the top left, the four replica regions along the bottom leg from the corner, and the trial-log macros with the search controller, SER estimator and AHB slave at the far end.
+The picture is the routed layout of run 005 (the same floorplan as the last run): the capture leg with its eight facing macro pairs at the top left, the four replica regions along the bottom leg from the corner, and the trial-log macros with the search controller, SER estimator and AHB slave at the far end.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its testbench, mutants and the equivalence check of the placed netlist. The layout is closed through placement. Clock trees and routing run but are not closed, and no whole sign-off has run yet. Figures below come from commit 65e8e9f's RTL unless a run is named, and each names the run in runs/ that made it.
+The design is **not signed off**. The layout of commit a7d5a83 passed 27 checks of the whole sign-off (run 006) and failed one, the static IR drop, which stands in signoff/pending with its figure and cause: the locked macro power is added to what the fake macros' Liberty views give, so the analysis carries three times the macro current that the specification asks it to assume. The grid has since been strengthened (commit 348105f, run 007). Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The project's own checks (scan shift, clock report, cell mix, floorplan, X check) pass on the routed layout. The RTL is frozen.
 
-| target | limit | measured | run |
+Figures come from the whole sign-off of commit a7d5a83 (run 006) unless another source is named; each run is recorded in runs/.
+
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock | 740.7 ps at SS with OCV | placed WNS -4.8 ps, ideal clocks | 003 |
-| setup and hold, both modes, SS and FF | met at sign-off | not yet run | open |
+| setup slack, both modes, SS/TT/FF | not negative | +20.0 ps (func, SS) | sign-off slack |
+| hold slack, both modes, SS/TT/FF | not negative | +5.7 ps (func, FF) | sign-off slack |
 | bench pass cycles | at most 1,038 | 1,037 | bench, test=workload |
 | bench fill cycles | at most 14 | 13 | bench, test=workload |
-| core_clk insertion delay | at most 380 ps at SS | 301 to 404 ps after the tree, before routing | 002 flow, open |
-| skew among unscheduled sinks | 60 ps | 103 ps by the tree builder, before routing | open |
-| scheduled offsets | within 15 ps of plan after routing | capture read +9.7 ps, capture write +20.9 ps, trial log +39.2 ps after the tree | open |
-| hold buffers | at most 6% of cell area | 1.35% after the tree (estimate: abstract SRAM views) | scripts/cell_mix.py |
+| core_clk insertion delay | at most 380 ps at SS | 310.9 ps | scripts/clock_report.py, run 006 layout |
+| skew among unscheduled sinks | 60 ps | core_clk 12.6, cap_clk 11.8, hclk 4.4 ps | scripts/clock_report.py |
+| scheduled offsets | within 15 ps of plan after routing | read +8.5, write +11.4, trial log -2.0 ps | scripts/clock_report.py (doc/clocking.rst) |
+| hold buffers | at most 6% of cell area | 1.3% (estimate: abstract SRAM views) | scripts/cell_mix.py |
 | SLVT cells | at most 25% | 0% | scripts/cell_mix.py |
-| starting utilization | 62% | capture leg 61.2%, replica leg 59.1% | 003 |
-| static IR drop | at most 3% per rail | not yet run | open |
-| synthesized cells | planned 75,000 | 81,266 | 003 |
+| starting utilization | 62% | capture leg 62.4%, replica leg 64.6% after placement | scripts/check_floorplan.py |
+| static IR drop | at most 3% per rail | 5.61% VDD, 5.63% VSS with 9.12 mW a capture macro; open | sign-off ir, signoff/pending |
+| router and DRC markers | none | 0 and 0 | sign-off routing, drc |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| synthesized cells | planned 75,000 | 81,146 | sign-off size |
+| placed cells, cell area | about 85,000 | 88,082, 12,914 um2 | sign-off placement |
 
-Open items and their reasons are in signoff/pending once the whole sign-off has run. Known weaknesses of the bench are listed in doc/verification.rst.
+## RTL freeze
+
+The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage and mutants (declared with commit e27eb49). Later RTL changes need a reason from a report, a review or a failing test. The frozen outline, which can join the limits:
+
+| figure | value |
+|---|---|
+| bounding box | 255 um x 170 um, 43,350 um2 |
+| notch (top right, for the DSP) | 151 um x 80 um, 12,080 um2 |
+| L area | 31,270 um2 |
+| capture leg | x 0 to 104 um, y 90 to 170 um |
+| replica leg | x 0 to 255 um, y 0 to 90 um |
 
 ## Building
 
@@ -33,15 +49,18 @@ The project needs the machine's `signoff` command (the sign-off), Verilator, Ope
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (.ci/run): cases against the model, function sign-off with mutants, synthesis, floorplan and placement at full size, the early sign-off on the placed DEF, the floorplan check and the equivalence of the placed netlist with the RTL |
+| `make test` | the checks that CI runs (.ci/run): cases against the model, the function sign-off with coverage and mutants, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF, the floorplan check, the router's marker count, the layout and timing checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
 | `make cases` | rebuilds tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes |
-| `make signoff` | the whole flow and the whole sign-off |
+| `make views` | the hand-off views (doc/integration.rst) |
+| `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check) |
 
 ## Documents
 
 - doc/spec.rst, the specification, and doc/interface.rst, the ports and registers
 - doc/floorplan.rst and doc/clocking.rst, with the skew schedule and its reasons
+- doc/integration.rst, the hand-off views and the pin order for the DSP owner
 - doc/design_review.rst, the review findings and their tests
 - doc/verification.rst, the model, the generator and the bench runs
 - runs/runs.rst, the table of runs
+- signoff/pending, what is still open

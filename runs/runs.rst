@@ -69,3 +69,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,914
+   * - :doc:`007_power_grid`
+     - 65e8e9f (frozen)
+     - whole sign-off (commit 348105f)
+     - +21.9 (sign-off, func SS)
+     - 0
+     - +3.8 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,930

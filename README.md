@@ -4,32 +4,33 @@ Arnica-ASV is the margin-driven adaptation supervisor of a 112G PAM4 receiver la
 
 ![routed asv_top](doc/images/layout.png)
 
-The picture is the routed layout of run 005 (the same floorplan as the last run): the capture leg with its eight facing macro pairs at the top left, the four replica regions along the bottom leg from the corner, and the trial-log macros with the search controller, SER estimator and AHB slave at the far end.
+The picture is the routed layout of run 007: the capture leg with its eight facing macro pairs at the top left, the four replica regions along the bottom leg from the corner, and the trial-log macros with the search controller, SER estimator and AHB slave at the far end.
 
 ## Status
 
-The design is **not signed off**. The layout of commit a7d5a83 passed 27 checks of the whole sign-off (run 006) and failed one, the static IR drop, which stands in signoff/pending with its figure and cause: the locked macro power is added to what the fake macros' Liberty views give, so the analysis carries three times the macro current that the specification asks it to assume. The grid has since been strengthened (commit 348105f, run 007). Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The project's own checks (scan shift, clock report, cell mix, floorplan, X check) pass on the routed layout. The RTL is frozen.
+The design is **not signed off**. The whole sign-off of commit 348105f (run 007) passed 27 checks and failed one, the static IR drop on VSS (3.26% against 3%), which stands in signoff/pending with its figure and cause: the locked macro power is added to what the fake macros' Liberty views give, so the analysis carries three times the macro current that the specification asks it to assume (9.12 mW a capture macro against 3 mW). VDD passes at 2.70%. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The project's own checks (scan shift, clock report, cell mix, floorplan, X check) pass on that layout. The RTL is frozen.
 
-Figures come from the whole sign-off of commit a7d5a83 (run 006) unless another source is named; each run is recorded in runs/.
+Figures come from the whole sign-off of commit 348105f (run 007) and the project's scripts on the same layout; each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, both modes, SS/TT/FF | not negative | +20.0 ps (func, SS) | sign-off slack |
-| hold slack, both modes, SS/TT/FF | not negative | +5.7 ps (func, FF) | sign-off slack |
+| setup slack, both modes, SS/TT/FF | not negative | +21.9 ps (func, SS) | sign-off slack |
+| hold slack, both modes, SS/TT/FF | not negative | +3.8 ps (func, FF) | sign-off slack |
 | bench pass cycles | at most 1,038 | 1,037 | bench, test=workload |
 | bench fill cycles | at most 14 | 13 | bench, test=workload |
-| core_clk insertion delay | at most 380 ps at SS | 310.9 ps | scripts/clock_report.py, run 006 layout |
-| skew among unscheduled sinks | 60 ps | core_clk 12.6, cap_clk 11.8, hclk 4.4 ps | scripts/clock_report.py |
-| scheduled offsets | within 15 ps of plan after routing | read +8.5, write +11.4, trial log -2.0 ps | scripts/clock_report.py (doc/clocking.rst) |
-| hold buffers | at most 6% of cell area | 1.3% (estimate: abstract SRAM views) | scripts/cell_mix.py |
+| core_clk insertion delay | at most 380 ps at SS | 322.4 ps | scripts/clock_report.py |
+| skew among unscheduled sinks | 60 ps | core_clk 13.7, cap_clk 12.4, hclk 3.9 ps | scripts/clock_report.py |
+| scheduled offsets | within 15 ps of plan after routing | read +6.9, write +10.4, trial log -2.5 ps | scripts/clock_report.py (doc/clocking.rst) |
+| hold buffers | at most 6% of cell area | 0.97% (estimate: abstract SRAM views) | scripts/cell_mix.py |
 | SLVT cells | at most 25% | 0% | scripts/cell_mix.py |
-| starting utilization | 62% | capture leg 62.4%, replica leg 64.6% after placement | scripts/check_floorplan.py |
-| static IR drop | at most 3% per rail | 5.61% VDD, 5.63% VSS with 9.12 mW a capture macro; open | sign-off ir, signoff/pending |
+| utilization after placement (start 62%) | at most 70% placed | capture leg 63.0%, replica leg 64.7%, L 64.2% | scripts/check_floorplan.py |
+| static IR drop | at most 3% per rail | VDD 2.70%, VSS 3.26%, open | sign-off ir, signoff/pending |
 | router and DRC markers | none | 0 and 0 | sign-off routing, drc |
+| scan chains | 8, shifted through | 8 of 8 pass, 13,401 flops | scripts/scan_shift.py |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | synthesized cells | planned 75,000 | 81,146 | sign-off size |
-| placed cells, cell area | about 85,000 | 88,082, 12,914 um2 | sign-off placement |
+| placed cells, cell area | about 85,000 | 88,265, 12,930 um2 | sign-off placement |
 
 ## RTL freeze
 

@@ -98,8 +98,8 @@ Minor findings
      - Corrected in the plan.
      - none needed
    * - A flat run of about 80,000 instances may not reach detailed routing within CI's aim of 30 minutes.
-     - Measured at the first flow run.
-     - runs/ (layout stage times)
+     - Measured: the whole of CI (.ci/run in a fresh clone with an empty HOME, 8 threads), function checks with coverage and mutants, the flow through detailed routing and the final stage, the layout and timing checks of the routed design and the equivalence proof, took 27 minutes on commit 261824c.
+     - .ci/run
 
 Second review
 -------------

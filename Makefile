@@ -92,9 +92,11 @@ project-checks: final
 	done; \
 	exit $$status
 
+# extra options of the whole run, such as -j 8 or --record
+SIGNOFF_FLAGS ?= -j 8
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 

@@ -68,13 +68,13 @@ set pin_length 0.2
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 5.4
+set m6_pitch 4.32
 set m7_width 0.544
 set m7_spacing 0.128
-set m7_pitch 10.8
+set m7_pitch 5.4
 # M8 is at its maximum width, and 6 um a net leaves the 1.0 um spacing that wide M8 needs
 set m8_width 2.0
 set m8_pitch 6.0

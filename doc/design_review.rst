@@ -64,7 +64,7 @@ First review
      - 16 two-clock macros at 3 mW give 4.3 W/mm2 in the capture leg, and a mesh fed at points on a 50 um pitch would drop about 7% there against the 3% limit.
      - serious
      - Bumps are modelled as area feed points on the M9 straps, the M8 and M9 straps are wider over the capture leg, and the macros' M4 stripes get a dense M5 grid.
-     - sign-off ir check: 5.61% and 5.63% in run 006 with the locked macro power added to the macros' Liberty power (9.12 mW a capture macro), 2.70% and 3.26% on the strengthened grid of run 007; VSS listed in signoff/pending
+     - sign-off ir check: 5.61% and 5.63% in run 006 with the locked macro power added to the macros' Liberty power (9.12 mW a capture macro), 2.70% and 3.26% on the strengthened grid of run 007, 2.00% and 2.32% with the denser M5, M6 and M7 straps of run 008, whose whole sign-off passes
 
 Minor findings
 --------------

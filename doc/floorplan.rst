@@ -239,7 +239,7 @@ carry power only.
 
 On M5, M6 and M7 the VDD and VSS straps run as adjacent pairs, and on M8 and M9 they stand half a pitch apart. The vias between M6 and M7 use a cut
 pitch of 0.078 um and those between M8 and M9 0.114 um, because the default arrays break the
-cut spacing rules there. The capture leg carries the densest current, from the 16 two-clock macros. The whole sign-off's ir check of run 006 read 5.6% on both rails there with the first grid (M6 at 10.8 um, M8 and M9 at 10 um, widened by a second shape over the capture leg), and layer by layer the drop lay in the straps, not the vias: about 20 mV from the feed points through M9, 7 mV from M9 to M7, 11 mV from M7 to M6 and 12 mV along the M5 macro grid. For run 007, M6 went to half its first pitch (5.4 um), M8 to its maximum width of 2.0 um on a 6 um pitch (the 1.0 um spacing that wide M8 needs), and M9 to 3.9 um, all drawn by pdngen so that the vias fill the whole overlaps. The M9 strap centres did not move, so the feed points are the same. On this grid the check of run 007 read 2.70% (VDD) and 3.26% (VSS), with 9.12 mW a capture macro. The VSS maximum lay in the top rows of the channels between the capture macros, whose rails reach M6 only through the single M5 strap of the channel and its stack of single-cut vias, where a leaf clock buffer at the end of a rail read 7 mV above the M6 strap below it. M5 is therefore at 2.7 um, which gives each channel two straps of each net, and M6 and M7 are at 4.32 um and 5.4 um, which shortens the horizontal path to the M7 straps and the vertical one to M8. Run 008 records the drop of each of these steps. The platform gives M8 and M9 no resistance, so a session that analyses the drop sets 8.4e-3 and 8.9e-3 ohm a square with ``set_layer_rc``.
+cut spacing rules there. The capture leg carries the densest current, from the 16 two-clock macros. The whole sign-off's ir check of run 006 read 5.6% on both rails there with the first grid (M6 at 10.8 um, M8 and M9 at 10 um, widened by a second shape over the capture leg), and layer by layer the drop lay in the straps, not the vias: about 20 mV from the feed points through M9, 7 mV from M9 to M7, 11 mV from M7 to M6 and 12 mV along the M5 macro grid. For run 007, M6 went to half its first pitch (5.4 um), M8 to its maximum width of 2.0 um on a 6 um pitch (the 1.0 um spacing that wide M8 needs), and M9 to 3.9 um, all drawn by pdngen so that the vias fill the whole overlaps. The M9 strap centres did not move, so the feed points are the same. On this grid the check of run 007 read 2.70% (VDD) and 3.26% (VSS), with 9.12 mW a capture macro. The VSS maximum lay in the top rows of the channels between the capture macros, whose rails reach M6 only through the single M5 strap of the channel and its via stack of two or three cuts a level, where a leaf clock buffer at the end of a rail read 7 mV above the M6 strap below it. M5 is therefore at 2.7 um, which gives each channel two straps of each net, and M6 and M7 are at 4.32 um and 5.4 um, which shortens the horizontal path to the M7 straps and the vertical one to M8. Run 008 records the drop of each of these steps. The platform gives M8 and M9 no resistance, so a session that analyses the drop sets 8.4e-3 and 8.9e-3 ohm a square with ``set_layer_rc``.
 
 Bumps
 -----

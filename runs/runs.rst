@@ -78,3 +78,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,930
+   * - :doc:`008_grid_channels`
+     - 65e8e9f (frozen)
+     - whole sign-off, ``make signoff`` in a clean clone (commit ae3d4fe)
+     - +24.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,915

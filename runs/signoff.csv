@@ -1,16 +1,16 @@
 name,figure,value
 asv_top,bench_fill_cycles,13
 asv_top,bench_pass_cycles,1037
-asv_top,cell_area_um2,12929.9
+asv_top,cell_area_um2,12915.4
 asv_top,core_area_um2,42391.7
 asv_top,die_area_um2,43350
 asv_top,excepted_endpoints,1744
 asv_top,exceptions,32
-asv_top,hold_slack_ns,0.003777
+asv_top,hold_slack_ns,0.005242
 asv_top,max_delays_ns,8.36
 asv_top,period_ns,0.7407
-asv_top,power_mw,211.221
-asv_top,setup_slack_ns,0.021909
+asv_top,power_mw,211.281
+asv_top,setup_slack_ns,0.024876
 asv_top,synth_cells,81146
 asv_top,timed_endpoints,56970
-asv_top,wire_length_um,503329
+asv_top,wire_length_um,504248

@@ -4,33 +4,35 @@ Arnica-ASV is the margin-driven adaptation supervisor of a 112G PAM4 receiver la
 
 ![routed asv_top](doc/images/layout.png)
 
-The picture is the routed layout of run 007: the capture leg with its eight facing macro pairs at the top left, the four replica regions along the bottom leg from the corner, and the trial-log macros with the search controller, SER estimator and AHB slave at the far end.
+The picture is the routed layout of run 008: the capture leg with its eight facing macro pairs at the top left, the four replica regions along the bottom leg from the corner, and the trial-log macros with the search controller, SER estimator and AHB slave at the far end.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of commit 348105f (run 007) passed 27 checks and failed one, the static IR drop on VSS (3.26% against 3%), which stands in signoff/pending with its figure and cause: the locked macro power is added to what the fake macros' Liberty views give, so the analysis carries three times the macro current that the specification asks it to assume (9.12 mW a capture macro against 3 mW). VDD passes at 2.70%. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The project's own checks (scan shift, clock report, cell mix, floorplan, X check) pass on that layout. The RTL is frozen.
+The block is **signed off**. `make signoff`, run in a clean clone of commit ae3d4fe (run 008), rebuilt synthesis, the layout, the GDS and the views and gave SIGNOFF PASS with 28 checks passed, and the project's own checks (scan shift, clock report, cell mix, floorplan check, X check) passed on the same layout. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The RTL is frozen.
 
-Figures come from the whole sign-off of commit 348105f (run 007) and the project's scripts on the same layout; each run is recorded in runs/.
+Two points stay open. The locked macro power of the IR analysis is added to what the fake macros' Liberty views give, so the analysis carries 9.12 mW a capture macro against the 3 mW of the specification; the drop passes even so. The locked cell limit is written as a ceiling, but the size check reads it as the planned size (signoff/pending, row cells_limit). Figures on paths through the SRAMs, hold buffers and the skew schedule rest on the abstract SRAM views and are estimates.
+
+Figures come from run 008 (commit ae3d4fe) and the project's scripts on the same layout; each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, both modes, SS/TT/FF | not negative | +21.9 ps (func, SS) | sign-off slack |
-| hold slack, both modes, SS/TT/FF | not negative | +3.8 ps (func, FF) | sign-off slack |
+| setup slack, both modes, SS/TT/FF | not negative | +24.9 ps (func, SS) | sign-off slack |
+| hold slack, both modes, SS/TT/FF | not negative | +5.2 ps (func, FF) | sign-off slack |
 | bench pass cycles | at most 1,038 | 1,037 | bench, test=workload |
 | bench fill cycles | at most 14 | 13 | bench, test=workload |
-| core_clk insertion delay | at most 380 ps at SS | 322.4 ps | scripts/clock_report.py |
-| skew among unscheduled sinks | 60 ps | core_clk 13.7, cap_clk 12.4, hclk 3.9 ps | scripts/clock_report.py |
-| scheduled offsets | within 15 ps of plan after routing | read +6.9, write +10.4, trial log -2.5 ps | scripts/clock_report.py (doc/clocking.rst) |
-| hold buffers | at most 6% of cell area | 0.97% (estimate: abstract SRAM views) | scripts/cell_mix.py |
+| core_clk insertion delay | at most 380 ps at SS | 324.8 ps | scripts/clock_report.py |
+| skew among unscheduled sinks | 60 ps | core_clk 11.0, cap_clk 16.9, hclk 4.9 ps | scripts/clock_report.py |
+| scheduled offsets | within 15 ps of plan after routing | read +5.5, write +9.1, trial log -2.8 ps | scripts/clock_report.py (doc/clocking.rst) |
+| hold buffers | at most 6% of cell area | 1.01% (estimate: abstract SRAM views) | scripts/cell_mix.py |
 | SLVT cells | at most 25% | 0% | scripts/cell_mix.py |
 | utilization after placement (start 62%) | at most 70% placed | capture leg 63.0%, replica leg 64.7%, L 64.2% | scripts/check_floorplan.py |
-| static IR drop | at most 3% per rail | VDD 2.70%, VSS 3.26%, open | sign-off ir, signoff/pending |
+| static IR drop | at most 3% per rail | VDD 2.00%, VSS 2.32% | sign-off ir |
 | router and DRC markers | none | 0 and 0 | sign-off routing, drc |
 | scan chains | 8, shifted through | 8 of 8 pass, 13,401 flops | scripts/scan_shift.py |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | synthesized cells | planned 75,000 | 81,146 | sign-off size |
-| placed cells, cell area | about 85,000 | 88,265, 12,930 um2 | sign-off placement |
+| placed cells, cell area | about 85,000 | 87,995, 12,915 um2 | sign-off placement |
 
 ## RTL freeze
 
@@ -54,7 +56,7 @@ The project needs the machine's `signoff` command (the sign-off), Verilator, Ope
 | `make cases` | rebuilds tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes |
 | `make views` | the hand-off views (doc/integration.rst) |
-| `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check) |
+| `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check); about an hour from a clean checkout with THREADS=8, and SIGNOFF_FLAGS passes options such as `--record` to the sign-off |
 
 ## Documents
 

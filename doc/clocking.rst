@@ -74,7 +74,7 @@ Measured
 
 scripts/clock_report.py reads each sink's clock arrival at both corners and in both modes from the routed database with the extracted SPEF, and writes the table below to ``build/layout/clock_report.rst``. Latency is the mean of the early and late arrival, which takes out the symmetric OCV derate, and insertion delay is the latest such latency. Clock-gate clock pins are nodes of the tree, so they are not counted in the skew.
 
-.. list-table:: routed layout at SS, func mode (shift gives the same); run 006
+.. list-table:: routed layout at SS, func mode (shift gives the same); run 008
    :header-rows: 1
 
    * - figure
@@ -82,24 +82,24 @@ scripts/clock_report.py reads each sink's clock arrival at both corners and in b
      - measured
    * - core_clk insertion delay
      - 380 ps
-     - 310.9 ps
+     - 324.8 ps
    * - core_clk skew among unscheduled sinks
      - 60 ps
-     - 12.6 ps
+     - 11.0 ps
    * - cap_clk skew
      - 60 ps
-     - 11.8 ps
+     - 16.9 ps
    * - hclk skew
      - 60 ps
-     - 4.4 ps
+     - 4.9 ps
    * - capture read offset, plan -80 ps
      - within 15 ps
-     - -71.5 ps (+8.5)
+     - -74.5 ps (+5.5)
    * - capture write offset, plan -80 ps
      - within 15 ps
-     - -68.6 ps (+11.4)
+     - -70.9 ps (+9.1)
    * - trial log offset, plan -60 ps
      - within 15 ps
-     - -62.0 ps (-2.0)
+     - -62.8 ps (-2.8)
 
-At FF the offsets are -40.5, -29.9 and -30.1 ps, and hold there is repaired against them.
+At FF the offsets are -42.3, -30.1 and -30.0 ps, and hold there is repaired against them.

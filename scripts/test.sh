@@ -29,7 +29,11 @@ check floorplan python3 scripts/check_floorplan.py build/layout/2_place.def
 check routing make route
 check router-markers python3 scripts/route_markers.py build/layout/4_route_summary.rpt
 check final make final
-check routed signoff run signoff/asv_top.toml --only placement,macros,grid,routing,constrained,exceptions,sdc,slack --out build/ci/routed
+
+# Unconstrained endpoints and constraints that match nothing are judged on the placed
+# netlist by the early run. On the routed design the same audit takes over half an hour,
+# so it is left to the whole sign-off.
+check routed signoff run signoff/asv_top.toml --only placement,macros,grid,routing,slack --out build/ci/routed
 check equivalence make equivalence EQUIVALENCE_NETLIST=build/layout/5_final.v
 
 if [ -n "$failures" ]; then

@@ -52,7 +52,7 @@ The project needs the machine's `signoff` command (the sign-off), Verilator, Ope
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (.ci/run): cases against the model, the function sign-off with coverage and mutants, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF, the floorplan check, the router's marker count, the layout and timing checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
+| `make test` | the checks that CI runs (.ci/run): cases against the model, the function sign-off with coverage and mutants, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
 | `make cases` | rebuilds tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes |
 | `make views` | the hand-off views (doc/integration.rst) |

@@ -98,7 +98,7 @@ Minor findings
      - Corrected in the plan.
      - none needed
    * - A flat run of about 80,000 instances may not reach detailed routing within CI's aim of 30 minutes.
-     - Measured: the whole of CI (.ci/run in a fresh clone with an empty HOME, 8 threads), function checks with coverage and mutants, the flow through detailed routing and the final stage, the layout and timing checks of the routed design and the equivalence proof, took 27 minutes on commit 261824c and 54 minutes on commit 6edc221, in which the routed design's constraint checks (constrained, exceptions and sdc of the sign-off) took 35 minutes. The cause of that change was not found. From commit 90daa27 on, CI judges those three on the placed netlist in its early run only, and the whole sign-off judges them on the routed design.
+     - Measured: the whole of CI (.ci/run in a fresh clone with an empty HOME, 8 threads), function checks with coverage and mutants, the flow through detailed routing and the final stage, the layout and timing checks of the routed design and the equivalence proof, took 27 minutes on commit 261824c and 54 minutes on commit 6edc221, in which the routed design's constraint checks (constrained, exceptions and sdc of the sign-off) took 35 minutes. The cause of that change was not found. From commit 90daa27 on, CI judges those three on the placed netlist in its early run only, and the whole sign-off judges them on the routed design. CI then took 34 minutes on commit 7f70912, 11 checks passed.
      - .ci/run
 
 Second review

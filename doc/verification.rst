@@ -212,4 +212,6 @@ asv_top is one flat level, so the flat timing across a hierarchy that the requir
 
 Each was seen to fail on a bad input: the scan check on netlist copies with a chain link cut, two flops swapped, a flop moved to another clock and a chain ending on a first stage; the clock report on a changed plan, a 300 ps limit, a missing SPEF, a clock net left out of the SPEF and an unreadable arrival; the floorplan check on the notch pins before its set-back rule; the marker check on a count of 3, an unparsed line and a missing file; the cell mix on a hold limit of 0.5%.
 
+The specification's size, about 85,000 placed instances, is read from the sign-off's placement figure (87,995 placed cells in run 008). The size check's bound is wide: it reads the locked cells = 150000, a ceiling of twice the planned 75,000 synthesized cells, as a planned size and allows 1.5 times it.
+
 The scan shift simulation runs the cell models without delays, so it shows the chains' connection and polarity but not shift timing. Shift-mode setup and hold are judged by the sign-off's slack check on the routed layout with the shift mode's constraints. The X check is a short four-state simulation of the RTL from reset, not of the netlist.

@@ -88,3 +88,9 @@ max = 1038
 [[goal]]
 figure = "bench_fill_cycles"
 max = 14
+
+# outline frozen with the RTL: a 255 um x 170 um bounding box less the 151 um x 80 um notch,
+# an L of 31,270 um2 that the contents fill to 62% at the start
+[[goal]]
+figure = "die_area_um2"
+max = 43350

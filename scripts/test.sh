@@ -2,42 +2,102 @@
 # the checks that CI runs on every landing
 set -u
 cd "$(dirname "$0")/.."
+
+# thread counts are pinned, because the flow repeats exactly only at a fixed count.
+# The function checks run beside synthesis and placement, and the early run beside
+# routing, so the routed checks start as soon as the final stage is written.
+flow_threads=8
+side_jobs=4
+routed_jobs=8
+
+logs=build/ci/logs
+rm -rf "$logs"
+mkdir -p "$logs"
+order="cases function synthesis placement floorplan early routing router-markers final routed equivalence"
+
+run() {
+    local name=$1
+    shift
+    local begin
+    begin=$(date +%s)
+    "$@" > "$logs/$name.log" 2>&1
+    local status=$?
+    echo "$status $(( $(date +%s) - begin ))" > "$logs/$name.result"
+    return $status
+}
+
+# a check whose input was not built fails, with the reason in its log
+not_run() {
+    local reason=$1
+    shift
+    for name in "$@"; do
+        echo "not run: $reason" > "$logs/$name.log"
+        echo "1 0" > "$logs/$name.result"
+    done
+}
+
+layout_checks() {
+    if ! run synthesis make synth THREADS=$flow_threads; then
+        not_run "synthesis failed" placement floorplan early routing router-markers final routed equivalence
+        return
+    fi
+    if ! run placement make place THREADS=$flow_threads; then
+        not_run "placement failed" floorplan early routing router-markers final routed equivalence
+        return
+    fi
+
+    run floorplan python3 scripts/check_floorplan.py build/layout/2_place.def &
+    run early signoff run signoff/asv_top.toml --early build/layout/2_place.def -j $side_jobs --out build/ci/early &
+
+    if ! run routing make route THREADS=$flow_threads; then
+        not_run "routing failed" router-markers final routed equivalence
+        wait
+        return
+    fi
+    run router-markers python3 scripts/route_markers.py build/layout/4_route_summary.rpt
+    if ! run final make final THREADS=$flow_threads; then
+        not_run "the final stage failed" routed equivalence
+        wait
+        return
+    fi
+
+    # Unconstrained endpoints and constraints that match nothing are judged on the placed
+    # netlist by the early run. On the routed design the same audit takes over half an hour,
+    # so it is left to the whole sign-off.
+    run routed signoff run signoff/asv_top.toml --only placement,macros,grid,routing,slack -j $routed_jobs --out build/ci/routed &
+    run equivalence make equivalence EQUIVALENCE_NETLIST=build/layout/5_final.v &
+    wait
+}
+
+begin=$(date +%s)
+run cases python3 model/make_cases.py --check &
+run function signoff run signoff/asv_top.toml --only lock,design,bench,coverage,mutants -j $side_jobs --out build/ci/function &
+layout_checks &
+wait
+
 passed=0
 failed=0
 failures=""
-
-check() {
-    local name=$1
-    shift
+for name in $order; do
     echo "=== $name"
-    if "$@"; then
+    cat "$logs/$name.log" 2>/dev/null || echo "no log"
+    if read -r status seconds < "$logs/$name.result" 2>/dev/null && [ "$status" = 0 ]; then
         passed=$((passed + 1))
-        echo "=== $name passed"
+        echo "=== $name passed in $seconds s"
     else
         failed=$((failed + 1))
         failures="$failures $name"
         echo "=== $name FAILED"
     fi
-}
+done
 
-check cases python3 model/make_cases.py --check
-check function signoff run signoff/asv_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-check synthesis make synth
-check placement make place
-check early signoff run signoff/asv_top.toml --early build/layout/2_place.def --out build/ci/early
-check floorplan python3 scripts/check_floorplan.py build/layout/2_place.def
-check routing make route
-check router-markers python3 scripts/route_markers.py build/layout/4_route_summary.rpt
-check final make final
-
-# Unconstrained endpoints and constraints that match nothing are judged on the placed
-# netlist by the early run. On the routed design the same audit takes over half an hour,
-# so it is left to the whole sign-off.
-check routed signoff run signoff/asv_top.toml --only placement,macros,grid,routing,slack --out build/ci/routed
-check equivalence make equivalence EQUIVALENCE_NETLIST=build/layout/5_final.v
-
+for name in $order; do
+    if read -r status seconds < "$logs/$name.result" 2>/dev/null; then
+        printf '%-16s %6s s  exit %s\n' "$name" "$seconds" "$status"
+    fi
+done
 if [ -n "$failures" ]; then
     echo "failed:$failures"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(( $(date +%s) - begin )) s"
 [ "$failed" -eq 0 ]

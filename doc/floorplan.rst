@@ -191,9 +191,9 @@ across that gap. No signal pin or wire is above M7.
      - 2
      - eastward: ``core_clk``, ``core_rst_n``
 
-The capture pins are 0.15 um apart, all on M6. The capture controls stand between
+The capture pins are all on M6, on tracks 0.128 um and 0.192 um apart (0.15 um on average). The capture controls stand between
 the halves of the data bus, so ``cap_clk`` enters mid-edge. ``1_floorplan_pins.rpt`` lists every pin
-with its layer and centre, edge by edge, and is the pin order handed to the DSP owner.
+with its layer and centre, edge by edge. The pin order handed to the DSP owner is the table in :doc:`Integration notes <integration>`, section Pin order.
 
 Power grid
 ----------
@@ -278,6 +278,10 @@ another interpreter.
    * - pins
      - every port on its edge and span, on the edge's layers, buses in bit order, notch pins
        set back by 0.1 um
+   * - pin table
+     - the pins of the notch edges and the far edge equal to the pin order of
+       :doc:`Integration notes <integration>`, section Pin order, in name, edge, layer, centre
+       and order
    * - macros
      - 16 capture macros in the capture leg and 4 trial-log macros in the replica leg,
        each pair facing with its channel

@@ -164,7 +164,7 @@ Clocks and modes
 
 In mode ``shift`` the same three clocks run at 5,000 ps, scan_en and scan_mode are held at 1, and the chains are stitched within each clock domain, so no lock-up latch is needed. Mode ``func`` holds both at 0.
 
-Every flip-flop resets synchronously or not at all, because ASAP7's scan flip-flops have no asynchronous reset. core_rst_n and cap_rst_n pass through a two-flop synchronizer on both edges, so a whole domain enters and leaves reset on one edge and no stray macro write can occur. hresetn is released in step with hclk, as AMBA requires, but may assert at any time. The AHB slave's reset is hresetn OR its two-flop synchronized copy (both active low), so that the whole hclk domain enters reset on one edge while the release stays immediate and the first transfer after it is taken. Each reset's state is also synchronized into the other domains. What each reset does alone is given in :doc:`interface`.
+Every flip-flop resets synchronously or not at all, because ASAP7's scan flip-flops have no asynchronous reset. core_rst_n and cap_rst_n pass through a two-flop synchronizer on both edges, so a whole domain enters and leaves reset on one edge and no stray macro write can occur. hresetn is released in step with hclk, as AMBA requires, but may assert at any time. The AHB slave's reset is hresetn OR its two-flop synchronized copy (both active low), so that the whole hclk domain enters reset on one edge while the release stays immediate and the first transfer after it is taken. The capture reset is synchronized into the core and hclk domains, the core reset into hclk and hresetn into the core. The capture domain learns of the other resets only through the arm level. What each reset does alone is given in :doc:`interface`.
 
 Crossings
 ---------

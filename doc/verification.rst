@@ -202,7 +202,7 @@ asv_top is one flat level, so the flat timing across a hierarchy that the requir
      - over 6% of standard-cell area or over 25% of cells
    * - floorplan and scan targets
      - ``scripts/check_floorplan.py DEF``
-     - any of its 22 figures (doc/floorplan.rst)
+     - any of its 23 figures (:doc:`Floorplan <floorplan>`, section Checks)
    * - no control output unknown after reset
      - ``scripts/x_check.py``
      - an unknown hreadyout, hresp, coef_valid, coef_data while valid, or hrdata on a read
@@ -210,7 +210,7 @@ asv_top is one flat level, so the flat timing across a hierarchy that the requir
      - ``scripts/route_markers.py``
      - a marker that signoff/pending does not list, or an unreadable count
 
-Each was seen to fail on a bad input: the scan check on netlist copies with a chain link cut, two flops swapped, a flop moved to another clock and a chain ending on a first stage; the clock report on a changed plan, a 300 ps limit, a missing SPEF, a clock net left out of the SPEF and an unreadable arrival; the floorplan check on the notch pins before its set-back rule; the marker check on a count of 3, an unparsed line and a missing file; the cell mix on a hold limit of 0.5%.
+Each was seen to fail on a bad input: the scan check on netlist copies with a chain link cut, two flops swapped, a flop moved to another clock and a chain ending on a first stage; the clock report on a changed plan, a 300 ps limit, a missing SPEF, a clock net left out of the SPEF and an unreadable arrival; the floorplan check on the notch pins before its set-back rule, and its pin-table figure on copies of the table with one pin moved and one removed, with another pin added, with two rows swapped, with a pin on another layer, with an unparsed line and without its first line, and on a missing table; the marker check on a count of 3, an unparsed line and a missing file; the cell mix on a hold limit of 0.5%.
 
 The specification's size, about 85,000 placed instances, is read from the sign-off's placement figure (87,995 placed cells in run 008). The size check's bound is wide: it reads the locked cells = 150000, a ceiling of twice the planned 75,000 synthesized cells, as a planned size and allows 1.5 times it.
 

@@ -11,6 +11,9 @@ except ImportError:
     # the database modules exist only inside OpenROAD's own interpreter
     os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pin_table
+
 LEFS = [
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
@@ -238,6 +241,53 @@ def check_pins(block, settings, report, dbu, notch):
                       not out_of_order)
 
 
+def check_pin_table(block, settings, report, dbu, table_path):
+    try:
+        table = pin_table.read_table(table_path)
+    except (OSError, ValueError) as error:
+        report.figure("pin table", f"unreadable: {error}", False)
+        return
+    lines = pin_table.edge_lines(number(settings, "capture_width"), number(settings, "replica_height"),
+                                 number(settings, "replica_width"), number(settings, "die_height"))
+    placed = []
+    odd = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if len(boxes) != 1:
+            odd.append(bterm.getName())
+            continue
+        box = boxes[0]
+        bounds = (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+        edge = pin_table.edge_of(lines, bounds)
+        if edge is not None:
+            placed.append((edge, bterm.getName(), box.getTechLayer().getName(),
+                           (bounds[0] + bounds[2]) / 2, (bounds[1] + bounds[3]) / 2))
+    placed = pin_table.ordered(lines, placed)
+
+    # a centre is written to 1 nm, so half a database unit is the most it can be off
+    wanted = {row[1]: row for row in table}
+    found = {row[1]: row for row in placed}
+    doubled = len(table) - len(wanted)
+    missing = [pin for pin in wanted if pin not in found]
+    extra = [pin for pin in found if pin not in wanted]
+    common = [pin for pin in wanted if pin in found]
+    moved = [pin for pin in common if wanted[pin][0] != found[pin][0]
+             or abs(wanted[pin][3] - found[pin][3]) > 0.0005 + 1e-9
+             or abs(wanted[pin][4] - found[pin][4]) > 0.0005 + 1e-9]
+    layered = [pin for pin in common if wanted[pin][2] != found[pin][2]]
+    table_order = [row[1] for row in table if row[1] in found]
+    layout_order = [row[1] for row in placed if row[1] in wanted]
+    reordered = sum(1 for first, second in zip(table_order, layout_order) if first != second)
+    faults = missing + extra + moved + layered + odd
+    repeated = f" {doubled} repeated" if doubled else ""
+    report.figure("pin table",
+                  f"{len(placed)} placed, {len(table)} listed, {len(missing)} missing {len(extra)} extra "
+                  f"{len(moved)} moved {len(layered)} layer {reordered} order{repeated} {' '.join(faults[:2])}",
+                  not faults and not doubled and not reordered and len(table_order) == len(layout_order))
+
+
 def bracket_indexes(name):
     return [int(index) for index in re.findall(r"\[(\d+)\\?\]", name)]
 
@@ -394,6 +444,7 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan targets of asv_top")
     parser.add_argument("layout", help="placed DEF or OpenROAD .odb")
     parser.add_argument("--settings", default=os.path.join(here, "..", "flow", "floorplan_settings.tcl"))
+    parser.add_argument("--pin-table", default=os.path.join(here, "..", "doc", "dsp_pins.rst"))
     arguments = parser.parse_args()
 
     settings = read_settings(os.path.abspath(arguments.settings))
@@ -405,6 +456,7 @@ def main():
     notch = check_outline(block, settings, report, dbu)
     check_utilization(block, settings, report, dbu, notch)
     check_pins(block, settings, report, dbu, notch)
+    check_pin_table(block, settings, report, dbu, os.path.abspath(arguments.pin_table))
     check_macros(block, settings, report, dbu)
     check_wires(block, settings, report)
     check_scan(block, report)

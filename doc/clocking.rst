@@ -12,7 +12,7 @@ Targets
    * - figure
      - limit
      - measured by
-   * - core_clk insertion delay at SS
+   * - core_clk insertion delay at SS, as the latest mean of early and late arrival and as the latest late arrival with the derate
      - 380 ps
      - scripts/clock_report.py
    * - skew among unscheduled sinks
@@ -24,6 +24,9 @@ Targets
    * - clock-pin slew at TT
      - 60 ps
      - sign-off clocks check
+   * - hold-buffer area
+     - 6% of standard-cell area
+     - scripts/cell_mix.py
 
 Skew schedule
 -------------
@@ -72,34 +75,179 @@ An earlier arrangement that hung sixteen read buffers straight on early tree net
 Measured
 --------
 
-scripts/clock_report.py reads each sink's clock arrival at both corners and in both modes from the routed database with the extracted SPEF, and writes the table below to ``build/layout/clock_report.rst``. Latency is the mean of the early and late arrival, which takes out the symmetric OCV derate, and insertion delay is the latest such latency. Clock-gate clock pins are nodes of the tree, so they are not counted in the skew.
+scripts/clock_report.py reads the rising clock arrival at every sink at both corners and in both modes from the routed database with the flow's extracted SPEF, and writes its tables to ``build/layout/clock_report.rst``. A sink's latency is the mean of its early and late arrival, which takes out the symmetric OCV derate. Every macro clock pin belongs to a scheduled group, so the unscheduled sinks are the register clock pins. Clock-gate clock pins are nodes of the tree and are left out of the skew. A group's planned latency is the mean latency of the unscheduled sinks of its clock plus the planned offset, and its achieved latency is the mean latency of the group's own sinks.
 
-.. list-table:: routed layout at SS, func mode (shift gives the same); run 008
+The figures below are from run 008 in the func mode. The shift mode gives the same figures. Latencies at the macro clock pins rest on the macros' abstract views, so the group figures are estimates. The plan is made at SS, and the FF columns are for information.
+
+.. list-table:: Scheduled sink groups after routing, run 008, latency in ps (estimate)
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - unscheduled mean, SS
+     - planned offset
+     - planned latency, SS
+     - achieved latency, SS
+     - error, SS
+     - unscheduled mean, FF
+     - achieved latency, FF
+     - achieved offset, FF
+   * - capture read
+     - rclk of 16 capture macros
+     - 318.9 (core_clk)
+     - -80
+     - 238.9
+     - 244.3
+     - +5.5
+     - 177.6
+     - 135.3
+     - -42.3
+   * - capture write
+     - wclk of 16 capture macros
+     - 219.0 (cap_clk)
+     - -80
+     - 139.0
+     - 148.2
+     - +9.1
+     - 105.5
+     - 75.5
+     - -30.1
+   * - trial log
+     - clk of 4 trial-log macros
+     - 318.9 (core_clk)
+     - -60
+     - 258.9
+     - 256.0
+     - -2.8
+     - 177.6
+     - 147.6
+     - -30.0
+
+The core_clk insertion delay is given in two ways, and both are held to the 380 ps limit at SS. The latest mean of early and late arrival is the latency of the tree itself. The latest late arrival with the derate is the clock arrival that setup timing uses at a launching register.
+
+.. list-table:: core_clk insertion delay, run 008, in ps
+   :header-rows: 1
+
+   * - measure
+     - SS
+     - FF
+   * - latest mean of early and late arrival
+     - 324.8
+     - 185.2
+   * - latest late arrival with the derate
+     - 347.5
+     - 197.4
+   * - mean of the unscheduled sinks
+     - 318.9
+     - 177.6
+
+.. list-table:: Skew among unscheduled sinks, run 008, in ps
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS
+     - FF
+   * - core_clk
+     - 12,421
+     - 11.0
+     - 12.8
+   * - cap_clk
+     - 539
+     - 16.9
+     - 10.2
+   * - hclk
+     - 441
+     - 4.9
+     - 3.7
+
+Skew in the sign-off's figures
+------------------------------
+
+The sign-off records a clock skew of its own (``clock_skew_ns``), 16.5 ps in run 008 and 51.1 ps in run 005, beside the report's 11.0 ps on core_clk in run 008. To find the difference, ``make skew-study`` (scripts/skew_study.tcl and scripts/skew_study.py) on run 008's routed database read the rising arrival at every sink at both corners, with the derate and with every derate set to 1, once with the flow's SPEF and once with the sign-off's own extraction of the same layout.
+
+The sign-off's SS timing report lists one arrival for each of 13,401 clock pins, which are exactly the register clock pins and so the report's unscheduled sinks, without clock-gate or macro clock pins. Each of these arrivals lies within 0.2 ps of the session's mean of early and late arrival with the derate and the sign-off's extraction, and 8 to 24 ps below the late arrival alone. The sign-off's latency figure (316.9 ps at SS) is the mean of the core_clk arrivals, whereas the report's insertion delay is the latest.
+
+.. list-table:: Spread of clock arrival at SS, run 008, in ps
+   :header-rows: 1
+
+   * - sinks and arrival
+     - core_clk
+     - cap_clk
+     - hclk
+   * - registers, mean of early and late, flow's SPEF (the report)
+     - 11.0
+     - 16.9
+     - 4.9
+   * - registers, mean of early and late, sign-off's extraction
+     - 12.2
+     - 16.5
+     - 4.8
+   * - the sign-off's own arrival list
+     - 12.3
+     - 16.5
+     - 4.8
+   * - registers, without the derate, flow's SPEF
+     - 11.1
+     - 16.9
+     - 4.9
+   * - registers, late arrival alone, flow's SPEF
+     - 13.4
+     - 18.0
+     - 4.8
+   * - registers, early arrival alone, flow's SPEF
+     - 13.0
+     - 15.9
+     - 5.0
+   * - latest late arrival minus earliest early arrival, flow's SPEF
+     - 55.8
+     - 52.0
+     - 23.1
+   * - registers and clock-gate pins, flow's SPEF
+     - 159.2
+     - no gates
+     - no gates
+   * - registers and the scheduled macro pins, flow's SPEF
+     - 83.2
+     - 90.5
+     - no macros
+
+At FF the sign-off's list gives 13.8, 10.1 and 3.6 ps against the report's 12.8, 10.2 and 3.7 ps.
+
+The sign-off's figure is therefore the largest of the three clocks' spreads, measured as the report measures it, and in run 008 it belongs to cap_clk, not core_clk. Neither the derate nor the choice of sinks makes a difference, because both take the same sinks and cancel the derate in the same way. The remaining gap is the extraction, which moves the core_clk spread by 1.2 ps and the cap_clk spread by 0.4 ps. The 60 ps target of the specification applies to each clock at SS and is checked by the clock report. The sign-off's clocks check sets no limit on this figure, and its limits there are on port-register skew and clock-pin slew. Read as the latest late arrival at one register minus the earliest early arrival at another, core_clk gives 55.8 ps. That puts the full derate on both clock paths, common trunk included, so it overstates the skew of the tree, and it is still within 60 ps.
+
+Run 005's build no longer exists, so its figures can't be measured again. The run record "005: first whole sign-off" gives 51.1 ps of skew and 248.3 ps of latency from the clocks check, and the record "006: port buffers, trees without regions" gives the report's figures on the same layout: core_clk 48.5 ps, hclk 27.8 ps and cap_clk 10.6 ps of skew, 277.8 ps of insertion delay. If the clocks check measured as it did in run 008, 51.1 ps is the core_clk spread with the sign-off's extraction, 2.6 ps above the report's, and 248.3 ps is the mean core_clk arrival rather than the latest. Which clock stood behind 51.1 ps, and whether the check measured in the same way, can't be confirmed from the records.
+
+Hold buffers
+------------
+
+Hold repair runs after the tree (5 ps margin) and after global routing (3 ps margin). scripts/cell_mix.py counts every instance whose name begins with ``hold`` as a hold buffer, because that is the name the repair step gives the buffers it inserts, and it fails when such an instance is not a buffer. The rule rests on the name alone. A hold buffer that a later step removes or renames is lost, a buffer that setup repair or rebuffering leaves on a hold path is not counted, and hold slack gained by the skew schedule or by sizing does not show. In run 008 the repair logs report 1,679 inserted buffers (72 and 1,063 after the tree, 1 and 543 after global routing) and the final DEF holds 1,678 named ``hold``, so one was lost on the way, and which one is not known.
+
+The script then traces each hold buffer through buffers alone in the final DEF, forward to the macro data pins that it delays and backward to a macro output that launches its path. A logic cell ends the trace, so a hold buffer in front of a register on a path that a macro launched through logic counts as register to register. A hold buffer that reaches a macro pin of no sink group (a clock pin, for example) fails the check.
+
+.. list-table:: Hold buffers in the final DEF, run 008 (estimate)
    :header-rows: 1
 
    * - figure
-     - limit
      - measured
-   * - core_clk insertion delay
-     - 380 ps
-     - 324.8 ps
-   * - core_clk skew among unscheduled sinks
-     - 60 ps
-     - 11.0 ps
-   * - cap_clk skew
-     - 60 ps
-     - 16.9 ps
-   * - hclk skew
-     - 60 ps
-     - 4.9 ps
-   * - capture read offset, plan -80 ps
-     - within 15 ps
-     - -74.5 ps (+5.5)
-   * - capture write offset, plan -80 ps
-     - within 15 ps
-     - -70.9 ps (+9.1)
-   * - trial log offset, plan -60 ps
-     - within 15 ps
-     - -62.8 ps (-2.8)
+     - limit
+   * - hold buffers
+     - 1,678 (1,413 BUFx2 and 265 BUFx4, regular threshold)
+     -
+   * - hold-buffer area
+     - 130.1 um2, 1.01% of 12,915.4 um2 of standard cells
+     - 6%
+   * - before capture write pins (wen, waddr, wdata, wmask)
+     - 29 buffers, 2.3 um2, in front of 20 wdata pins
+     -
+   * - before capture read pins (raddr, ren)
+     - none
+     -
+   * - before trial-log pins (addr, ce, we, wd)
+     - none
+     -
+   * - after macro outputs
+     - none
+     -
 
-At FF the offsets are -42.3, -30.1 and -30.0 ps, and hold there is repaired against them.
+Every figure in this table is an estimate. The counts at the macros rest on the hold times of the macros' typical-only timing views, which carry a 10% derate, and on the latency at their clock pins, which also comes from the abstract views. The other 1,649 buffers were inserted on paths timed with the standard-cell views, but the trace stops at logic, so some of them may sit on paths that a macro launches. The total and its share of the area are estimates for that reason.

@@ -8,8 +8,27 @@ import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)")
+BUFFER = re.compile(r"^(BUF|HB)")
+BUS_INDEX = re.compile(r"\\?\[[0-9]+\\?\]$")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SLVT_LIMIT = 25.0
 HOLD_LIMIT = 6.0
+
+# macro data pins by sink group, and the macro outputs that a hold path can start from
+MACRO_INPUTS = {
+    ("fakeregfile_128x64", "wen_in"): "capture write",
+    ("fakeregfile_128x64", "waddr_in"): "capture write",
+    ("fakeregfile_128x64", "wdata_in"): "capture write",
+    ("fakeregfile_128x64", "wmask_in"): "capture write",
+    ("fakeregfile_128x64", "raddr_in"): "capture read",
+    ("fakeregfile_128x64", "ren_in"): "capture read",
+    ("fakeram_256x64", "addr_in"): "trial log",
+    ("fakeram_256x64", "ce_in"): "trial log",
+    ("fakeram_256x64", "we_in"): "trial log",
+    ("fakeram_256x64", "wd_in"): "trial log",
+}
+MACRO_GROUPS = ("capture write", "capture read", "trial log")
+MACRO_OUTPUTS = {("fakeregfile_128x64", "rdata_out"), ("fakeram_256x64", "rd_out")}
 
 
 class CellMixError(Exception):
@@ -49,6 +68,92 @@ def components(path):
     raise CellMixError(f"{path}: no complete COMPONENTS section")
 
 
+# pin-to-net map of the NETS section, checked against its header like the components
+def connections(path):
+    declared = None
+    nets = {}
+    pin_net = {}
+    name = None
+    open_statement = False
+    with open(path) as handle:
+        for line in handle:
+            if declared is None:
+                if line.startswith("NETS"):
+                    declared = int(line.split()[1])
+                continue
+            if line.startswith("END NETS"):
+                if len(nets) != declared:
+                    raise CellMixError(f"{path}: {len(nets)} nets, the header says {declared}")
+                return nets, pin_net
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1]
+                nets[name] = []
+                open_statement = True
+                text = text[2 + len(name):]
+            if not open_statement:
+                continue
+            # routing follows the first option, and its points look like connections
+            for stop in ("+", ";"):
+                if stop in text:
+                    text = text[:text.index(stop)]
+                    open_statement = False
+            for instance, pin in CONNECTION.findall(text):
+                nets[name].append((instance, pin))
+                if instance != "PIN":
+                    pin_net[(instance, pin)] = name
+    raise CellMixError(f"{path}: no complete NETS section")
+
+
+def pin_base(pin):
+    return BUS_INDEX.sub("", pin)
+
+
+# Each hold buffer is traced through buffers alone: forward to the macro data pins it delays,
+# backward to a macro output that launches its path. Logic cells end the trace.
+def trace_hold_buffers(def_file, masters, hold_names):
+    nets, pin_net = connections(def_file)
+    reached = {}
+    launched = set()
+    for name in hold_names:
+        for pin in ("A", "Y"):
+            if (name, pin) not in pin_net:
+                raise CellMixError(f"hold buffer {name} has no net on pin {pin} in {def_file}")
+        pins = set()
+        seen = {name}
+        queue = [pin_net[(name, "Y")]]
+        while queue:
+            for instance, pin in nets[queue.pop()]:
+                master = masters.get(instance, "")
+                if instance == "PIN" or instance in seen:
+                    continue
+                if BUFFER.match(master) and pin == "A":
+                    seen.add(instance)
+                    if (instance, "Y") in pin_net:
+                        queue.append(pin_net[(instance, "Y")])
+                elif master.startswith("fake"):
+                    key = (master, pin_base(pin))
+                    if key not in MACRO_INPUTS:
+                        raise CellMixError(f"{name} reaches {instance}/{pin}, which has no sink group")
+                    pins.add((instance, pin, MACRO_INPUTS[key]))
+        reached[name] = pins
+        seen = {name}
+        net = pin_net[(name, "A")]
+        while net is not None:
+            driver = None
+            for instance, pin in nets[net]:
+                master = masters.get(instance, "")
+                if instance in seen:
+                    continue
+                if BUFFER.match(master) and pin == "Y":
+                    driver = instance
+                elif master.startswith("fake") and (master, pin_base(pin)) in MACRO_OUTPUTS:
+                    launched.add(name)
+            seen.add(driver)
+            net = pin_net.get((driver, "A")) if driver else None
+    return reached, launched
+
+
 def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT):
     if not os.path.isfile(def_file):
         raise CellMixError(f"missing file {def_file}")
@@ -58,7 +163,10 @@ def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT):
     area = 0.0
     hold_area = 0.0
     hold_count = 0
+    masters = {}
+    hold_names = []
     for name, master in components(def_file):
+        masters[name] = master
         if master.startswith("fake") or PHYSICAL.match(master):
             continue
         if master not in sizes:
@@ -68,10 +176,25 @@ def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT):
         if master.endswith("_SL"):
             slvt += 1
         if name.startswith("hold"):
+            if not BUFFER.match(master):
+                raise CellMixError(f"{name} is named as a hold buffer but is a {master}")
             hold_count += 1
             hold_area += sizes[master]
+            hold_names.append(name)
     if cells == 0:
         raise CellMixError(f"no standard cells in {def_file}")
+
+    reached, launched = trace_hold_buffers(def_file, masters, hold_names)
+    groups = {}
+    for group in MACRO_GROUPS:
+        members = [name for name in hold_names if any(entry[2] == group for entry in reached[name])]
+        pins = {(entry[0], entry[1]) for name in members for entry in reached[name] if entry[2] == group}
+        groups[group] = {
+            "count": len(members),
+            "area": sum(sizes[masters[name]] for name in members),
+            "pins": len(pins),
+        }
+    at_macros = [name for name in hold_names if reached[name] or name in launched]
     return {
         "def_file": str(def_file),
         "cells": cells,
@@ -83,6 +206,11 @@ def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT):
         "hold_area": hold_area,
         "hold_share": 100.0 * hold_area / area,
         "hold_limit": hold_limit,
+        "hold_groups": groups,
+        "hold_macro_inputs": sum(1 for name in hold_names if reached[name]),
+        "hold_macro_outputs": len(launched),
+        "hold_at_macros": len(at_macros),
+        "hold_at_macros_area": sum(sizes[masters[name]] for name in at_macros),
     }
 
 
@@ -100,7 +228,12 @@ def main():
     print(f"slvt cells {mix['slvt']} ({mix['slvt_share']:.2f}% of cells, limit {mix['slvt_limit']:g}%)")
     print(f"hold buffers {mix['hold_count']}, area {mix['hold_area']:.1f} um2 "
           f"({mix['hold_share']:.2f}% of standard-cell area, limit {mix['hold_limit']:g}%)")
-    print("both figures are estimates, because hold repair and the threshold-voltage choice rest on "
+    for group, row in mix["hold_groups"].items():
+        print(f"hold buffers before {group} pins {row['count']}, area {row['area']:.1f} um2, "
+              f"{row['pins']} pins delayed")
+    print(f"hold buffers before macro inputs {mix['hold_macro_inputs']}, after macro outputs "
+          f"{mix['hold_macro_outputs']}, either {mix['hold_at_macros']} ({mix['hold_at_macros_area']:.1f} um2)")
+    print("every figure is an estimate, because hold repair and the threshold-voltage choice rest on "
           "the abstract SRAM views")
     failed = mix["slvt_share"] > mix["slvt_limit"] or mix["hold_share"] > mix["hold_limit"]
     print("cell mix: " + ("MISS" if failed else "met"))

@@ -90,8 +90,10 @@ def read_sinks(path, stage, mode, corner):
             elif fields[0] == "sink" and len(fields) == 10 and fields[3] in KINDS:
                 number(fields[6])
                 number(fields[7])
-                sinks.append(Sink(fields[1], fields[2], fields[3], number(fields[4]), number(fields[5]),
-                                  fields[9]))
+                sink = Sink(fields[1], fields[2], fields[3], number(fields[4]), number(fields[5]), fields[9])
+                if sink.late < sink.early:
+                    raise ValueError("late arrival before early")
+                sinks.append(sink)
             elif fields[0] == "end" and len(fields) == 2:
                 count = int(fields[1])
             else:
@@ -163,12 +165,16 @@ def summarize(session):
             raise ReportError(f"{session.mode} {session.corner}: group {plan.group} has no sinks")
         if plan.clock not in clocks:
             raise ReportError(f"{session.mode} {session.corner}: no sinks of {plan.clock} for {plan.group}")
-        achieved = statistics.fmean(members) - clocks[plan.clock]["free_mean"]
+        free_mean = clocks[plan.clock]["free_mean"]
+        latency = statistics.fmean(members)
         groups.append({
             "plan": plan,
             "sinks": len(members),
-            "achieved": achieved,
-            "error": achieved - plan.offset,
+            "free_mean": free_mean,
+            "planned_latency": free_mean + plan.offset,
+            "latency": latency,
+            "achieved": latency - free_mean,
+            "error": latency - free_mean - plan.offset,
             "spread": max(members) - min(members),
         })
     return clocks, groups
@@ -181,17 +187,22 @@ def check(session, clocks, groups):
     misses = []
     if INSERTION_CLOCK not in clocks:
         misses.append(f"{where}: no sinks of {INSERTION_CLOCK}")
-    elif clocks[INSERTION_CLOCK]["maximum"] > INSERTION_LIMIT:
-        misses.append(f"{where}: {INSERTION_CLOCK} insertion delay {clocks[INSERTION_CLOCK]['maximum']:.1f} ps, "
-                      f"limit {INSERTION_LIMIT:g} ps")
+    else:
+        if clocks[INSERTION_CLOCK]["maximum"] > INSERTION_LIMIT:
+            misses.append(f"{where}: {INSERTION_CLOCK} insertion delay {clocks[INSERTION_CLOCK]['maximum']:.1f} ps "
+                          f"as the mean of early and late arrival, limit {INSERTION_LIMIT:g} ps")
+        if clocks[INSERTION_CLOCK]["late"] > INSERTION_LIMIT:
+            misses.append(f"{where}: {INSERTION_CLOCK} insertion delay {clocks[INSERTION_CLOCK]['late']:.1f} ps "
+                          f"as the late arrival with the derate, limit {INSERTION_LIMIT:g} ps")
     for clock, row in clocks.items():
         if row["skew"] > SKEW_LIMIT:
             misses.append(f"{where}: {clock} skew among unscheduled sinks {row['skew']:.1f} ps, "
                           f"limit {SKEW_LIMIT:g} ps")
     for row in groups:
         if abs(row["error"]) > SCHEDULE_ERROR_LIMIT:
-            misses.append(f"{where}: {row['plan'].group} offset {row['achieved']:.1f} ps against "
-                          f"{row['plan'].offset:g} ps planned, limit {SCHEDULE_ERROR_LIMIT:g} ps")
+            misses.append(f"{where}: {row['plan'].group} latency {row['latency']:.1f} ps against "
+                          f"{row['planned_latency']:.1f} ps planned (offset {row['achieved']:.1f} ps against "
+                          f"{row['plan'].offset:g} ps), limit {SCHEDULE_ERROR_LIMIT:g} ps")
     return misses
 
 
@@ -216,6 +227,47 @@ def verdict(within):
     return "yes" if within else "**no**"
 
 
+def find_session(sessions, summaries, mode, corner):
+    for session, summary in zip(sessions, summaries):
+        if session.mode == mode and session.corner == corner:
+            return summary
+    raise ReportError(f"no {mode} {corner} session to report")
+
+
+def summary_tables(sessions, summaries):
+    lines = []
+    for mode in MODES:
+        slow_clocks, slow_groups = find_session(sessions, summaries, mode, LIMIT_CORNER)
+        fast_clocks, fast_groups = find_session(sessions, summaries, mode, "fast")
+        rows = []
+        for slow, fast in zip(slow_groups, fast_groups):
+            plan = slow["plan"]
+            if fast["plan"] != plan:
+                raise ReportError(f"{mode}: the groups of the two corners differ")
+            rows.append([plan.group.replace("_", " "), plan.clock, slow["sinks"], f"{plan.offset:.0f}",
+                         f"{slow['free_mean']:.1f}", f"{slow['planned_latency']:.1f}", f"{slow['latency']:.1f}",
+                         f"{slow['error']:+.1f}", verdict(abs(slow["error"]) <= SCHEDULE_ERROR_LIMIT),
+                         f"{fast['free_mean']:.1f}", f"{fast['latency']:.1f}", f"{fast['achieved']:.1f}"])
+        lines += table(f"Scheduled sink groups in ps, {mode} mode (estimate, abstract macro views)",
+                       ["group", "clock", "sinks", "planned offset", "unscheduled mean, SS", "planned, SS",
+                        "achieved, SS", "error, SS", "within limit", "unscheduled mean, FF", "achieved, FF",
+                        "offset, FF"], rows)
+        for clocks in (slow_clocks, fast_clocks):
+            if INSERTION_CLOCK not in clocks:
+                raise ReportError(f"{mode}: no sinks of {INSERTION_CLOCK}")
+        slow = slow_clocks[INSERTION_CLOCK]
+        fast = fast_clocks[INSERTION_CLOCK]
+        lines += table(f"{INSERTION_CLOCK} insertion delay in ps, {mode} mode", [
+            "measure", "SS", "limit", "within limit", "FF"], [
+            ["latest mean of early and late arrival", f"{slow['maximum']:.1f}", f"{INSERTION_LIMIT:g}",
+             verdict(slow["maximum"] <= INSERTION_LIMIT), f"{fast['maximum']:.1f}"],
+            ["latest late arrival with the derate", f"{slow['late']:.1f}", f"{INSERTION_LIMIT:g}",
+             verdict(slow["late"] <= INSERTION_LIMIT), f"{fast['late']:.1f}"],
+            ["mean of the unscheduled sinks", f"{slow['free_mean']:.1f}", "", "", f"{fast['free_mean']:.1f}"],
+        ])
+    return lines
+
+
 def write_report(path, stage, sessions, summaries, mix, misses):
     estimate = sessions[0].parasitics == "placement estimate"
     title = f"Clock report of {stage}"
@@ -231,15 +283,20 @@ def write_report(path, stage, sessions, summaries, mix, misses):
         "the symmetric OCV derate out, and the late column is the latest arrival with the derate. "
         "Unscheduled sinks are the register and macro clock pins outside the scheduled groups. Clock-gate "
         "clock pins are tree nodes, not sinks, and are counted in the minimum but not in the skew. "
-        "An achieved offset is the group's mean latency minus the mean latency of the unscheduled sinks "
-        "of its clock.",
+        "A group's planned latency is the mean latency of the unscheduled sinks of its clock plus the "
+        "planned offset, and its achieved latency is the mean latency of its own sinks.",
         "",
-        f"The limits apply at the slow corner: {INSERTION_CLOCK} insertion delay (latest mean arrival) {INSERTION_LIMIT:g} ps, "
-        f"skew among unscheduled sinks {SKEW_LIMIT:g} ps, achieved offset within {SCHEDULE_ERROR_LIMIT:g} ps "
-        f"of plan, and every planned offset within {OFFSET_LIMIT:g} ps. Offsets at the macro clock pins "
-        "rest on the macros' abstract views and are estimates.",
+        f"The limits apply at the slow corner: {INSERTION_CLOCK} insertion delay {INSERTION_LIMIT:g} ps, "
+        "both as the latest mean of early and late arrival and as the latest late arrival with the derate, "
+        f"skew among unscheduled sinks {SKEW_LIMIT:g} ps, achieved latency within {SCHEDULE_ERROR_LIMIT:g} ps "
+        f"of plan, and every planned offset within {OFFSET_LIMIT:g} ps. Latencies at the macro clock pins "
+        "rest on the macros' abstract views and are estimates. Fast-corner figures are for information.",
+        "",
+        "Summary",
+        "-------",
         "",
     ]
+    lines += summary_tables(sessions, summaries)
     for session, (clocks, groups) in zip(sessions, summaries):
         limited = session.corner == LIMIT_CORNER
         heading = f"{session.corner.capitalize()} corner, {session.mode} mode"
@@ -248,32 +305,41 @@ def write_report(path, stage, sessions, summaries, mix, misses):
         for clock, row in clocks.items():
             within = row["skew"] <= SKEW_LIMIT
             if clock == INSERTION_CLOCK:
-                within = within and row["late"] <= INSERTION_LIMIT
+                within = within and max(row["maximum"], row["late"]) <= INSERTION_LIMIT
             register_skew = "" if math.isnan(row["register_skew"]) else f"{row['register_skew']:.1f}"
             rows.append([clock, row["sinks"], f"{row['minimum']:.1f}", f"{row['mean']:.1f}",
-                         f"{row['maximum']:.1f}", f"{row['late']:.1f}", f"{row['skew']:.1f}", register_skew,
-                         verdict(within) if limited else "not checked"])
+                         f"{row['maximum']:.1f}", f"{row['late']:.1f}", f"{row['free_mean']:.1f}",
+                         f"{row['skew']:.1f}", register_skew, verdict(within) if limited else "not checked"])
         lines += table(f"Clock latency in ps ({session.parasitics})",
-                       ["clock", "sinks", "min", "mean", "max", "late max", "skew, unscheduled",
-                        "skew, registers alone", "within limit"], rows)
+                       ["clock", "sinks", "min", "mean", "max", "late max", "mean, unscheduled",
+                        "skew, unscheduled", "skew, registers alone", "within limit"], rows)
         rows = []
         for row in groups:
             plan = row["plan"]
             within = abs(row["error"]) <= SCHEDULE_ERROR_LIMIT
-            rows.append([plan.group, plan.clock, row["sinks"], f"{plan.offset:.1f}", f"{row['achieved']:.1f}",
-                         f"{row['error']:+.1f}", verdict(within) if limited else "not checked"])
+            rows.append([plan.group, plan.clock, row["sinks"], f"{plan.offset:.1f}", f"{row['planned_latency']:.1f}",
+                         f"{row['latency']:.1f}", f"{row['achieved']:.1f}", f"{row['error']:+.1f}",
+                         f"{row['spread']:.1f}", verdict(within) if limited else "not checked"])
         lines += table(f"Scheduled groups in ps (estimate, abstract macro views, {session.parasitics})",
-                       ["group", "clock", "sinks", "planned offset", "achieved offset", "error",
-                        "within limit"], rows)
+                       ["group", "clock", "sinks", "planned offset", "planned latency", "achieved latency",
+                        "achieved offset", "error", "spread", "within limit"], rows)
     lines += ["Cell mix", "--------", ""]
     lines += [f"The figures come from {mix['def_file']}. They are estimates, because hold repair and the choice "
-              "of threshold voltage rest on the abstract SRAM views.", ""]
-    lines += table("Cell mix (estimate)", ["figure", "measured", "limit", "within limit"], [
-        ["hold-buffer area", f"{mix['hold_area']:.1f} um2, {mix['hold_share']:.2f}% of {mix['area']:.1f} um2",
-         f"{mix['hold_limit']:g}%", verdict(mix["hold_share"] <= mix["hold_limit"])],
+              "of threshold voltage rest on the abstract SRAM views. A hold buffer is an instance that the "
+              "hold repair named hold, and it is counted at a macro when a path through buffers alone joins it "
+              "to a macro data pin or output.", ""]
+    rows = [
+        ["hold-buffer area", f"{mix['hold_count']} buffers, {mix['hold_area']:.1f} um2, "
+         f"{mix['hold_share']:.2f}% of {mix['area']:.1f} um2", f"{mix['hold_limit']:g}%",
+         verdict(mix["hold_share"] <= mix["hold_limit"])],
         ["SLVT cells", f"{mix['slvt']} of {mix['cells']}, {mix['slvt_share']:.2f}%",
          f"{mix['slvt_limit']:g}%", verdict(mix["slvt_share"] <= mix["slvt_limit"])],
-    ])
+    ]
+    for group, row in mix["hold_groups"].items():
+        rows.append([f"hold buffers before {group} pins", f"{row['count']} buffers, {row['area']:.1f} um2, "
+                     f"{row['pins']} pins", "", ""])
+    rows.append(["hold buffers after macro outputs", f"{mix['hold_macro_outputs']} buffers", "", ""])
+    lines += table("Cell mix (estimate)", ["figure", "measured", "limit", "within limit"], rows)
     lines += ["Misses", "------", ""]
     lines += [f"- {miss}" for miss in misses] if misses else ["Every target is met."]
     path.write_text("\n".join(lines) + "\n")
@@ -313,7 +379,11 @@ def main():
                       f"limit {mix['hold_limit']:g}%")
     if mix["slvt_share"] > mix["slvt_limit"]:
         misses.append(f"SLVT cells {mix['slvt_share']:.2f}%, limit {mix['slvt_limit']:g}%")
-    write_report(output, arguments.stage, sessions, summaries, mix, misses)
+    try:
+        write_report(output, arguments.stage, sessions, summaries, mix, misses)
+    except ReportError as error:
+        output.unlink(missing_ok=True)
+        sys.exit(f"clock report: {error}")
 
     for session, (clocks, groups) in zip(sessions, summaries):
         for clock, row in clocks.items():
@@ -321,8 +391,9 @@ def main():
                   f"{row['minimum']:.1f} / {row['mean']:.1f} / {row['maximum']:.1f} ps, late {row['late']:.1f} ps, "
                   f"skew {row['skew']:.1f} ps")
         for row in groups:
-            print(f"{session.mode} {session.corner} {row['plan'].group}: offset {row['achieved']:.1f} ps, "
-                  f"planned {row['plan'].offset:g} ps, error {row['error']:+.1f} ps")
+            print(f"{session.mode} {session.corner} {row['plan'].group}: latency {row['latency']:.1f} ps, "
+                  f"planned {row['planned_latency']:.1f} ps (offset {row['achieved']:.1f} ps, planned "
+                  f"{row['plan'].offset:g} ps), error {row['error']:+.1f} ps")
     for miss in misses:
         print("MISS " + miss)
     print(f"clock report: {len(misses)} misses, written to {output}")

@@ -9,7 +9,7 @@ LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(TH
 LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints
 
 .PHONY: all cases synth floorplan place cts route final picture check-floorplan early equivalence \
-        function test signoff views scan clock-report cell-mix x-check project-checks clean
+        function test signoff views scan clock-report skew-study cell-mix x-check project-checks clean
 
 all: final
 
@@ -78,6 +78,15 @@ scan:
 CLOCK_STAGE ?= 5_final
 clock-report:
 	LAYOUT="$(LAYOUT)" $(LAYOUT_ENV) python3 scripts/clock_report.py --stage $(CLOCK_STAGE)
+
+# clock spread by sink set, derate and extraction (doc/clocking.rst)
+SIGNOFF_DIR ?= $(BUILD)/signoff/asv_top
+skew-study:
+	for spef in flow:$(LAYOUT_DIR)/5_final.spef signoff:$(SIGNOFF_DIR)/parasitics/SS.spef; do \
+	    $(LAYOUT_ENV) SKEW_SPEF=$${spef#*:} SKEW_OUT=$(LAYOUT_DIR)/skew_study_$${spef%%:*}.tsv $(LAYOUT) scripts/skew_study.tcl \
+	        > $(LAYOUT_DIR)/skew_study_$${spef%%:*}.log 2>&1 || { tail -5 $(LAYOUT_DIR)/skew_study_$${spef%%:*}.log; exit 1; }; \
+	done
+	python3 scripts/skew_study.py $(LAYOUT_DIR)/skew_study_flow.tsv $(LAYOUT_DIR)/skew_study_signoff.tsv $(SIGNOFF_DIR)/timing/func
 
 cell-mix:
 	python3 scripts/cell_mix.py $(LAYOUT_DIR)/5_final.def

@@ -79,8 +79,17 @@ CLOCK_STAGE ?= 5_final
 clock-report:
 	LAYOUT="$(LAYOUT)" $(LAYOUT_ENV) python3 scripts/clock_report.py --stage $(CLOCK_STAGE)
 
-# clock spread by sink set, derate and extraction (doc/clocking.rst)
+# The router's own timer put the worst setup slack of run 008 0.75 ps below the sign-off's figure,
+# so these sessions run in OpenROAD, whose timer is the one that the sign-off uses.
 SIGNOFF_DIR ?= $(BUILD)/signoff/asv_top
+WORST_PATHS_DIR ?= $(BUILD)/worst_paths
+WORST_PATHS_THREADS ?= 4
+.PHONY: worst-paths
+worst-paths:
+	TIMER="openroad -exit -no_splash -threads $(WORST_PATHS_THREADS)" python3 scripts/worst_paths.py \
+	    --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_DIR) --output-dir $(WORST_PATHS_DIR)
+
+# clock spread by sink set, derate and extraction (doc/clocking.rst)
 skew-study:
 	for spef in flow:$(LAYOUT_DIR)/5_final.spef signoff:$(SIGNOFF_DIR)/parasitics/SS.spef; do \
 	    $(LAYOUT_ENV) SKEW_SPEF=$${spef#*:} SKEW_OUT=$(LAYOUT_DIR)/skew_study_$${spef%%:*}.tsv $(LAYOUT) scripts/skew_study.tcl \

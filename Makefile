@@ -67,8 +67,10 @@ test:
 
 # hand-off views, one corner a session
 views: final
-	$(STAGE) $(LAYOUT_DIR)/views.stamp $(LAYOUT_DIR)/5_final.stamp flow/views.tcl $(LAYOUT_COMMON) -- \
-	    sh -c 'for corner in slow fast; do $(LAYOUT_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 || { tail -30 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; done'
+	$(STAGE) $(LAYOUT_DIR)/views.stamp $(LAYOUT_DIR)/5_final.stamp flow/views.tcl scripts/abstract_notch.py $(LAYOUT_COMMON) -- \
+	    sh -c 'for corner in slow fast; do $(LAYOUT_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 || { tail -30 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; done && \
+	        python3 scripts/abstract_notch.py $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef \
+	            $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/views/asv_top.lef && rm $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef'
 
 # the project's own checks of what the sign-off command does not measure
 SCAN_NETLIST ?= $(LAYOUT_DIR)/5_final.v

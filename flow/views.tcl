@@ -73,7 +73,7 @@ if {$view_corner eq "slow"} {
     }
 
     set source [open $view_dir/asv_top_box.lef]
-    set target [open $view_dir/asv_top.lef w]
+    set target [open $view_dir/asv_top_cover.lef w]
     set cut 0
     foreach line [split [string trimright [read $source] "\n"] "\n"] {
         if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
@@ -101,7 +101,25 @@ if {$view_corner eq "slow"} {
     }
     puts "views: [llength $outline] rectangles of the outline stand for $cut blockages of the bounding box"
 
-    write_verilog $view_dir/asv_top.v
+    # the drawn shapes, from which the abstract takes the bands beside the notch edges
+    write_abstract_lef -bloat_factor 0 $view_dir/asv_top_drawn.lef
+
+    # fill, decap and tap cells have no signal pin and stay out of the netlist
+    set physical_only {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set signal_pins 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    incr signal_pins
+                }
+            }
+            if {$signal_pins == 0} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_only $view_dir/asv_top.v
     foreach mode {func shift} {
         read_sdc -mode $mode constraints/$mode.sdc
         write_sdc -mode $mode $view_dir/asv_top_$mode.sdc

@@ -72,6 +72,40 @@ views: final
 	        python3 scripts/abstract_notch.py $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef \
 	            $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/views/asv_top.lef && rm $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef'
 
+# the hand-off views read back as an integrator would, from any build folder; the
+# block sessions can run side by side with -j 3
+.PHONY: views-check
+READBACK_DIR ?= $(LAYOUT_DIR)/readback
+VIEWS_SPEF_SS ?= $(LAYOUT_DIR)/5_final.spef
+VIEWS_SPEF_FF ?= $(LAYOUT_DIR)/5_final.spef
+EMPTY_MACROS := fakeram_256x64 fakeregfile_128x64
+READBACK_BLOCK := $(READBACK_DIR)/block_ports_func_SS.tsv $(READBACK_DIR)/block_ports_func_FF.tsv \
+                  $(READBACK_DIR)/block_ports_shift_SS.tsv
+
+$(READBACK_DIR)/block_ports_%.tsv: $(LAYOUT_DIR)/views/asv_top.v scripts/views_block_ports.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(READBACK_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER_TAG=$(word 2,$(subst _, ,$*)) READBACK_DIR=$(READBACK_DIR) \
+	    NETLIST=$(LAYOUT_DIR)/views/asv_top.v SPEF=$(VIEWS_SPEF_$(word 2,$(subst _, ,$*))) \
+	    sta -no_splash -exit scripts/views_block_ports.tcl > $(READBACK_DIR)/block_$*.log 2>&1 || \
+	    { rm -f $@; grep -v '^Warning' $(READBACK_DIR)/block_$*.log | tail -5; exit 1; }
+
+views-check: $(READBACK_BLOCK)
+	status=0; \
+	python3 scripts/views_layout.py $(LAYOUT_DIR)/views/asv_top.lef $(LAYOUT_DIR)/5_final.gds $(EMPTY_MACROS) || status=1; \
+	python3 scripts/views_netlist.py $(LAYOUT_DIR) || status=1; \
+	python3 $(EQUIVALENCE_JOB) $(SYNTH_DIR) $(READBACK_DIR)/equivalence $(LAYOUT_DIR)/views/asv_top.v || status=1; \
+	READBACK_DIR=$(READBACK_DIR) BLOCK_LEF=$(LAYOUT_DIR)/views/asv_top.lef $(LAYOUT) scripts/views_route.tcl \
+	    > $(READBACK_DIR)/route.log 2>&1 || status=1; \
+	grep '^views route' $(READBACK_DIR)/route.log || { tail -5 $(READBACK_DIR)/route.log; status=1; }; \
+	for corner in slow:SS fast:FF; do \
+	    MODEL_LIB=$(LAYOUT_DIR)/views/asv_top_$${corner%:*}.lib CORNER_TAG=$${corner#*:} READBACK_DIR=$(READBACK_DIR) \
+	        BLOCK_PORTS=$(READBACK_DIR)/block_ports_func_$${corner#*:}.tsv \
+	        sta -no_splash -exit scripts/views_model.tcl > $(READBACK_DIR)/model_$${corner#*:}.log 2>&1 || \
+	        { grep -v '^Warning' $(READBACK_DIR)/model_$${corner#*:}.log | tail -5; status=1; }; \
+	done; \
+	python3 scripts/views_timing.py $(READBACK_DIR) $(LAYOUT_DIR)/views || status=1; \
+	exit $$status
+
 # the project's own checks of what the sign-off command does not measure
 SCAN_NETLIST ?= $(LAYOUT_DIR)/5_final.v
 scan:

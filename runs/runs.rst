@@ -87,3 +87,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,915
+   * - :doc:`009_release`
+     - 65e8e9f (frozen)
+     - whole sign-off, ``make signoff`` in clean clones, with ``--record`` (commit 64ff3dc) and ``--release`` (commits 798758f and 8860f8d)
+     - +24.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,915

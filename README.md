@@ -4,15 +4,13 @@ Arnica-ASV is the margin-driven adaptation supervisor of a 112G PAM4 receiver la
 
 ![routed asv_top](doc/images/layout.png)
 
-The picture is the routed layout of run 008: the capture leg with its eight facing macro pairs at the top left, the four replica regions along the bottom leg from the corner, and the trial-log macros with the search controller, SER estimator and AHB slave at the far end.
+The picture is the routed layout of runs 008 and 009, which are the same layout: the capture leg with its eight facing macro pairs at the top left, the four replica regions along the bottom leg from the corner, and the trial-log macros with the search controller, SER estimator and AHB slave at the far end.
 
 ## Status
 
-The block is **signed off**. `make signoff`, run in a clean clone of commit ae3d4fe (run 008), rebuilt synthesis, the layout, the GDS and the views and gave SIGNOFF PASS with 28 checks passed, and the project's own checks (scan shift, clock report, cell mix, floorplan check, X check) passed on the same layout. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The RTL is frozen.
+The block is **signed off and released as 1.0**. In run 009, `make signoff` with `--record` in a clean clone of commit 64ff3dc and `make signoff` with `--release` in a clean clone of commit 8860f8d each rebuilt synthesis, the layout, the GDS and the views from an empty build folder and gave SIGNOFF PASS, the release run with every check passed or not applicable and nothing open. The project's own checks (scan shift, clock report, cell mix, floorplan check, X check) passed on the same layouts. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The RTL is frozen, and the outline is a locked goal. signoff/pending is empty.
 
-Two points stay open. The locked macro power of the IR analysis is added to what the fake macros' Liberty views give, so the analysis carries 9.12 mW a capture macro against the 3 mW of the specification; the drop passes even so. The locked cell limit is written as a ceiling, but the size check reads it as the planned size (signoff/pending, row cells_limit). Figures on paths through the SRAMs, hold buffers and the skew schedule rest on the abstract SRAM views and are estimates.
-
-Figures come from run 008 (commit ae3d4fe) and the project's scripts on the same layout; each run is recorded in runs/.
+Figures come from run 009 and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -20,10 +18,10 @@ Figures come from run 008 (commit ae3d4fe) and the project's scripts on the same
 | hold slack, both modes, SS/TT/FF | not negative | +5.2 ps (func, FF) | sign-off slack |
 | bench pass cycles | at most 1,038 | 1,037 | bench, test=workload |
 | bench fill cycles | at most 14 | 13 | bench, test=workload |
-| core_clk insertion delay | at most 380 ps at SS | 324.8 ps | scripts/clock_report.py |
+| core_clk insertion delay | at most 380 ps at SS | 324.8 ps (mean of early and late), 347.5 ps (late with derate) | scripts/clock_report.py |
 | skew among unscheduled sinks | 60 ps | core_clk 11.0, cap_clk 16.9, hclk 4.9 ps | scripts/clock_report.py |
-| scheduled offsets | within 15 ps of plan after routing | read +5.5, write +9.1, trial log -2.8 ps | scripts/clock_report.py (doc/clocking.rst) |
-| hold buffers | at most 6% of cell area | 1.01% (estimate: abstract SRAM views) | scripts/cell_mix.py |
+| scheduled latency | within 15 ps of plan after routing | capture read 244.3 ps for 238.9 planned, capture write 148.2 for 139.0, trial log 256.0 for 258.9 | scripts/clock_report.py (doc/clocking.rst) |
+| hold buffers | at most 6% of cell area | 1.01%, 1,678 buffers, 29 of them before capture write pins (estimate: abstract SRAM views) | scripts/cell_mix.py |
 | SLVT cells | at most 25% | 0% | scripts/cell_mix.py |
 | utilization after placement (start 62%) | at most 70% placed | capture leg 63.0%, replica leg 64.7%, L 64.2% | scripts/check_floorplan.py |
 | static IR drop | at most 3% per rail | VDD 2.00%, VSS 2.32% | sign-off ir |
@@ -33,10 +31,11 @@ Figures come from run 008 (commit ae3d4fe) and the project's scripts on the same
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | synthesized cells | planned 75,000 | 81,146 | sign-off size |
 | placed cells, cell area | about 85,000 | 87,995, 12,915 um2 | sign-off placement |
+| die area (frozen outline) | at most 43,350 um2 | 43,350 um2 | sign-off goals |
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage and mutants (declared with commit e27eb49). Later RTL changes need a reason from a report, a review or a failing test. The frozen outline, which can join the limits:
+The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage and mutants (declared with commit e27eb49). Later RTL changes need a reason from a report, a review or a failing test. The outline is frozen with it, and its die area is a goal of the locked limits:
 
 | figure | value |
 |---|---|
@@ -46,23 +45,53 @@ The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage 
 | capture leg | x 0 to 104 um, y 90 to 170 um |
 | replica leg | x 0 to 255 um, y 0 to 90 um |
 
+## Release 1.0
+
+Release 1.0 is the routed block of run 009 with its hand-off views. It was signed off by `signoff run signoff/asv_top.toml --release` (through `make signoff SIGNOFF_FLAGS="-j 8 --release"`) in a clean clone of commit 8860f8d, with nothing open. Every file is built from the checkout into `build/layout`:
+
+| hand-off | files | make target |
+|---|---|---|
+| routed database | `5_final.odb`, `5_final.def` | `make final` |
+| GDS | `5_final.gds` | `make final` |
+| abstract | `views/asv_top.lef` | `make views` |
+| timing models, SS and FF | `views/asv_top_slow.lib`, `views/asv_top_fast.lib` | `make views` |
+| netlist | `views/asv_top.v` | `make views` |
+| parasitics | `5_final.spef` | `make final` |
+| constraints, func and shift | `constraints/func.sdc`, `constraints/shift.sdc`, and as written by the flow `views/asv_top_func.sdc`, `views/asv_top_shift.sdc` | committed, `make views` |
+| skew schedule and its reasons | doc/clocking.rst, section Skew schedule | committed |
+| pin order for the DSP | doc/dsp_pins.rst | committed, checked by the floorplan check |
+
+What stays weak or unchecked:
+
+- The SRAM macros have abstract, typical-only timing views, timed under a 10% derate. Every figure on a path through them, the hold buffers and the skew schedule are estimates.
+- The IR analysis adds the specification's macro power to what the macros' Liberty views already give (9.12 mW a capture macro against 3 mW), so the drop of 2.32% is an upper bound and an estimate.
+- The scan shift simulation runs the cell models without delays. It shows the chains' connection and polarity, and shift timing rests on the sign-off's slack check alone.
+- The X check is a four-state simulation of the RTL from reset, not of the netlist.
+- The timing models fail the read-back on 199 output port checks: their early output arcs carry the late clock insertion (output hold up to 47 ps optimistic) and the `hrdata` setup arcs are up to 28.5 ps short. An integrator using them must add 48 ps to output hold and 29 ps to output setup, or time the block flat from its netlist and parasitics (doc/integration.rst, section Reading the views back). The models are of functional mode only.
+- The sign-off's proof of the RTL against the netlist leaves 2,116 of 42,938 compare points (DFE bins of the replicas) to 20,000 random cycles. The equivalence job proves the routed netlist and the netlist view in full.
+- Skew offsets are planned and checked at SS. At FF they are about half the plan, and hold is repaired against them there.
+- Four mutant survivors are argued equivalent in doc/verification.rst, two of them proved by a script.
+
 ## Building
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD, KLayout and Python 3, and the four team tools that tools/README.rst names. `build/` should be a link to a folder under /var/cache.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (.ci/run): cases against the model, the function sign-off with coverage and mutants, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
+| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts, about 18 minutes: cases against the model, the function sign-off with coverage and mutants, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
 | `make cases` | rebuilds tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes |
 | `make views` | the hand-off views (doc/integration.rst) |
+| `make views-check` | reads the views back as an integrator would: abstract and GDS in KLayout, the abstract routed in a wrapper, the timing models against the block's own port slack, the netlist view's equivalence with the RTL |
+| `make clock-report`, `skew-study`, `worst-paths` | the clock tables of doc/clocking.rst, the reading of the sign-off's skew figure, the worst paths by class of the run records |
+| `python3 scripts/pin_table.py build/layout/5_final.def -o doc/dsp_pins.rst` | regenerates the DSP pin order, which the floorplan check compares with the placed pins |
 | `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check); about an hour from a clean checkout with THREADS=8, and SIGNOFF_FLAGS passes options such as `--record` to the sign-off |
 
 ## Documents
 
 - doc/spec.rst, the specification, and doc/interface.rst, the ports and registers
 - doc/floorplan.rst and doc/clocking.rst, with the skew schedule and its reasons
-- doc/integration.rst, the hand-off views and the pin order for the DSP owner
+- doc/integration.rst, the hand-off views, their read-back and the integration notes, and doc/dsp_pins.rst, the pin order for the DSP owner
 - doc/design_review.rst, the review findings and their tests
 - doc/verification.rst, the model, the generator and the bench runs
 - runs/runs.rst, the table of runs

@@ -33,6 +33,8 @@ Reading the views back
 
 ``make views-check`` reads the hand-off views of a build folder back as an integrator would, and rebuilds none of them. It reads ``LAYOUT_DIR`` (``build/layout`` unless given) and writes its own files to ``LAYOUT_DIR/readback``. It exits non-zero when any part misses, and a part that can't run counts as a miss. The three timing sessions of the routed block can run side by side (``make -j 3 views-check``). By default they use ``5_final.spef``, and ``VIEWS_SPEF_SS`` and ``VIEWS_SPEF_FF`` name other parasitics, such as the sign-off's own extraction.
 
+The results below are those of run 009, whose views equal those of the release build of commit 8860f8d byte for byte, read with the sign-off's own extraction of that run. The models and the routed block of run 009 are also byte for byte those of run 008, on which the differences below were traced.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 50 32
@@ -48,7 +50,7 @@ Reading the views back
      - Passes: 699 nets routed with no router violation. The abstract of run 008, which covered the whole L, left 651.
    * - timing models
      - ``scripts/views_model.tcl`` in OpenSTA, once with ``asv_top_slow.lib`` and once with ``asv_top_fast.lib``. The wrapper brings every port of the block out, and ``tests/cases/readback/asv_top_wrapper.sdc`` applies the budgets of ``constraints/func.sdc`` to it. ``scripts/views_block_ports.tcl`` times the routed block with ``views/asv_top.v``, the parasitics and ``constraints/func.sdc`` at the same corner, and ``scripts/views_timing.py`` compares the worst setup and hold slack of every port by the rule below.
-     - Fails on 199 output port checks, see below (run 008's views, which the layout of run 009 repeats).
+     - Fails on 199 output port checks, see below.
    * - exceptions
      - ``scripts/views_timing.py`` lists every exception of ``constraints/func.sdc`` and ``constraints/shift.sdc`` that has ``-to`` or ``-through``, and sorts each port's paths in the block by the clock of the register at their far end. The models' arcs are read from the Liberty files.
      - No exception reaches a port arc, see below.

@@ -30,8 +30,8 @@ The record and the release were then run apart, each with ``make signoff THREADS
    * - release, final
      - 8860f8d
      - ``-j 8 --release``
-     - running
-     - running
+     - 46 min
+     - SIGNOFF PASS, 29 passed, release; project checks pass
 
 Each clean clone rebuilt the synthesized netlist and the routed DEF of run 008 byte for byte (equal SHA-256), so every figure of run 008 holds and the record run rewrote runs/signoff.csv with the same figures. The first release run read::
 
@@ -43,7 +43,7 @@ Each clean clone rebuilt the synthesized netlist and the routed DEF of run 008 b
     figures: ... die_area_um2=43350 ... cell_area_um2=12915 ... power_mw=211.28 period_ns=0.7407 setup_slack_ns=0.024876 hold_slack_ns=0.005242 ...
     SIGNOFF PASS asv_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The die-area goal reads 43350 (at most 43350). Against run 008, the record check now passes where run 008, which wrote the record, had it not applicable.
+The final release run, on the commit that carries the views read-back, gave the same figures, 29 checks passed and nothing open (its report's release flag is set). The die-area goal reads 43350 (at most 43350). Against run 008, the record check now passes where run 008, which wrote the record, had it not applicable.
 
 The views changed between the first and the final release run (commit 74a9003), and the layout did not. The read-back of run 008's views found that an integrator's router could not reach the pins on the notch edges through the abstract, which covered the whole L while those pins end 0.1 um inside the edge (651 router violations with all 699 ports wired), and that the netlist view held the fill, decap and tap cells. The abstract now shows the drawn shapes in a band of 1 um inside each notch edge, and the netlist view leaves the physical-only cells out and is proved equal to the RTL.
 

@@ -33,7 +33,7 @@ Reading the views back
 
 ``make views-check`` reads the hand-off views of a build folder back as an integrator would, and rebuilds none of them. It reads ``LAYOUT_DIR`` (``build/layout`` unless given) and writes its own files to ``LAYOUT_DIR/readback``. It exits non-zero when any part misses, and a part that can't run counts as a miss. The three timing sessions of the routed block can run side by side (``make -j 3 views-check``). By default they use ``5_final.spef``, and ``VIEWS_SPEF_SS`` and ``VIEWS_SPEF_FF`` name other parasitics, such as the sign-off's own extraction.
 
-The results below are those of run 009, whose views equal those of the release build of commit 8860f8d byte for byte, read with the sign-off's own extraction of that run. The models and the routed block of run 009 are also byte for byte those of run 008, on which the differences below were traced.
+The results below are those of ``make -j 3 views-check`` on the release build of run 009 (commit 8860f8d), read with the sign-off's own extraction of that run. The models and the routed block of run 009 are also byte for byte those of run 008, on which the differences below were traced.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,9 @@ The picture is the routed layout of runs 008 and 009, which are the same layout:
 
 The block is **signed off and released as 1.0**. In run 009, `make signoff` with `--record` in a clean clone of commit 64ff3dc and `make signoff` with `--release` in a clean clone of commit 8860f8d each rebuilt synthesis, the layout, the GDS and the views from an empty build folder and gave SIGNOFF PASS, the release run with every check passed or not applicable and nothing open. The project's own checks (scan shift, clock report, cell mix, floorplan check, X check) passed on the same layouts. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The RTL is frozen, and the outline is a locked goal. signoff/pending is empty.
 
-Figures come from run 009 and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Each run is recorded in runs/.
+Open: the hand-off timing models fail the project's read-back on 199 output port checks, and an integrator must add the margins given in the section Release 1.0. The other weak points are listed there too.
+
+Figures come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|

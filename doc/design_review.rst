@@ -98,7 +98,7 @@ Minor findings
      - Corrected in the plan.
      - none needed
    * - A flat run of about 80,000 instances may not reach detailed routing within CI's aim of 30 minutes.
-     - Measured: the whole of CI (.ci/run in a fresh clone with an empty HOME, 8 threads), function checks with coverage and mutants, the flow through detailed routing and the final stage, the layout and timing checks of the routed design and the equivalence proof, took 27 minutes on commit 261824c and 54 minutes on commit 6edc221, in which the routed design's constraint checks (constrained, exceptions and sdc of the sign-off) took 35 minutes. The cause of that change was not found. From commit 90daa27 on, CI judges those three on the placed netlist in its early run only, and the whole sign-off judges them on the routed design. CI then took 34 minutes on commit 7f70912, 11 checks passed, one after the other. From commit 227f7d4 on, the function checks run beside synthesis and placement, the early run beside routing and the final stage, and the routed checks beside the equivalence proof, with the thread counts pinned (8 for the flow and the routed checks, 4 for the function checks and the early run). On commit 64ff3dc CI took 18 minutes (1,082 s), 11 checks passed, with the routed checks (634 s) after the flow (448 s) as the longest chain, the function checks 602 s and the early run 485 s beside it, and a peak of 25 GB of memory.
+     - Measured: the whole of CI (.ci/run in a fresh clone with an empty HOME, 8 threads), function checks with coverage and mutants, the flow through detailed routing and the final stage, the layout and timing checks of the routed design and the equivalence proof, took 27 minutes on commit 261824c and 54 minutes on commit 6edc221, in which the routed design's constraint checks (constrained, exceptions and sdc of the sign-off) took 35 minutes. The cause of that change was not found. From commit 90daa27 on, CI judges those three on the placed netlist in its early run only, and the whole sign-off judges them on the routed design. CI then took 34 minutes on commit 7f70912, 11 checks passed, one after the other. From commit 227f7d4 on, the function checks run beside synthesis and placement, the early run beside routing and the final stage, and the routed checks beside the equivalence proof, with the thread counts pinned (8 for the flow and the routed checks, 4 for the function checks and the early run). On commit 64ff3dc CI took 18 minutes (1,082 s), 11 checks passed, with the routed checks (634 s) after the flow (448 s) as the longest chain, the function checks 602 s and the early run 485 s beside it, and a peak of 25 GB of memory. On commit fe1378d, with the DSP pin-order figure in the floorplan check, CI took 19 minutes (1,131 s), 11 checks passed.
      - .ci/run
 
 Second review

@@ -40,9 +40,14 @@ route: cts
 	$(STAGE) $(LAYOUT_DIR)/4_route.stamp $(LAYOUT_DIR)/3_cts.stamp flow/route.tcl $(LAYOUT_COMMON) -- \
 	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(LAYOUT_DIR)/4_route.log 2>&1 || { tail -30 $(LAYOUT_DIR)/4_route.log; exit 1; }'
 
+# The router's own extraction gave 12% more wire capacitance than the sign-off's and
+# took no via resistance from the technology, so OpenROAD's extractor writes the parasitics.
+EXTRACT := openroad -exit -no_splash -threads $(THREADS)
 final: route
-	$(STAGE) $(LAYOUT_DIR)/5_final.stamp $(LAYOUT_DIR)/4_route.stamp flow/final.tcl scripts/merge_gds.py $(LAYOUT_COMMON) -- \
-	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(LAYOUT_DIR)/5_final.log 2>&1 && python3 scripts/merge_gds.py $(LAYOUT_DIR)'
+	$(STAGE) $(LAYOUT_DIR)/5_final.stamp $(LAYOUT_DIR)/4_route.stamp flow/final.tcl flow/extract.tcl scripts/merge_gds.py $(LAYOUT_COMMON) -- \
+	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(LAYOUT_DIR)/5_final.log 2>&1 && \
+	        LAYOUT_DIR=$(LAYOUT_DIR) $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/5_extract.log 2>&1 && \
+	        python3 scripts/merge_gds.py $(LAYOUT_DIR)' || { tail -20 $(LAYOUT_DIR)/5_final.log $(LAYOUT_DIR)/5_extract.log 2>/dev/null; exit 1; }
 
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
@@ -120,10 +125,13 @@ clock-report:
 SIGNOFF_DIR ?= $(BUILD)/signoff/asv_top
 WORST_PATHS_DIR ?= $(BUILD)/worst_paths
 WORST_PATHS_THREADS ?= 4
+WORST_PATHS_SPEF ?=
+WORST_PATHS_AGREEMENT ?=
 .PHONY: worst-paths
 worst-paths:
 	TIMER="openroad -exit -no_splash -threads $(WORST_PATHS_THREADS)" python3 scripts/worst_paths.py \
-	    --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_DIR) --output-dir $(WORST_PATHS_DIR)
+	    --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_DIR) --output-dir $(WORST_PATHS_DIR) \
+	    $(if $(WORST_PATHS_SPEF),--spef $(WORST_PATHS_SPEF)) $(if $(WORST_PATHS_AGREEMENT),--agreement $(WORST_PATHS_AGREEMENT))
 
 # clock spread by sink set, derate and extraction (doc/clocking.rst)
 skew-study:

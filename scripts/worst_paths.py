@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Worst setup and hold path of each path class, timed on the sign-off's own inputs."""
 import argparse
+import filecmp
 import json
 import os
 import re
@@ -231,11 +232,12 @@ def read_session(path, mode, corner):
     return header, paths
 
 
-def run_session(timer, signoff_dir, output_dir, mode, corner):
+def run_session(timer, signoff_dir, output_dir, mode, corner, spef):
     report = output_dir / f"{mode}_{corner}.rpt"
     log_file = output_dir / f"{mode}_{corner}.log"
     report.unlink(missing_ok=True)
-    environment = dict(os.environ, SIGNOFF_DIR=str(signoff_dir), MODE=mode, CORNER=corner, OUTPUT=str(report))
+    environment = dict(os.environ, SIGNOFF_DIR=str(signoff_dir), MODE=mode, CORNER=corner, OUTPUT=str(report),
+                       SPEF=str(spef[corner]))
     print(f"worst paths: {mode} {corner}", flush=True)
     try:
         with open(log_file, "w") as log:
@@ -253,7 +255,7 @@ def worst(paths):
     return min(paths, key=lambda path: path.slack)
 
 
-def summarize(mode, corner, paths, figures):
+def summarize(mode, corner, paths, figures, agreement):
     check = "max" if corner == "SS" else "min"
     where = f"{mode} {corner}"
     if not paths.get("overall"):
@@ -263,9 +265,9 @@ def summarize(mode, corner, paths, figures):
     if key not in figures:
         raise ReportError(f"{where}: the sign-off report has no figure {key}")
     signoff_ps = float(figures[key]) * 1000.0
-    if abs(overall.slack - signoff_ps) > AGREEMENT_PS:
+    if abs(overall.slack - signoff_ps) > agreement:
         raise ReportError(f"{where}: worst slack {overall.slack:.4f} ps, the sign-off's {signoff_ps:.4f} ps, "
-                          f"more than {AGREEMENT_PS} ps apart")
+                          f"more than {agreement} ps apart")
     rows = []
     for name, title, has_hold in CLASSES:
         if check == "min" and not has_hold:
@@ -323,23 +325,32 @@ def main():
     parser.add_argument("--signoff-dir", default=os.environ.get("SIGNOFF_DIR", "build/signoff/asv_top"))
     parser.add_argument("--output-dir", default="build/worst_paths")
     parser.add_argument("--reuse", action="store_true", help="read the reports of an earlier call again")
+    parser.add_argument("--spef", help="parasitics for both corners in place of the sign-off's extraction")
+    parser.add_argument("--agreement", type=float, default=AGREEMENT_PS,
+                        help="how far, in ps, the worst slack may lie from the sign-off's; wider only for --spef")
     arguments = parser.parse_args()
     layout_dir = Path(arguments.layout_dir).resolve()
     signoff_dir = Path(arguments.signoff_dir).resolve()
     output_dir = Path(arguments.output_dir).resolve()
+    if arguments.agreement != AGREEMENT_PS and not arguments.spef:
+        sys.exit("worst paths: --agreement is for other parasitics than the sign-off's")
     timer = os.environ.get("TIMER", "").strip()
     if not timer and not arguments.reuse:
         sys.exit("worst paths: TIMER, the timer's command line, is not set")
 
     try:
         layout_def = layout_dir / "5_final.def"
-        parasitics = [signoff_dir / "parasitics" / f"{corner}.spef" for corner in ("SS", "FF")]
+        spef = {corner: signoff_dir / "parasitics" / f"{corner}.spef" for corner in ("SS", "FF")}
+        if arguments.spef:
+            spef = {corner: Path(arguments.spef).resolve() for corner in spef}
+        parasitics = list(spef.values())
         summary = signoff_dir / "report.json"
         for file in [layout_def, summary] + parasitics:
             if not file.is_file():
                 raise ReportError(f"missing file {file}")
-        if any(file.stat().st_mtime < layout_def.stat().st_mtime for file in parasitics):
-            raise ReportError(f"the parasitics in {signoff_dir} are older than {layout_def}")
+        signoff_def = signoff_dir / "layout" / "final.def"
+        if not signoff_def.is_file() or not filecmp.cmp(signoff_def, layout_def, shallow=False):
+            raise ReportError(f"the sign-off in {signoff_dir} did not read {layout_def}")
         try:
             figures = json.loads(summary.read_text())["figures"]
         except (ValueError, KeyError) as error:
@@ -349,9 +360,9 @@ def main():
         for mode, corner in SESSIONS:
             report = output_dir / f"{mode}_{corner}.rpt"
             if not arguments.reuse:
-                run_session(timer, signoff_dir, output_dir, mode, corner)
+                run_session(timer, signoff_dir, output_dir, mode, corner, spef)
             _, paths = read_session(report, mode, corner)
-            results[(mode, corner)] = summarize(mode, corner, paths, figures)
+            results[(mode, corner)] = summarize(mode, corner, paths, figures, arguments.agreement)
     except ReportError as error:
         sys.exit(f"worst paths: {error}")
 

@@ -1,5 +1,5 @@
 # session settings
-foreach name {SIGNOFF_DIR MODE CORNER OUTPUT FLOW_HOME} {
+foreach name {SIGNOFF_DIR MODE CORNER OUTPUT FLOW_HOME SPEF} {
     if {![info exists ::env($name)]} {
         error "worst paths: $name is not set"
     }
@@ -20,7 +20,7 @@ set check [dict get {SS max FF min} $timing_corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set def_file $signoff_dir/layout/final.def
-set spef_file $signoff_dir/parasitics/$timing_corner.spef
+set spef_file $::env(SPEF)
 set sdc_file constraints/$mode.sdc
 foreach file [list $def_file $spef_file $sdc_file] {
     if {![file isfile $file]} {

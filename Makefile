@@ -70,26 +70,43 @@ function:
 test:
 	bash scripts/test.sh
 
-# hand-off views, one corner a session
+# hand-off views: abstract, netlist and constraints from the layout, and a timing
+# model of each mode and corner characterized on the routed block, side by side
+MODEL_VIEWS := func_SS func_FF shift_SS shift_FF
+MODEL_THREADS ?= 3
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 views: final
-	$(STAGE) $(LAYOUT_DIR)/views.stamp $(LAYOUT_DIR)/5_final.stamp flow/views.tcl scripts/abstract_notch.py $(LAYOUT_COMMON) -- \
-	    sh -c 'for corner in slow fast; do $(LAYOUT_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 || { tail -30 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; done && \
+	$(STAGE) $(LAYOUT_DIR)/views.stamp $(LAYOUT_DIR)/5_final.stamp flow/views.tcl scripts/abstract_notch.py \
+	        scripts/model_characterize.tcl scripts/model_liberty.py $(LAYOUT_COMMON) -- \
+	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views.log 2>&1 || { tail -30 $(LAYOUT_DIR)/views.log; exit 1; }; \
 	        python3 scripts/abstract_notch.py $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef \
-	            $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/views/asv_top.lef && rm $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef'
+	            $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/views/asv_top.lef && rm $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef || exit 1; \
+	        for view in $(MODEL_VIEWS); do \
+	            rm -f $(LAYOUT_DIR)/model_$$view.tsv; \
+	            MODE=$${view%_*} CORNER_TAG=$${view#*_} NETLIST=$(LAYOUT_DIR)/views/asv_top.v SPEF=$(LAYOUT_DIR)/5_final.spef \
+	                MODEL_TABLE=$(LAYOUT_DIR)/model_$$view.tsv sta -no_splash -exit -threads $(MODEL_THREADS) \
+	                scripts/model_characterize.tcl > $(LAYOUT_DIR)/model_$$view.log 2>&1 & \
+	        done; wait; \
+	        for view in $(MODEL_VIEWS); do \
+	            python3 scripts/model_liberty.py $(LAYOUT_DIR)/model_$$view.tsv \
+	                $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$${view#*_}_nldm_220122.lib.gz $(LAYOUT_DIR)/5_final.def \
+	                asv_top_$$view $(LAYOUT_DIR)/views/asv_top_$$view.lib || { grep -v "^Warning" $(LAYOUT_DIR)/model_$$view.log | tail -5; exit 1; }; \
+	        done'
 
 # the hand-off views read back as an integrator would, from any build folder; the
-# block sessions can run side by side with -j 3
+# block sessions can run side by side with -j 4
 .PHONY: views-check
 READBACK_DIR ?= $(LAYOUT_DIR)/readback
 VIEWS_SPEF_SS ?= $(LAYOUT_DIR)/5_final.spef
 VIEWS_SPEF_FF ?= $(LAYOUT_DIR)/5_final.spef
 EMPTY_MACROS := fakeram_256x64 fakeregfile_128x64
-READBACK_BLOCK := $(READBACK_DIR)/block_ports_func_SS.tsv $(READBACK_DIR)/block_ports_func_FF.tsv \
-                  $(READBACK_DIR)/block_ports_shift_SS.tsv
+READBACK_BLOCK := $(foreach view,$(MODEL_VIEWS),$(READBACK_DIR)/block_ports_$(view).tsv)
 
-$(READBACK_DIR)/block_ports_%.tsv: $(LAYOUT_DIR)/views/asv_top.v scripts/views_block_ports.tcl constraints/func.sdc constraints/shift.sdc
+$(READBACK_DIR)/block_ports_%.tsv: $(LAYOUT_DIR)/views/asv_top.v $(LAYOUT_DIR)/model_%.tsv scripts/views_block_ports.tcl \
+        constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(READBACK_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER_TAG=$(word 2,$(subst _, ,$*)) READBACK_DIR=$(READBACK_DIR) \
+	    MODEL_TABLE=$(LAYOUT_DIR)/model_$*.tsv \
 	    NETLIST=$(LAYOUT_DIR)/views/asv_top.v SPEF=$(VIEWS_SPEF_$(word 2,$(subst _, ,$*))) \
 	    sta -no_splash -exit scripts/views_block_ports.tcl > $(READBACK_DIR)/block_$*.log 2>&1 || \
 	    { rm -f $@; grep -v '^Warning' $(READBACK_DIR)/block_$*.log | tail -5; exit 1; }
@@ -102,11 +119,12 @@ views-check: $(READBACK_BLOCK)
 	READBACK_DIR=$(READBACK_DIR) BLOCK_LEF=$(LAYOUT_DIR)/views/asv_top.lef $(LAYOUT) scripts/views_route.tcl \
 	    > $(READBACK_DIR)/route.log 2>&1 || status=1; \
 	grep '^views route' $(READBACK_DIR)/route.log || { tail -5 $(READBACK_DIR)/route.log; status=1; }; \
-	for corner in slow:SS fast:FF; do \
-	    MODEL_LIB=$(LAYOUT_DIR)/views/asv_top_$${corner%:*}.lib CORNER_TAG=$${corner#*:} READBACK_DIR=$(READBACK_DIR) \
-	        BLOCK_PORTS=$(READBACK_DIR)/block_ports_func_$${corner#*:}.tsv \
-	        sta -no_splash -exit scripts/views_model.tcl > $(READBACK_DIR)/model_$${corner#*:}.log 2>&1 || \
-	        { grep -v '^Warning' $(READBACK_DIR)/model_$${corner#*:}.log | tail -5; status=1; }; \
+	for view in $(MODEL_VIEWS); do \
+	    MODEL_LIB=$(LAYOUT_DIR)/views/asv_top_$$view.lib MODEL_TABLE=$(LAYOUT_DIR)/model_$$view.tsv \
+	        MODE=$${view%_*} CORNER_TAG=$${view#*_} READBACK_DIR=$(READBACK_DIR) \
+	        BLOCK_PORTS=$(READBACK_DIR)/block_ports_$$view.tsv \
+	        sta -no_splash -exit scripts/views_model.tcl > $(READBACK_DIR)/model_$$view.log 2>&1 || \
+	        { grep -v '^Warning' $(READBACK_DIR)/model_$$view.log | tail -5; status=1; }; \
 	done; \
 	python3 scripts/views_timing.py $(READBACK_DIR) $(LAYOUT_DIR)/views || status=1; \
 	exit $$status
@@ -160,6 +178,7 @@ signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory -j 4 views-check || status=1; \
 	exit $$status
 
 clean:

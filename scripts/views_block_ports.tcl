@@ -20,6 +20,13 @@ set_cmd_units -time ps -capacitance fF
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
+# The replica clock gates' test enable is left free in shift mode. Held at 1, it makes
+# the kit's library disable the gates' unconditional clock arc, which leaves the
+# registers behind them untimed.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_mode]
+}
+
 # every loaded net must carry parasitics; a driver with no load has no wire to extract
 report_parasitic_annotation -report_unannotated > $out_dir/block_annotation_${mode}_$corner_tag.rpt
 set report [open $out_dir/block_annotation_${mode}_$corner_tag.rpt]
@@ -81,30 +88,50 @@ proc report_text {args} {
     sta::redirect_string_end
 }
 
-# Clock arrival and slew where each clock port meets the block, late and early,
-# with the driving cell and the port's RC. The port net also reaches macros across
-# the block, so the load that the clock reaches first stands for the port.
+# Each clock's slew at its port, and its arrival at the first load of the port net,
+# late and early, with the driving cell. The timer puts the driving cell's delay on
+# the wire arcs from the port, so the port itself has no arrival.
 foreach clock {core_clk cap_clk hclk} {
+    set slews [report_text report_slews -digits 6 [get_ports $clock]]
+    if {![regexp {\^ (\S+):(\S+)} $slews -> slew_early slew_late] || ![string is double -strict $slew_early]} {
+        error "views block: no rising slew of $clock at its port"
+    }
     set loads [get_pins -quiet -of_objects [get_nets $clock] -filter "direction == input"]
     if {[llength $loads] == 0} {
         error "views block: clock port $clock has no load"
     }
     set nearest {}
     foreach pin $loads {
-        set name [get_full_name $pin]
         set arrival [report_text report_arrival -digits 6 $pin]
         if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $arrival -> early late] || ![string is double -strict $early]} {
-            error "views block: no rising arrival of $clock at $name"
-        }
-        set slews [report_text report_slews -digits 6 $pin]
-        if {![regexp {\^ (\S+):(\S+)} $slews -> slew_early slew_late] || ![string is double -strict $slew_early]} {
-            error "views block: no rising slew of $clock at $name"
+            error "views block: no rising arrival of $clock at [get_full_name $pin]"
         }
         if {$nearest eq {} || $early < [lindex $nearest 2]} {
-            set nearest [list $name $late $early $slew_late $slew_early]
+            set nearest [list [get_full_name $pin] $late $early]
         }
     }
-    puts $ports "port_clock\t$clock\t[join $nearest \t]"
+    puts $ports "port_clock\t$clock\t[join $nearest \t]\t$slew_late\t$slew_early"
+}
+
+# the clock's arrival at the registers that the characterization reads from an ideal edge
+set table [open $::env(MODEL_TABLE)]
+set ideal_pins {}
+foreach line [split [read $table] "\n"] {
+    lassign [split $line "\t"] kind clock pin
+    if {$kind eq "reference"} {
+        dict set ideal_pins $clock $pin
+    }
+}
+close $table
+if {[dict size $ideal_pins] != 3} {
+    error "views block: no reference register of each clock in $::env(MODEL_TABLE)"
+}
+dict for {clock pin} $ideal_pins {
+    set arrival [report_text report_arrival -digits 6 [get_pins $pin]]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $arrival -> early late] || ![string is double -strict $early]} {
+        error "views block: no rising arrival of $clock at $pin"
+    }
+    puts $ports "ideal_pin\t$clock\t$pin\t$late\t$early"
 }
 
 report_worst_slack -max -digits 6

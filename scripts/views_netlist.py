@@ -53,7 +53,7 @@ def liberty_ports(path):
     ports = {}
     with open(path) as handle:
         text = handle.read()
-    for name, direction in re.findall(r'\n\s*pin\("?([^")]+)"?\)\s*\{\s*direction\s*:\s*(\w+)\s*;', text):
+    for name, direction in re.findall(r'\n\s*pin\s*\("?([^")]+)"?\)\s*\{\s*direction\s*:\s*(\w+)\s*;', text):
         ports[name] = direction
     return ports
 
@@ -90,9 +90,9 @@ def main():
            f"of 5_final.v without fill, decap and tap cells", masters == logic)
 
     compare("ports lef", ports, lef_ports(os.path.join(layout_dir, "views", "asv_top.lef")), report)
-    for corner in ("slow", "fast"):
-        compare(f"ports {corner} lib", ports,
-                liberty_ports(os.path.join(layout_dir, "views", f"asv_top_{corner}.lib")), report)
+    for view in ("func_SS", "func_FF", "shift_SS", "shift_FF"):
+        compare(f"ports {view} lib", ports,
+                liberty_ports(os.path.join(layout_dir, "views", f"asv_top_{view}.lib")), report)
 
     fill = {master: count for master, count in masters.items() if FILL_PATTERN.match(master)}
     report("fill cells", f"{sum(fill.values())} instances of {len(fill)} fill, decap and tap masters",

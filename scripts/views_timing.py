@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-CORNERS = [("SS", "slow"), ("FF", "fast")]
+VIEWS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 GROUPS = [
     ("capture bus", re.compile(r"^(cap_data|cap_phase)\[\d+\]$|^cap_valid$")),
     ("settings outputs", re.compile(r"^coef_data\[\d+\]$|^coef_valid$")),
@@ -17,10 +17,10 @@ GROUPS = [
     ("scan chain ends", re.compile(r"^scan_(in|out)\[\d+\]$")),
     ("resets", re.compile(r"^(core|cap)_rst_n$")),
 ]
-# How far a model's port slack may sit above the block's, in ps. The models are written
-# from the flow's extraction and the block is signed off on its own, which moved run 008's
-# port slacks by up to 12.7 ps, and the models' tables add up to 3.0 ps on the capture bus.
-OPTIMISM_LIMIT = 16.0
+# How far a model's port slack may sit above and below the block's, in ps. Above
+# stands for the tables' interpolation, below for the lumped pin loads.
+OPTIMISM_LIMIT = 3.0
+PESSIMISM_LIMIT = 10.0
 EXCEPTION = re.compile(r"^\s*(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\b(.*)$")
 
 
@@ -28,7 +28,7 @@ def read_table(path):
     if not os.path.exists(path):
         sys.exit(f"views timing: no {path}")
     rows = {"port": {}, "arrival": {}, "reference": {}, "reach": {}, "control": [], "port_clock": {},
-            "bound_end": {}}
+            "bound_end": {}, "ideal_pin": {}}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -47,11 +47,27 @@ def read_table(path):
                 rows["control"].append(fields[1:])
             elif kind == "port_clock" and len(fields) == 7:
                 rows["port_clock"][fields[1]] = (fields[2], *map(float, fields[3:7]))
+            elif kind == "ideal_pin" and len(fields) == 5:
+                rows["ideal_pin"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
             elif kind == "bound_end" and len(fields) == 4:
                 rows["bound_end"][fields[1]] = (fields[2], float(fields[3]))
             else:
                 sys.exit(f"views timing: {path}: line not read: {line.strip()}")
     return rows
+
+
+def read_boundary(path):
+    """The early clock arrival that the wrapper gave each of the model's clock pins."""
+    if not os.path.exists(path):
+        sys.exit(f"views timing: no {path}")
+    early = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[0] != "boundary":
+                sys.exit(f"views timing: {path}: line not read: {line.strip()}")
+            early[fields[1]] = float(fields[4])
+    return early
 
 
 def number(text):
@@ -92,7 +108,7 @@ def model_arcs(path):
     with open(path) as handle:
         text = handle.read()
     arcs = {}
-    for block in re.split(r'\n\s*pin\(', text)[1:]:
+    for block in re.split(r'\n\s*pin\s*\(', text)[1:]:
         name = block.split(")", 1)[0].strip('"')
         arcs[name] = set(re.findall(r'related_pin\s*:\s*"?([\w\[\]]+)"?\s*;\s*timing_type\s*:\s*(\w+)\s*;', block))
     return arcs
@@ -106,52 +122,60 @@ def main():
 
     # port slacks by group
     resets = []
-    print(f"{'port group':<18} {'corner':<6} {'check':<6} {'block ps':>9} {'model ps':>9} "
+    margins = {}
+    print(f"{'port group':<18} {'view':<9} {'check':<6} {'block ps':>9} {'model ps':>9} "
           f"{'most optimistic':>16} {'most pessimistic':>17}")
-    for tag, _ in CORNERS:
-        block_table = read_table(os.path.join(readback_dir, f"block_ports_func_{tag}.tsv"))
+    for mode, tag in VIEWS:
+        view = f"{mode}_{tag}"
+        block_table = read_table(os.path.join(readback_dir, f"block_ports_{view}.tsv"))
         block = block_table["port"]
-        model = read_table(os.path.join(readback_dir, f"model_ports_{tag}.tsv"))["port"]
+        model = read_table(os.path.join(readback_dir, f"model_ports_{view}.tsv"))["port"]
         if not block or not model:
-            failed.append(f"{tag}: no port slacks")
+            failed.append(f"{view}: no port slacks")
             continue
         for clock in ("core_clk", "cap_clk", "hclk"):
             if clock not in block_table["port_clock"] or clock not in block_table["reference"]:
-                failed.append(f"{tag}: no port or reference arrival of {clock}")
+                failed.append(f"{view}: no port or reference arrival of {clock}")
         model = {name: list(fields) for name, fields in model.items()}
+        boundary = read_boundary(os.path.join(readback_dir, f"model_boundary_{view}.tsv"))
 
         # A bound that ignores clock latency becomes a setup arc to the model's clock pin,
         # and that arc takes off the early clock latency inside the block to the register
         # that the bound ends at. That latency is taken off the model's slack again here.
         for name, (_, arrival) in block_table["bound_end"].items():
             clocks = block_table["reach"].get(name, ("", []))[1]
-            if len(clocks) != 1 or clocks[0] not in block_table["port_clock"] or name not in model:
-                failed.append(f"{tag}: {name} is bounded but reaches no single clock of the model")
+            if len(clocks) != 1 or clocks[0] not in boundary or name not in model:
+                failed.append(f"{view}: {name} is bounded but reaches no single clock of the model")
                 continue
-            latency = arrival - block_table["port_clock"][clocks[0]][2]
+            latency = arrival - boundary[clocks[0]]
             if model[name][2] is not None:
-                resets.append((name, tag, block[name][2], model[name][2], latency))
+                resets.append((name, view, block[name][2], model[name][2], latency))
                 model[name][2] -= latency
 
         spread = {}
         for name in sorted(set(block) | set(model)):
             if name not in block or name not in model:
-                failed.append(f"{tag}: {name} is in one of the two sessions only")
+                failed.append(f"{view}: {name} is in one of the two sessions only")
                 continue
             for index, check in ((2, "setup"), (3, "hold")):
                 block_slack = block[name][index]
                 model_slack = model[name][index]
                 if (block_slack is None) != (model_slack is None):
-                    failed.append(f"{tag} {check}: {name} is timed in only one of block {show(block_slack)} "
+                    failed.append(f"{view} {check}: {name} is timed in only one of block {show(block_slack)} "
                                   f"and model {show(model_slack)}")
                     continue
                 if model_slack is None:
                     continue
-                spread.setdefault((group_of(name), check), []).append(model_slack - block_slack)
+                difference = model_slack - block_slack
+                spread.setdefault((group_of(name), check), []).append(difference)
+                margins[check] = max(margins.get(check, difference), difference)
                 if model_slack < 0:
-                    failed.append(f"{tag} {check}: {name} model slack {show(model_slack)} ps")
-                elif model_slack - block_slack > OPTIMISM_LIMIT:
-                    failed.append(f"{tag} {check}: {name} model {show(model_slack)} ps above block "
+                    failed.append(f"{view} {check}: {name} model slack {show(model_slack)} ps")
+                if difference > OPTIMISM_LIMIT:
+                    failed.append(f"{view} {check}: {name} model {show(model_slack)} ps above block "
+                                  f"{show(block_slack)} ps")
+                elif difference < -PESSIMISM_LIMIT:
+                    failed.append(f"{view} {check}: {name} model {show(model_slack)} ps below block "
                                   f"{show(block_slack)} ps")
         for group, _ in GROUPS:
             names = [name for name in block if group_of(name) == group and name in model]
@@ -163,16 +187,21 @@ def main():
                 differences = spread.get((group, check), [])
                 optimistic = f"{max(differences):+.1f}" if differences else ""
                 pessimistic = f"{min(differences):+.1f}" if differences else ""
-                print(f"{group:<18} {tag:<6} {check:<6} {show(block_slack):>9} {show(model_slack):>9} "
+                print(f"{group:<18} {view:<9} {check:<6} {show(block_slack):>9} {show(model_slack):>9} "
                       f"{optimistic:>16} {pessimistic:>17}")
     print()
-    print(f"{'bounded port':<12} {'corner':<6} {'block ps':>9} {'model ps':>9} {'latency ps':>11} "
+    print(f"{'bounded port':<12} {'view':<9} {'block ps':>9} {'model ps':>9} {'latency ps':>11} "
           f"{'model - latency - block':>24}")
-    for name, tag, block_slack, model_slack, latency in resets:
-        print(f"{name:<12} {tag:<6} {block_slack:>9.1f} {model_slack:>9.1f} {latency:>11.1f} "
+    for name, view, block_slack, model_slack, latency in resets:
+        print(f"{name:<12} {view:<9} {block_slack:>9.1f} {model_slack:>9.1f} {latency:>11.1f} "
               f"{model_slack - latency - block_slack:>+24.1f}")
-    if len(resets) != 2 * len(CORNERS):
-        failed.append(f"{len(resets)} bounded port checks, expected the two resets at each corner")
+    if len(resets) != 2 * len(VIEWS):
+        failed.append(f"{len(resets)} bounded port checks, expected the two resets in each view")
+    for check in ("setup", "hold"):
+        if check not in margins:
+            failed.append(f"no {check} slack compared")
+    print("largest model slack above the block's: " +
+          ", ".join(f"{check} {value:+.2f} ps" for check, value in sorted(margins.items())))
 
     # exceptions with -through or -to, and the port arcs under them
     reach = read_table(os.path.join(readback_dir, "block_ports_func_SS.tsv"))
@@ -204,16 +233,17 @@ def main():
                 failed.append(f"{mode}.sdc:{line_number}: exception not sorted")
             print(f"{mode}.sdc:{line_number:<4} {text[:72]:<72} {result}")
     # the models' arcs, each port to the clocks that it relates to
-    for tag, corner in CORNERS:
-        arcs = model_arcs(os.path.join(views_dir, f"asv_top_{corner}.lib"))
+    for mode, tag in VIEWS:
+        view = f"{mode}_{tag}"
+        arcs = model_arcs(os.path.join(views_dir, f"asv_top_{view}.lib"))
         budget = {name: fields[1] for name, fields in reach["port"].items()}
         crossing = sorted(f"{name}->{related}" for name, pairs in arcs.items() for related, kind in pairs
                           if name in budget and budget[name] not in ("none", related)
                           and kind not in ("min_pulse_width", "minimum_period"))
-        print(f"{corner} model: {sum(len(pairs) for pairs in arcs.values())} arcs, "
+        print(f"{view} model: {sum(len(pairs) for pairs in arcs.values())} arcs, "
               f"{len(crossing)} to a clock other than the port's budget clock {' '.join(crossing[:4])}")
         if crossing:
-            failed.append(f"{corner} model: arcs across clocks {' '.join(crossing[:4])}")
+            failed.append(f"{view} model: arcs across clocks {' '.join(crossing[:4])}")
     unclocked = sorted(name for name, (_, far) in reach["reach"].items() if "unclocked" in far)
     print(f"ports that also reach unclocked ends: {' '.join(unclocked) or 'none'}")
 
@@ -221,9 +251,10 @@ def main():
         "timed in one session only": sum(" is timed in only one " in line for line in failed),
         "negative model slack": sum(" model slack " in line for line in failed),
         "model above block": sum(" above block " in line for line in failed),
+        "model below block": sum(" below block " in line for line in failed),
     }
     print("port misses: " + ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
-    failed.sort(key=lambda line: " above block " in line)
+    failed.sort(key=lambda line: " above block " in line or " below block " in line)
     for line in failed[:12]:
         print(f"MISS {line}")
     if len(failed) > 12:

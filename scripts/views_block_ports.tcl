@@ -20,6 +20,12 @@ set_cmd_units -time ps -capacitance fF
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
+# the budgets' reference registers, as the constraints chose them while they were read
+foreach clock {core_clk cap_clk hclk} {
+    set mean($clock) [mean_clock_arrival $clock]
+    set reference_pin($clock) [lindex [at_mean_arrival $clock] 3]
+}
+
 # The replica clock gates' test enable is left free in shift mode. Held at 1, it makes
 # the kit's library disable the gates' unconditional clock arc, which leaves the
 # registers behind them untimed.
@@ -67,8 +73,8 @@ set ports [open $out_dir/block_ports_${mode}_$corner_tag.tsv w]
 
 # the budgets' reference registers, with their late and early clock arrival
 foreach clock {core_clk cap_clk hclk} {
-    puts $ports "arrival\t$clock\t[format %.6f [mean_clock_arrival $clock]]"
-    set reference [lindex [at_mean_arrival $clock] 3]
+    puts $ports "arrival\t$clock\t[format %.6f $mean($clock)]"
+    set reference $reference_pin($clock)
     # a register captures setup on its early clock and hold on its late one
     set data_pins [get_pins -of_objects [get_cells -of_objects $reference] -filter "direction == input"]
     set times {}

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-asv_top is handed over as one flat hard block with the views below. ``make views`` builds them from a clean checkout after the final stage, and every file is written under ``build/layout``.
+asv_top is handed over as one flat hard block with the views below. ``make views`` builds them from a clean checkout after the final stage, and every file is written under ``build/layout``. The abstract, the timing models and the written constraints are also committed under ``views/``, and the sign-off's rebuilt check proves the committed files equal to the ones that a release run builds.
 
 .. list-table::
    :header-rows: 1
@@ -16,24 +16,85 @@ asv_top is handed over as one flat hard block with the views below. ``make views
      - ``views/asv_top.lef``
      - Obstructions cover the two rectangles of the L, so the notch stays free for the DSP. On M1 to M9 a band of 1 um inside each notch edge shows the drawn shapes instead, so that the DSP's wires can reach the notch pins.
    * - timing models
-     - ``views/asv_top_slow.lib``, ``views/asv_top_fast.lib``
-     - Functional mode, each corner written in a session of its own. The model's constraints have no driving cell, because the writer would add its delay to every arc. Path exceptions with ``-through`` or ``-to`` are left out of the models, and none of them touches a port arc. The models' errors and the margin that an integrator must add are given in the section Reading the views back.
+     - ``views/asv_top_func_SS.lib``, ``views/asv_top_func_FF.lib``, ``views/asv_top_shift_SS.lib``, ``views/asv_top_shift_FF.lib``
+     - One model of each mode and corner, characterized on the routed block (section Timing models). The arcs hold the block's 5% on-chip variation and the macros' 10%, and no clock uncertainty.
    * - netlist
      - ``views/asv_top.v``
      - Scan chains stitched, fill, decap and tap cells left out, proved equal to the RTL.
    * - parasitics
      - ``5_final.spef``
-     - One extraction serves both corners, since the platform's rules hold one process model.
+     - OpenROAD's extraction with the platform's rules and via resistances, equal to the sign-off's own extraction of the same layout (section Extraction). One extraction serves both corners, since the platform's rules hold one process model.
    * - constraints
      - ``views/asv_top_func.sdc``, ``views/asv_top_shift.sdc``
      - As sourced by the flow, with the skew schedule built into the tree.
 
+Extraction
+----------
+
+The hand-off parasitics are those of the final stage (``flow/extract.tcl``), which extracts the routed DEF with the platform's extraction rules and gives each cut layer the platform's via resistance (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8). Its SPEF equals the sign-off's ``SS.spef`` of the same layout byte for byte apart from the date line, so every port slack and every path class of the runs reads the same on both (run 010).
+
+Up to run 009 the router's own extraction wrote the hand-off parasitics. ``scripts/spef_compare.py`` compared it with the sign-off's on the routed layout of run 009, and ``scripts/net_layers.tcl`` gave each net's routed length by layer and its vias.
+
+.. list-table:: The router's extraction against the sign-off's, run 009 layout
+   :header-rows: 1
+
+   * - net
+     - kind and routing
+     - total capacitance (fF), router / sign-off
+     - coupling (fF), router / sign-off
+     - resistance to the farthest load (ohm), router / sign-off
+   * - ``_1534_``
+     - capture write data into ``g_bank[1].g_macro[2]``, 53.6 um on M2 to M7, 17 cuts
+     - 10.19 / 9.78
+     - 4.64 / 5.65
+     - 948.8 / 958.8
+   * - ``net976``
+     - replay read address to capture macros in both banks, 151 um on M3 to M7, 39 cuts
+     - 26.79 / 25.69
+     - 11.04 / 12.97
+     - 1389.4 / 1399.9
+   * - ``clknet_2_1__f_core_clk``
+     - core_clk tree, 205 um on M2 to M7, 39 cuts
+     - 27.42 / 26.61
+     - 1.55 / 2.17
+     - 1431.4 / 1438.5
+   * - ``clknet_0_cap_clk``
+     - cap_clk tree root, 280 um on M2 to M7, 64 cuts
+     - 37.58 / 36.99
+     - 5.74 / 6.38
+     - 1297.6 / 1306.7
+   * - ``cap_data[149]``
+     - capture bus port net, 6 um on M2 to M6, 5 cuts
+     - 0.98 / 0.90
+     - 0.13 / 0.47
+     - 215.5 / 215.4
+   * - ``_0051_``
+     - local net, 10 um on M2 to M4, 6 cuts
+     - 1.20 / 1.08
+     - 0.00 / 0.05
+     - 297.1 / 299.9
+
+Over all 95,323 nets the router's extraction gave 90.16 pF against 80.84 pF, a median of 16% more capacitance a net (10% of nets 31% more or above), and a median of 2% less resistance. The difference is in the capacitance model: the two short nets are 9 and 11% high, the four long ones 1.6 to 4.3%, and the router keeps as coupling only a small share of what the sign-off keeps (a median share of 0% against 42%). The resistances agree to 1%, because the router applies via resistances of its own that lie close to the platform's. Without via resistance the sign-off's extractor gives ``_0051_`` 200.0 ohm instead of 299.9 (six cuts of 17.2 ohm), a median of 65% less resistance a net. M8 and M9 carry no signal wire, so their layer resistance does not enter the signal parasitics. The router's extraction could not be brought closer: cut resistances set on the technology layers and its coupling threshold, coupling reach, context depth and resistance limit left its SPEF unchanged byte for byte (tools/README.rst).
+
+With the router's parasitics, OpenROAD's timer put the worst setup slack in func at SS at 19.56 ps against the sign-off's 24.88 ps, and the worst hold slack at FF at 6.52 ps against 5.24 ps. With the flow's present parasitics the worst-path reports of ``make worst-paths`` equal those on the sign-off's parasitics in every class, at both corners and in both modes (run 010).
+
+Timing models
+-------------
+
+The layout tool's model writer was replaced, because its models of run 009 were optimistic at the ports in two ways that no option changes. Its early clock-to-output arcs carry the late clock insertion of the launching register: for ``coef_data[63]`` at SS its early arc from the clock pin is 450.7 ps, where the block's early path is 412.6 ps (267.3 ps of early insertion and 145.3 ps of register and logic) and its late insertion is 307.7 ps. Its clock-to-output arcs also leave out the timing derates. Written once with the constraints and once with every derate set to 1.0, its two models of the same layout differ on every input and clock pin and on none of the 107 output pins. The late output arcs therefore lack the 5% late derate, which is about 36 ps on the 765.0 ps from the clock pin to ``hrdata[2]`` at SS (the traced path runs from ``u_ahb.data_index[1]`` through eight cells), and the early ones keep 5% that the early derate takes off.
+
+``scripts/model_characterize.tcl`` characterizes the routed block in OpenSTA instead, one session for each mode and corner, with ``views/asv_top.v``, the flow's parasitics and the mode's constraints. The constraints are read with their port commands caught, so that each port's budget clock is known, and each port is then timed from or to its clock's ideal edge with no latency, no driving cell, no load of its own and no clock uncertainty. The session steps every clock pin's transition over 10, 25, 40, 60, 90, 130, 190 and 260 ps, every data input's transition over 4, 8, 15, 30 and 60 ps, and every output's load over 1, 2, 4, 10 and 25 fF. At each point an input's setup constraint is the clock period less its worst setup slack, its hold constraint is the negative of its worst hold slack, an output's late delay is the period less its worst setup slack and its early delay is its worst hold slack, each for a rising and a falling data edge. ``scripts/model_liberty.py`` writes these as Liberty tables. An output has a late and an early rising-edge arc side by side, so that a maximum analysis takes the late one and a minimum analysis the early one. An input pin's capacitance is its port net's total capacitance, and an output pin's is zero, because its tables are indexed by the load outside the block.
+
+A port load set after the first timing update drops the port net's parasitics in OpenSTA (the net then reads 0 fF of wire), so the session reads the SPEF again after each change of load. A port that reaches no cell (``htrans[0]``) gets no arc, and the ports held by case analysis (``scan_en``, and ``scan_mode`` in functional mode) get none either.
+
+The reset ports are bounded by a ``set_max_delay -ignore_clock_latency`` alone. Their models have a setup arc to the clock of the synchronizer that they reach, which is the true setup constraint from the clock pin, and no hold arc, since the constraints give the resets no hold relation. A top that times a reset with the block's own bound must add the block's clock latency to that synchronizer, which the read-back lists.
+
 Reading the views back
 ----------------------
 
-``make views-check`` reads the hand-off views of a build folder back as an integrator would, and rebuilds none of them. It reads ``LAYOUT_DIR`` (``build/layout`` unless given) and writes its own files to ``LAYOUT_DIR/readback``. It exits non-zero when any part misses, and a part that can't run counts as a miss. The three timing sessions of the routed block can run side by side (``make -j 3 views-check``). By default they use ``5_final.spef``, and ``VIEWS_SPEF_SS`` and ``VIEWS_SPEF_FF`` name other parasitics, such as the sign-off's own extraction.
+``make views-check`` reads the hand-off views of a build folder back as an integrator would, and rebuilds none of them. It reads ``LAYOUT_DIR`` (``build/layout`` unless given) and writes its own files to ``LAYOUT_DIR/readback``. It exits non-zero when any part misses, and a part that can't run counts as a miss. The four timing sessions of the routed block can run side by side (``make -j 4 views-check``). ``make signoff`` runs it after the sign-off. By default the sessions use ``5_final.spef``, and ``VIEWS_SPEF_SS`` and ``VIEWS_SPEF_FF`` name other parasitics.
 
-The results below are those of ``make -j 3 views-check`` on the release build of run 009 (commit 8860f8d), read with the sign-off's own extraction of that run. The models and the routed block of run 009 are also byte for byte those of run 008, on which the differences below were traced.
+The results below are those of ``make -j 4 views-check`` at commit 1d46220 on the release build of run 010, whose views were built at commit af37d1d from run 009's layout. The same read-back of the working build gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -41,25 +102,25 @@ The results below are those of ``make -j 3 views-check`` on the release build of
 
    * - views
      - read back by
-     - result (run 009)
+     - result (run 010)
    * - GDS and abstract
      - ``scripts/views_layout.py`` in KLayout. The GDS must have one top cell ``asv_top`` with the abstract's size, and its outline layer must hold the L of ``flow/floorplan_settings.tcl`` (255 x 170 um less the 151 x 80 um notch). The obstructions must cover the L on every layer, except that on M1 to M9 a band of 1 um inside each notch edge shows the drawn shapes, and every drawn shape of the GDS in those bands must be an obstruction or a pin of the abstract. Every pin rectangle of the abstract must be a pin shape of the same box on its layer's pin datatype, with a label of the pin's name, and no pin shape or label may be missing from the abstract. Only ``fakeram_256x64`` and ``fakeregfile_128x64`` may be empty or undefined cells.
      - Passes: 749 of 749 pin rectangles and 701 of 701 pins found, no drawn shape in the notch bands missing from the abstract (2,549 shapes kept there). The two macro cells are referenced but not defined in the GDS.
    * - abstract in the router
      - ``scripts/views_route.tcl`` through the router. ``tests/cases/readback/asv_top_wrapper.v`` places the block as a macro 51.84 um inside a larger die, a whole number of tracks on M3 to M9, and wires all 699 of its signal pins to top-level pins, each group kept to the die edge that faces its block edge. The design is routed globally and in detail on M2 to M7, and must end with no router violation and every net wired.
-     - Passes: 699 nets routed with no router violation. The abstract of run 008, which covered the whole L, left 651.
+     - Passes: 699 nets routed with no router violation.
    * - timing models
-     - ``scripts/views_model.tcl`` in OpenSTA, once with ``asv_top_slow.lib`` and once with ``asv_top_fast.lib``. The wrapper brings every port of the block out, and ``tests/cases/readback/asv_top_wrapper.sdc`` applies the budgets of ``constraints/func.sdc`` to it. ``scripts/views_block_ports.tcl`` times the routed block with ``views/asv_top.v``, the parasitics and ``constraints/func.sdc`` at the same corner, and ``scripts/views_timing.py`` compares the worst setup and hold slack of every port by the rule below.
-     - Fails on 199 output port checks, see below.
+     - ``scripts/views_model.tcl`` in OpenSTA, once for each model. The wrapper brings every port of the block out, and ``tests/cases/readback/asv_top_wrapper_func.sdc`` and ``asv_top_wrapper_shift.sdc`` apply the budgets of the mode's constraints to it. ``scripts/views_block_ports.tcl`` times the routed block with ``views/asv_top.v``, the parasitics and the mode's constraints at the same corner, and ``scripts/views_timing.py`` compares the worst setup and hold slack of every port by the rule below.
+     - Passes in both modes at SS and FF: no port check misses, see below.
    * - exceptions
      - ``scripts/views_timing.py`` lists every exception of ``constraints/func.sdc`` and ``constraints/shift.sdc`` that has ``-to`` or ``-through``, and sorts each port's paths in the block by the clock of the register at their far end. The models' arcs are read from the Liberty files.
      - No exception reaches a port arc, see below.
    * - netlist
-     - ``scripts/views_netlist.py`` requires the view to hold exactly the instances of ``5_final.v`` less its fill, decap and tap cells, and its ports to equal the pins of the abstract and of both models in name and direction. The equivalence job then proves the view equal to the RTL, as CI does for ``5_final.v``.
-     - Passes: 88,015 instances (87,995 standard cells and 20 macros) and 699 ports, equal to the abstract and both models. The equivalence job proves the view equal to the RTL.
+     - ``scripts/views_netlist.py`` requires the view to hold exactly the instances of ``5_final.v`` less its fill, decap and tap cells, and its ports to equal the pins of the abstract and of the four models in name and direction. The equivalence job then proves the view equal to the RTL, as CI does for ``5_final.v``.
+     - Passes: 88,015 instances (87,995 standard cells and 20 macros) and 699 ports, equal to the abstract and the models. The equivalence job proves the view equal to the RTL.
    * - parasitics
      - ``scripts/views_block_ports.tcl`` reads ``5_final.spef`` (or the named parasitics) onto ``views/asv_top.v`` and fails when a driver with loads has no parasitics.
-     - 62 drivers have none with the sign-off's parasitics of run 008, and none of them has a load (``htrans[0]`` and unused adder outputs).
+     - Drivers without parasitics have no load (``htrans[0]`` and unused adder outputs).
 
 Routing to the abstract
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,180 +132,168 @@ The abstract therefore shows the drawn shapes in a band of 1 um inside each notc
 Port timing
 ~~~~~~~~~~~
 
-The wrapper gives the model's pins the routed block's own boundary, so that what remains is the model's own error. ``scripts/views_block_ports.tcl`` reads, at each corner, the late and early clock arrival and slew at the first load of each clock port, which include the driving cell and the port's RC, and the wrapper puts them on its clock ports as source latency and input transition. The budgets count from the clock at the reference register near the mean arrival. In the block, ``set_input_delay`` and ``set_output_delay`` with ``-reference_pin`` both take the reference's late arrival for setup and its early arrival for hold. The wrapper gives the inputs a launching virtual clock with these latencies and the outputs a capturing virtual clock with the two swapped, because a capturing clock takes its early latency for setup. Data inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF, as in the block's constraints. Neither side removes clock reconvergence pessimism on a port path. OpenSTA applies none between a reference pin and a register, and every path traced shows 0.000 ps.
+The wrapper gives the model's pins the routed block's own boundary, so that what remains is the model's own error. The block's budgets count from the clock at a reference register near the mean arrival. In the block, ``set_input_delay`` and ``set_output_delay`` with ``-reference_pin`` both take the reference's late arrival for setup and its early arrival for hold. The wrapper gives the inputs a launching virtual clock with these latencies and the outputs a capturing virtual clock with the two swapped, because a capturing clock takes its early latency for setup. Data inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF, as in the block's constraints. Neither side removes clock reconvergence pessimism on a port path.
 
-The first read-back of run 008 showed larger differences, and most of them came from the wrapper. The paths were traced with ``report_checks -format full_clock_expanded`` on both sides for ``cap_data[10]``, ``cap_data[27]``, ``cap_data[257]``, ``cap_valid``, ``coef_data[17]``, ``coef_data[63]``, ``coef_valid``, ``coef_ready``, ``hrdata[2]``, ``hrdata[8]``, ``hrdata[31]``, ``haddr[13]``, both resets and ``scan_out[1]``, at SS and FF. Each of these paths starts or ends at a flip-flop. The other ports were not traced, so it is not shown that none of the figures below rests on the macros' typical views.
+Each clock reaches the model's pin at the block's own port slew. Its arrival there needs a derivation, because OpenSTA puts the delay of a port's driving cell on the wire arcs from the port, so the block's clock port itself reads no arrival. The characterization records, at every clock-pin transition, the clock's arrival from the ideal edge at one register near the mean arrival. The block session reads the same register's late and early arrival with the driving cell, and the wrapper gives the model's pin the difference, taken at the port's slew (for cap_clk at SS, 70.2 ps late and 57.5 ps early). The difference holds the driving cell and the way that its waveform into the port net's RC differs from an ideal ramp. Taken instead as the arrival at the port net's first load less the ramp's wire delay, core_clk's arrival at SS would be 3.4 ps later (25.8 against 22.4 ps), because the two waveforms reach the tree's first buffer with different slews.
 
-.. list-table:: Causes of the first read-back's differences, run 008
-   :header-rows: 1
-   :widths: 22 58 20
-
-   * - difference
-     - cause, with the traced figures
-     - fixed in
-   * - capture bus, model +10 to +14 ps on setup and -7 to -10 ps on hold
-     - The wrapper's driving cell on ``cap_clk`` saw the model pin's 41.8 to 47.0 fF as one lumped load. It reached the pin at 71.7 ps for setup and 80.1 ps for hold at SS, where the block's clock port has 58.3 ps early and 71.8 ps late. At FF the figures were 33.1 and 36.6 ps against 22.3 and 27.0 ps, a difference of 10.8 and 9.6 ps where the setup and hold slack of ``cap_data[257]`` differed by 10.4 and 10.2 ps.
-     - wrapper
-   * - settings outputs, model 16 to 30 ps pessimistic
-     - The wrapper's capturing clock took the reference's early arrival for setup (293.5 ps at SS) and its late arrival for hold (340.0 ps), the reverse of the block, so every settings output lost the reference's late-to-early spread (46.5 ps at SS and 24.5 ps at FF). This hid early output arcs that are optimistic, see below.
-     - wrapper
-   * - AHB output setup, model +13.7 ps at SS
-     - The same reference error took 17.1 ps off ``hrdata[2]``, and its launching clock reached the pin 4.0 ps early. The model's late arc from the clock pin is 736.3 ps where the block's path is 765.0 ps.
-     - wrapper, arc remains
-   * - resets, model 70 to 273 ps optimistic
-     - A ``set_max_delay -ignore_clock_latency`` bound becomes a setup arc to the model's clock pin, and the arc subtracts the early clock latency from that pin to the synchronizer's first stage (``u_core_reset.stage1``, ``u_cap_reset.stage1``). The wrapper's bound ignores only the latency up to the pin. For ``core_rst_n`` at SS the arc is -186.1 ps, and the block has 54.0 ps of data and 34.2 ps of setup to a register whose early clock arrives 265.6 ps after the port's.
-     - cannot be expressed, see the rule
-
-Three differences remain after the fix.
-
-- The early output arcs carry the late clock insertion of the launching register. For ``coef_data[63]`` at SS the model's early arc from the clock pin is 450.7 ps. The block's early path is 412.6 ps, made of 267.3 ps early insertion and 145.3 ps of register and logic, while its late insertion is 307.7 ps, so the model's hold slack is 38.1 ps above the block's, about the clock tree's early-to-late spread of 40.4 ps. The other outputs are optimistic on hold as well but were not traced this far.
-- The late arcs of ``hrdata`` are short, so their setup slack at SS is 7.6 to 28.5 ps above the block's. With the flow's extraction on both sides the gap is 18.4 to 35.7 ps, so it does not come from the extraction. Its cause was not found.
-- The models are written from the flow's extraction (``5_final.spef``), while the block is signed off on the sign-off's own. Between the two, run 008's port slacks move by up to 12.7 ps (``hrdata`` setup at SS) and the capture bus by -12.4 to +8.4 ps. With the same extraction on both sides the capture bus agrees to within +3.0 and -2.6 ps.
-
-OpenSTA's ``write_timing_model`` was tried on the same block at SS with the sign-off's extraction as a possible replacement. It was 290 to 466 ps optimistic on ``hrdata`` hold and 11 to 63 ps on the hold of every other port, so it was not used.
+A top that drives the model's clock pin through its own cell sees the pin's total capacitance as one lumped load. In a trial with the first characterization of run 010 and ``BUFx4_ASAP7_75t_R`` on the model's clock pins, the wrapper read the capture bus up to 20.3 ps optimistic on setup at SS and 14.1 ps at FF, because the cap_clk port net is 45.6 fF of RC that reaches the capture macros unbuffered, and the lumped load makes the driver slower than the shielded net does. That trial was not repeated with the final models, and its output figures are void, since that characterization had lost the output nets' parasitics. Where cap_clk is driven by a cell, an integrator must allow for this, for example by giving the model's cap_clk pin the arrival above.
 
 Comparison rule
 ~~~~~~~~~~~~~~~
 
-A data port passes when the model's slack is at most 16 ps above the block's at both corners, for setup and for hold. The 16 ps are the 12.7 ps by which the two extractions move a port slack and the 3.0 ps of table interpolation seen on the capture bus. The check also fails a negative model slack, a port timed on one side only, a missing clock or reference arrival, a bounded port without its register, and any line that it can't read.
+A data port passes when, in each handed-over mode at SS and FF, the model's setup and hold slack lies at most 3 ps above the block's and at most 10 ps below it. The 3 ps are for the tables' interpolation and the 10 ps for the lumped pin loads. The check also fails a negative model slack, a port timed on one side only, a missing clock or reference arrival, a bounded port without its register, and any line that it can't read.
 
-The reset ports can't be compared directly, because a Liberty setup arc always counts from the cell's clock pin. For each port that is bounded by a maximum delay alone, the block session records the register that the bound ends at and its early clock arrival. The check subtracts that arrival, less the port clock's early arrival, from the model's slack, and then applies the data-port rule. An integrator must take the same latency off the model's slack on each reset port and must add 16 ps of margin to setup and hold on every port.
+The reset ports can't be compared directly, because a Liberty setup arc always counts from the cell's clock pin while the block's bound ignores the clock latency. For each port that is bounded by a maximum delay alone, the block session records the register that the bound ends at and its early clock arrival. The check subtracts that arrival, less the early arrival that the wrapper gives the model's clock pin, from the model's slack, and then applies the data-port rule.
 
-.. list-table:: Ports against the models after the fix, run 008, in ps (model minus block, largest value over the group)
+.. list-table:: Ports against the models, run 010, in ps (worst slack of the group, and the model minus the block, largest and smallest over the group)
    :header-rows: 1
 
    * - port group
-     - corner
+     - view
      - block setup
      - model minus block, setup
      - block hold
      - model minus block, hold
    * - capture bus
-     - SS
+     - func SS
      - 489.8
-     - +6.7
+     - +0.1 to -0.1
      - 18.6
-     - +6.0
+     - +0.7 to +0.5
    * - capture bus
-     - FF
+     - func FF
      - 609.1
-     - +3.6
+     - +0.0 to -0.1
      - 5.2
-     - +2.6
+     - +0.3 to +0.2
    * - settings outputs
-     - SS
+     - func SS
      - 175.0
-     - +11.0
+     - -0.0
      - 123.6
-     - +40.2
+     - +0.0
    * - settings outputs
-     - FF
+     - func FF
      - 283.7
-     - +2.3
+     - +0.0
      - 57.8
-     - +24.4
+     - -0.0
    * - settings input
-     - SS
+     - func SS
      - 64.0
-     - +9.8
+     - +0.0
      - 97.2
-     - -12.6
+     - +0.5
    * - settings input
-     - FF
+     - func FF
      - 198.0
-     - +8.7
+     - -0.0
      - 34.0
-     - -10.9
+     - +0.2
    * - AHB inputs
-     - SS
+     - func SS
      - 714.1
-     - +3.3
+     - +0.0
      - 38.0
-     - -1.7
+     - +0.7 to +0.5
    * - AHB inputs
-     - FF
+     - func FF
      - 1018.3
-     - +2.6
+     - +0.0
      - 12.5
-     - -2.3
+     - +0.3 to +0.2
    * - AHB outputs
-     - SS
+     - func SS
      - 596.4
-     - +28.5
+     - -0.0
      - 176.6
-     - +27.7
+     - +0.0
    * - AHB outputs
-     - FF
+     - func FF
      - 978.2
-     - +12.7
+     - +0.0
      - 80.9
-     - +14.6
+     - +0.0
    * - scan chain ends
-     - SS
+     - func SS
      - 198.1
-     - +23.5
+     - +0.0 to -0.1
      - 49.9
-     - +47.0
+     - +1.0 to -0.0
    * - scan chain ends
-     - FF
+     - func FF
      - 412.2
-     - +11.9
+     - +0.0 to -0.1
      - 15.4
-     - +27.8
+     - +0.5 to -0.0
+   * - capture bus
+     - shift SS
+     - 4347.0
+     - +0.1 to -0.1
+     - 18.6
+     - +0.7 to +0.5
+   * - settings outputs
+     - shift SS
+     - 4432.5
+     - -0.0
+     - 121.9
+     - +0.0
+   * - settings input
+     - shift SS
+     - 4325.1
+     - +0.0
+     - 98.9
+     - +0.5
+   * - scan chain ends
+     - shift SS
+     - 3555.6
+     - +0.0 to -0.1
+     - 49.9
+     - +1.0 to -0.0
+   * - capture bus
+     - shift FF
+     - 4466.3
+     - +0.0 to -0.1
+     - 5.2
+     - +0.3 to +0.2
+   * - settings outputs
+     - shift FF
+     - 4543.5
+     - +0.0
+     - 54.5
+     - -0.0
+   * - settings input
+     - shift FF
+     - 4456.8
+     - -0.0
+     - 37.3
+     - +0.2
+   * - scan chain ends
+     - shift FF
+     - 3765.1
+     - +0.0 to -0.1
+     - 15.4
+     - +0.5 to -0.0
 
-.. list-table:: Reset ports, run 008, setup in ps
-   :header-rows: 1
+In shift mode the AHB ports and the resets read as in functional mode. Every reset check agrees to 0.0 ps once the latency is taken off (core_rst_n 274.6 ps at SS and 156.3 ps at FF, cap_rst_n 134.8 and 71.9 ps).
 
-   * - port
-     - corner
-     - block slack
-     - model slack
-     - latency inside the block
-     - model minus latency minus block
-   * - ``core_rst_n``
-     - SS
-     - 651.8
-     - 926.4
-     - 265.6
-     - +9.0
-   * - ``cap_rst_n``
-     - SS
-     - 626.9
-     - 760.1
-     - 134.0
-     - -0.9
-   * - ``core_rst_n``
-     - FF
-     - 699.9
-     - 857.2
-     - 148.7
-     - +8.6
-   * - ``cap_rst_n``
-     - FF
-     - 687.4
-     - 758.7
-     - 70.8
-     - +0.6
+Every one of the 5,536 port checks passes. The largest model slack above the block's is +0.96 ps on hold (``scan_in[6]`` in shift mode at SS) and +0.11 ps on setup, and the lowest is -0.09 ps, so an integrator needs no margin beyond the rule. In shift mode the block's budgets keep the reference registers that the constraints chose while ``scan_mode`` was held at 1. A first read-back chose them again after releasing ``scan_mode`` and took another core_clk register in shift mode, 3.27 ps earlier at FF, which put 71 hold checks of the core_clk outputs 3.3 ps above the block until the block session was mended.
 
-Run 008's models fail the rule on 199 port checks, all of them outputs: the hold of every settings output at both corners (130), ``hrdata``, ``hreadyout`` and ``hresp`` hold at SS (23), ``hrdata`` setup at SS (28) and ``scan_out`` (18). Every input and both resets pass, and the fast model no longer shows a negative hold slack at the notch (4.0 ps on the capture bus against the block's 5.2 ps). Until the early output arcs are mended in ``flow/views.tcl``, an integrator using these models must add 48 ps to output hold and 29 ps to output setup in place of the 16 ps. The first read-back failed 1,151 checks. The block's figures agree with the sign-off's report of run 008 to 0.3 ps (settings output setup 175.26 ps at SS, capture hold 18.62 ps at SS and 5.24 ps at FF).
-
-The check was seen to fail on bad inputs made from copies of run 008's read-back files. Raising the FF model slack of ``cap_data[0]`` to 16.1 ps above the block added one miss (200), and 15.9 ps added none. A block file without the clock port arrivals failed in ``scripts/views_model.tcl`` and in ``scripts/views_timing.py``, a block file without the ``core_rst_n`` register failed on the reset count, and a misspelt line stopped the comparison with ``line not read``. Model files equal to the block's slacks passed with no miss.
+The check was seen to fail on bad inputs made from copies of run 010's read-back files, which pass unchanged: the FF model's hold slack of ``cap_data[0]`` raised to 3.1 ps above the block's gave one miss, and 2.9 ps none, and its setup slack lowered to 10.1 ps below the block's gave one miss, and 9.9 ps none.
 
 Exceptions and the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No exception in either mode uses ``-through``. The exceptions with ``-to`` are the ten clock-pair exceptions of each mode, a ``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold`` for each of the pairs core_clk to cap_clk, cap_clk to core_clk, core_clk to hclk, hclk to core_clk and cap_clk to hclk. In the routed block every port that is timed in functional mode reaches registers of its own budget's clock only, including unconstrained and false paths in the search, so none of these exceptions covers a port arc. The search was shown to find a known crossing (cap_clk to core_clk registers). Every arc of both models (1,283 each) relates a port to the clock of its own budget, and no model arc crosses clocks. The exceptions with ``-to`` therefore touch no model arc, and leaving them out of the models changes no port timing.
+No exception in either mode uses ``-through``. The exceptions with ``-to`` are the ten clock-pair exceptions of each mode, a ``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold`` for each of the pairs core_clk to cap_clk, cap_clk to core_clk, core_clk to hclk, hclk to core_clk and cap_clk to hclk. In the routed block every port that is timed reaches registers of its own budget's clock only, including unconstrained and false paths in the search, so none of these exceptions covers a port arc. The search was shown to find a known crossing (cap_clk to core_clk registers). Every arc of the four models (1,277 each) relates a port to the clock of its own budget, and no model arc crosses clocks.
 
-The exceptions with ``-from`` a reset port alone are kept in the models as setup arcs without hold arcs. Each such arc is optimistic by the clock latency inside the block to the synchronizer, which the models can't express, and the comparison rule above takes that latency off.
-
-In shift mode the read-back session finds no path to ``scan_out[0]`` to ``scan_out[4]``, because no rising clock edge passes the four replica clock gates (``ICGx1_ASAP7_75t_R``). In the kit's library the gate has an unconditional arc from ``CLK`` to ``GCLK`` with both edges and a falling-edge arc with the condition ``ENA + !ENA * SE``. With ``scan_mode`` held at 1 that condition is true, and OpenSTA then disables the unconditional arc, so only the falling edge reaches the gated registers. The sign-off reads copies of the sequential libraries in which that condition is removed, and so it times these ports. This is a property of the kit's library and not of the session, which is left as it is. The five ports, and every register behind the replica clock gates, are unchecked in shift mode, and no model of shift mode is handed over.
+The replica clock gates (``ICGx1_ASAP7_75t_R``) take ``scan_mode`` as their test enable. In the kit's library the gate has an unconditional arc from ``CLK`` to ``GCLK`` with both edges and a falling-edge arc with the condition ``ENA + !ENA * SE``. With ``scan_mode`` held at 1, as the shift constraints hold it, that condition is true and OpenSTA disables the unconditional arc, so no rising edge reaches the registers behind the gates and ``scan_out[0]`` to ``scan_out[4]`` are left untimed. The sign-off reads copies of the sequential libraries in which that condition is removed. The characterization and the block's read-back session therefore read the shift constraints and then release the case analysis on ``scan_mode``, which drives only these gates' test enable, so that every scan register is timed. The shift models so carry arcs for all eight scan outputs. An integrator who times the block flat in shift mode with the kit's library must do the same, or use library copies without the condition. With the models, the top can hold ``scan_mode`` at 1, because no model arc starts or ends at that pin.
 
 What was not read back
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The SDC views (``views/asv_top_func.sdc``, ``views/asv_top_shift.sdc``) were read only by eye. They fix each budget's reference register as the writing session chose it, merge the exceptions into fewer commands and keep none of the written reasons of ``constraints/``.
 - The GDS was not run through DRC or LVS here, and the macro cells in it are empty. The sign-off's drc and lvs checks read the block's GDS.
-- Shift-mode timing of the models, since none is handed over.
+- The models were read back in OpenSTA only, with the constraints' driving cell and load. Other drivers and loads are covered by the tables' range, not by a read-back.
 
 Pins for the DSP
 ----------------

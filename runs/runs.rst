@@ -96,3 +96,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,915
+   * - :doc:`010_views`
+     - 65e8e9f (frozen)
+     - hand-off views and release 1.1, ``make signoff`` with ``--release`` in a clean clone (commit af37d1d), read-back on commit 1d46220
+     - +24.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,915

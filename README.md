@@ -8,11 +8,13 @@ The picture is the routed layout of runs 008 and 009, which are the same layout:
 
 ## Status
 
-The block is **signed off and released as 1.0**. In run 009, `make signoff` with `--record` in a clean clone of commit 64ff3dc and `make signoff` with `--release` in a clean clone of commit 8860f8d each rebuilt synthesis, the layout, the GDS and the views from an empty build folder and gave SIGNOFF PASS, the release run with every check passed or not applicable and nothing open. The project's own checks (scan shift, clock report, cell mix, floorplan check, X check) passed on the same layouts. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars. The RTL is frozen, and the outline is a locked goal. signoff/pending is empty.
+The block is **signed off and released as 1.1**. Release 1.1 (run 010) keeps the RTL and the routed layout of release 1.0 and repairs the hand-off: the flow's parasitics now equal the sign-off's extraction, and new timing models of both modes at SS and FF hold the block's port timing. `make signoff SIGNOFF_FLAGS="-j 8 --release"` in a clean clone of commit af37d1d gave SIGNOFF PASS (29 passed, nothing open), with the rebuilt check proving the committed views equal to those that the run built, and the project's checks and the views read-back passed on the same build (the read-back at commit 1d46220, which mends only its own block session). The RTL is frozen, and the outline is a locked goal. signoff/pending is empty.
 
-Open: the hand-off timing models fail the project's read-back on 199 output port checks, and an integrator must add the margins given in the section Release 1.0. The other weak points are listed there too.
+In release 1.0 (run 009), `make signoff` with `--record` in a clean clone of commit 64ff3dc and with `--release` in a clean clone of commit 8860f8d gave SIGNOFF PASS with nothing open. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars.
 
-Figures come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Each run is recorded in runs/.
+Open: nothing of the release bars. What stays weak is listed in the section Release 1.1.
+
+The figures below come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Run 010 rebuilt the same DEF again. Each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,6 +49,25 @@ The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage 
 | capture leg | x 0 to 104 um, y 90 to 170 um |
 | replica leg | x 0 to 255 um, y 0 to 90 um |
 
+## Release 1.1
+
+Release 1.1 is the routed block of release 1.0 with repaired hand-off views (run 010). It was signed off by `signoff run signoff/asv_top.toml --release` through `make signoff SIGNOFF_FLAGS="-j 8 --release"` in a clean clone of commit af37d1d (108 minutes), with nothing open, and `make views-check` passed on that build at commit 1d46220 (runs/010_views.rst). What changed in the hand-off:
+
+| hand-off | release 1.0 | release 1.1 |
+|---|---|---|
+| parasitics `5_final.spef` | the router's extraction, 12% more net capacitance than the sign-off's | OpenROAD's extraction with the platform's rules and via resistances (`flow/extract.tcl`), equal to the sign-off's SPEF apart from its date line |
+| timing models | `asv_top_slow.lib`, `asv_top_fast.lib`, functional mode, written by the layout tool; 199 port checks missed, output hold up to 47 ps optimistic | `views/asv_top_{func,shift}_{SS,FF}.lib`, characterized on the routed block by `scripts/model_characterize.tcl`; every one of 5,536 port checks within 3 ps above and 10 ps below the block's slack (largest +0.96 ps), so no integrator margin beyond that |
+| shift mode | no model | models at SS and FF, all eight scan outputs timed |
+| committed views | none | `views/` holds the abstract, the four models and the written SDC; the sign-off's rebuilt check proves them equal to a fresh `make views` |
+| read-back | not part of `make signoff` | `make signoff` runs `make views-check` after the sign-off |
+
+What stays weak or unchecked in the hand-off:
+
+- The models were read back in OpenSTA only, with the constraints' BUFx4 driver and 4 fF loads; other drivers and loads rest on the tables (clock pins 10 to 260 ps, inputs 4 to 60 ps, loads 1 to 25 fF).
+- A model's clock pin is a lumped capacitance. The cap_clk port net (45.6 fF) reaches the capture macros unbuffered, so a top that drives the model's cap_clk pin through a cell reads that clock late: a trial with a BUFx4 read the capture bus up to 20 ps optimistic at SS (doc/integration.rst, section Port timing). The arrival to give the pin instead is in the same section.
+- The reset ports' models carry the true setup constraint from the clock pin, so a top that times a reset with the block's latency-free bound must add the clock latency to the synchronizer (274.6 ps core_clk and 134.8 ps cap_clk at SS).
+- The read-back's clock arrival at a model pin is calibrated at one register near each clock's mean arrival.
+
 ## Release 1.0
 
 Release 1.0 is the routed block of run 009 with its hand-off views. It was signed off by `signoff run signoff/asv_top.toml --release` (through `make signoff SIGNOFF_FLAGS="-j 8 --release"`) in a clean clone of commit 8860f8d, with nothing open. Every file is built from the checkout into `build/layout`:
@@ -56,7 +77,7 @@ Release 1.0 is the routed block of run 009 with its hand-off views. It was signe
 | routed database | `5_final.odb`, `5_final.def` | `make final` |
 | GDS | `5_final.gds` | `make final` |
 | abstract | `views/asv_top.lef` | `make views` |
-| timing models, SS and FF | `views/asv_top_slow.lib`, `views/asv_top_fast.lib` | `make views` |
+| timing models, SS and FF (release 1.0) | `views/asv_top_slow.lib`, `views/asv_top_fast.lib` | `make views` of release 1.0 |
 | netlist | `views/asv_top.v` | `make views` |
 | parasitics | `5_final.spef` | `make final` |
 | constraints, func and shift | `constraints/func.sdc`, `constraints/shift.sdc`, and as written by the flow `views/asv_top_func.sdc`, `views/asv_top_shift.sdc` | committed, `make views` |
@@ -69,7 +90,7 @@ What stays weak or unchecked:
 - The IR analysis adds the specification's macro power to what the macros' Liberty views already give (9.12 mW a capture macro against 3 mW), so the drop of 2.32% is an upper bound and an estimate.
 - The scan shift simulation runs the cell models without delays. It shows the chains' connection and polarity, and shift timing rests on the sign-off's slack check alone.
 - The X check is a four-state simulation of the RTL from reset, not of the netlist.
-- The timing models fail the read-back on 199 output port checks: their early output arcs carry the late clock insertion (output hold up to 47 ps optimistic) and the `hrdata` setup arcs are up to 28.5 ps short. An integrator using them must add 48 ps to output hold and 29 ps to output setup, or time the block flat from its netlist and parasitics (doc/integration.rst, section Reading the views back). The models are of functional mode only.
+- The timing models of release 1.0 failed the read-back on 199 output port checks (early output arcs with the late clock insertion, late output arcs without the derate). Release 1.1 replaces them.
 - The sign-off's proof of the RTL against the netlist leaves 2,116 of 42,938 compare points (DFE bins of the replicas) to 20,000 random cycles. The equivalence job proves the routed netlist and the netlist view in full.
 - Skew offsets are planned and checked at SS. At FF they are about half the plan, and hold is repaired against them there.
 - Four mutant survivors are argued equivalent in doc/verification.rst, two of them proved by a script.
@@ -83,11 +104,11 @@ The project needs the machine's `signoff` command (the sign-off), Verilator, Ope
 | `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts, about 18 minutes: cases against the model, the function sign-off with coverage and mutants, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
 | `make cases` | rebuilds tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes |
-| `make views` | the hand-off views (doc/integration.rst) |
-| `make views-check` | reads the views back as an integrator would: abstract and GDS in KLayout, the abstract routed in a wrapper, the timing models against the block's own port slack, the netlist view's equivalence with the RTL |
+| `make views` | the hand-off views (doc/integration.rst): abstract, netlist and SDC from the layout, and the four timing models characterized side by side (about 25 minutes with THREADS=8); the committed copies in views/ must then be refreshed from build/layout/views |
+| `make views-check` | reads the views back as an integrator would: abstract and GDS in KLayout, the abstract routed in a wrapper, the four timing models against the block's own port slack (3 ps above, 10 ps below), the netlist view's equivalence with the RTL; `-j 4` runs the block sessions side by side |
 | `make clock-report`, `skew-study`, `worst-paths` | the clock tables of doc/clocking.rst, the reading of the sign-off's skew figure, the worst paths by class of the run records |
 | `python3 scripts/pin_table.py build/layout/5_final.def -o doc/dsp_pins.rst` | regenerates the DSP pin order, which the floorplan check compares with the placed pins |
-| `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check); about an hour from a clean checkout with THREADS=8, and SIGNOFF_FLAGS passes options such as `--record` to the sign-off |
+| `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check, views read-back); about 110 minutes from a clean checkout with THREADS=8, and SIGNOFF_FLAGS passes options such as `--record` to the sign-off |
 
 ## Documents
 

@@ -9,7 +9,7 @@ LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(TH
 LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints
 
 .PHONY: all cases synth floorplan place cts route final picture check-floorplan early equivalence \
-        function test signoff views scan clock-report skew-study cell-mix x-check project-checks clean
+        function function-1500 test signoff views scan clock-report skew-study cell-mix x-check project-checks clean
 
 all: final
 
@@ -64,7 +64,10 @@ equivalence:
 	python3 $(EQUIVALENCE_JOB) $(SYNTH_DIR) $(BUILD)/equivalence $(EQUIVALENCE_NETLIST)
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+function-1500:
+	signoff run signoff/asv_top_1500.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/asv_top_1500_function
 
 # what CI runs
 test:

@@ -1,7 +1,13 @@
 # times in ps, capacitance in fF
 
 # clocks
-create_clock -name core_clk -period 740.7 [get_ports core_clk]
+# the 1.5 GHz grade sets ASV_GRADE to 1500 in its flow and sign-off, and only core_clk changes
+set grade 1350
+if {[info exists ::env(ASV_GRADE)]} {
+    set grade $::env(ASV_GRADE)
+}
+set core_period [dict get {1350 740.7 1500 666.6} $grade]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cap_clk -period 1142.8 [get_ports cap_clk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 
@@ -56,32 +62,35 @@ set_input_delay {*}$ahb_clock -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_clock -max 1100.0 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0.0 $ahb_outputs
 
+# asynchronous resets and crossings are bounded by one core period, rounded down to the ps
+set crossing_bound [expr {floor($core_period)}]
+
 # asynchronous resets
 # core_rst_n reaches only its two-flop synchronizer, so it is bounded like a crossing
-set_max_delay 740.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # an asynchronous pin has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
 # cap_rst_n reaches only its two-flop synchronizer, so it is bounded like a crossing
-set_max_delay 740.0 -ignore_clock_latency -from [get_ports cap_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports cap_rst_n]
 # an asynchronous pin has no hold relation to cap_clk
 set_false_path -hold -from [get_ports cap_rst_n]
 
 # clock domain crossings
 # each crossing lands on a two-flop synchronizer or is data held stable behind one, so it needs only a bound near the faster period
-set_max_delay 740.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_clk]
 # arm, bank and tag into the capture writer are held from before arm rises, so hold does not apply
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_clk]
 # done, its bank and tag, arm_seen and the capture reset level into the core
-set_max_delay 740.0 -ignore_clock_latency -from [get_clocks cap_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cap_clk] -to [get_clocks core_clk]
 # the capture side holds done, bank and tag until arm falls, so hold does not apply
 set_false_path -hold -from [get_clocks cap_clk] -to [get_clocks core_clk]
 # run, idle, reset levels, results and trial-log words into the ahb slave
-set_max_delay 740.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # core results and log words are held while their qualifying level is up, so hold does not apply
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # start, abort, hclk reset, configuration and log read requests into the core; the configuration is
 # held from an hclk cycle before the request, which the core sees two core cycles later at the earliest
-set_max_delay 1480.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay [expr {2 * $crossing_bound}] -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # configuration and log addresses are held while their request is up, so hold does not apply
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # capture reset level into the ahb slave's status synchronizer

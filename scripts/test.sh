@@ -4,8 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 # thread counts are pinned, because the flow repeats exactly only at a fixed count.
-# The function checks run beside synthesis and placement, and the early run beside
-# routing, so the routed checks start as soon as the final stage is written.
+# The function checks of both speed grades run beside synthesis and placement, and the early
+# run beside routing, so the routed checks start as soon as the final stage is written.
 flow_threads=8
 side_jobs=4
 routed_jobs=8
@@ -13,7 +13,7 @@ routed_jobs=8
 logs=build/ci/logs
 rm -rf "$logs"
 mkdir -p "$logs"
-order="cases function synthesis placement floorplan early routing router-markers final routed equivalence"
+order="cases grade-design function function-1500 synthesis placement floorplan early routing router-markers final routed equivalence"
 
 run() {
     local name=$1
@@ -71,7 +71,14 @@ layout_checks() {
 
 begin=$(date +%s)
 run cases python3 model/make_cases.py --check &
-run function signoff run signoff/asv_top.toml --only lock,design,bench,coverage,mutants -j $side_jobs --out build/ci/function &
+run grade-design python3 scripts/check_grade_design.py &
+# the two grades' function checks one after the other, so that they share the side threads
+{
+    run function signoff run signoff/asv_top.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
+        --out build/ci/function
+    run function-1500 signoff run signoff/asv_top_1500.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
+        --out build/ci/function_1500
+} &
 layout_checks &
 wait
 

@@ -37,18 +37,31 @@ module asv_tb;
   localparam int KIND_MEASURE = 1;
   localparam int HEADER = 32;
   localparam int MIN_RESET_NS = 40;
+  localparam int PASS_LENGTH = 1037;
+  localparam int FRAME_MARGIN = 16;
 
   // inputs change this long after the clock edge, so that no process races the design's flip-flops
   localparam real DRIVE_NS = 0.1;
+  localparam real NEAR_EDGE_NS = 0.02;
 
   // clocks
   logic core_clk = 1'b0;
   logic cap_clk = 1'b0;
   logic hclk = 1'b0;
-  real core_half_ns = 0.37035;
+  real core_half_ns = 0.0;
   real cap_half_ns = 0.5714;
   real hclk_half_ns = 1.25;
   bit cap_clock_run = 1'b1;
+
+  // periods as the simulator applies them, whole picoseconds
+  longint core_period_ps = 0;
+  longint cap_period_ps = 0;
+  longint hclk_period_ps = 0;
+  real core_period = 0.0;
+  real cap_period = 0.0;
+  real hclk_period = 0.0;
+  realtime core_edge_time = 0.0;
+  realtime cap_edge_time = 0.0;
 
   // ports
   logic core_rst_n = 1'b0;
@@ -125,22 +138,92 @@ module asv_tb;
     if (seen !== wanted) fail($sformatf("%s is %h, expected %h", what, seen, wanted));
   endtask
 
+  function automatic longint picoseconds(input realtime value);
+    return longint'($floor(value * 1000.0 + 0.5));
+  endfunction
+
   // clock generators
   initial begin
     real period_ns;
-    if ($value$plusargs("period_ns=%f", period_ns)) core_half_ns = period_ns / 2.0;
-    forever #(core_half_ns) core_clk = ~core_clk;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("no +period_ns for core_clk");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    core_half_ns = period_ns / 2.0;
+    forever begin
+      #(core_half_ns) core_clk = ~core_clk;
+      if (core_clk) core_edge_time = $realtime;
+    end
   end
 
   // cap_clk pauses low, as the PHY's clock mux does while it switches lanes
   initial forever begin
     #(cap_half_ns);
     if (cap_clock_run || cap_clk) cap_clk = ~cap_clk;
+    if (cap_clk) cap_edge_time = $realtime;
   end
 
   initial forever #(hclk_half_ns) hclk = ~hclk;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // periods from the first two rising edges, which the reset covers
+  initial begin
+    realtime core_first;
+    realtime cap_first;
+    realtime hclk_first;
+    fork
+      begin
+        @(posedge core_clk) core_first = $realtime;
+        @(posedge core_clk) core_period_ps = picoseconds($realtime - core_first);
+      end
+      begin
+        @(posedge cap_clk) cap_first = $realtime;
+        @(posedge cap_clk) cap_period_ps = picoseconds($realtime - cap_first);
+      end
+      begin
+        @(posedge hclk) hclk_first = $realtime;
+        @(posedge hclk) hclk_period_ps = picoseconds($realtime - hclk_first);
+      end
+    join
+    core_period = core_period_ps / 1000.0;
+    cap_period = cap_period_ps / 1000.0;
+    hclk_period = hclk_period_ps / 1000.0;
+  end
+
+  function automatic longint floor_divide(input longint value, input longint divisor);
+    return value >= 0 ? value / divisor : -((divisor - 1 - value) / divisor);
+  endfunction
+
+  // time of edge number count of a clock, edge 1 being the first one strictly after the reference time
+  function automatic longint edge_after(input longint reference_ps, input longint grid_ps, input longint period_ps,
+                                        input longint count);
+    return grid_ps + (floor_divide(reference_ps - grid_ps, period_ps) + count) * period_ps;
+  endfunction
+
+  // DRIVE_NS after core_clk edge number count, where edge 0 is the last one at or before the reference time
+  function automatic realtime core_drive_time(input realtime reference, input longint count);
+    return edge_after(picoseconds(reference), picoseconds(core_edge_time), core_period_ps, count) / 1000.0
+           + DRIVE_NS;
+  endfunction
+
+  function automatic realtime cap_drive_time(input realtime reference, input longint count);
+    return edge_after(picoseconds(reference), picoseconds(cap_edge_time), cap_period_ps, count) / 1000.0
+           + DRIVE_NS;
+  endfunction
+
+  // core_clk edges in the interval from one time to a later one, the later one included
+  function automatic longint core_edges_between(input realtime from, input realtime to);
+    longint grid;
+    grid = picoseconds(core_edge_time);
+    return floor_divide(picoseconds(to) - grid, core_period_ps) - floor_divide(picoseconds(from) - grid, core_period_ps);
+  endfunction
+
+  task automatic wait_until(input realtime when, input string what);
+    if (when < $realtime) fail($sformatf("%s placed %0.3f ns in the past", what, $realtime - when));
+    else #(when - $realtime);
+  endtask
 
   // expected results of one case
   logic [31:0] case_words [0:16383];
@@ -207,6 +290,15 @@ module asv_tb;
   int phy_beat = 0;
   logic [5:0] phy_tag = '0;
   int disturbances = 0;
+  int phase_requests = 0;
+
+  // the frame that a capture takes, the first to start after its phase request, and when the core sees its done
+  bit frame_wanted = 1'b0;
+  bit frame_open = 1'b0;
+  event last_beat_driven;
+  longint done_cycle = 0;
+  bit done_known = 1'b0;
+  int frame_request = 0;
 
   always @(posedge cap_clk) begin
     if (phy_beat == ROWS) begin
@@ -222,7 +314,35 @@ module asv_tb;
       cap_valid <= 1'b1;
       cap_phase <= phy_mode == PHY_REFUSE ? phy_tag ^ 6'h01 : phy_tag;
       cap_data <= frame[phy_beat];
+      if (phy_beat == 0 && frame_wanted) begin
+        frame_wanted = 1'b0;
+        frame_open = 1'b1;
+      end
+      if (phy_beat == ROWS - 1 && frame_open) begin
+        frame_open = 1'b0;
+        frame_request = phase_requests;
+        -> last_beat_driven;
+      end
       phy_beat = phy_beat + 1;
+    end
+  end
+
+  // done rises with the write of row 127, two cap_clk edges after its beat is driven (input register, then the
+  // write), and reaches the core through a two-flop synchronizer
+  initial forever begin
+    realtime raised;
+    int edges;
+    @(last_beat_driven);
+    repeat (2) @(posedge cap_clk);
+    raised = $realtime;
+    edges = 0;
+    while (edges < 2) begin
+      @(posedge core_clk);
+      if ($realtime > raised) edges = edges + 1;
+    end
+    if (frame_request == phase_requests) begin
+      done_cycle = core_cycle;
+      done_known = 1'b1;
     end
   end
 
@@ -231,8 +351,11 @@ module asv_tb;
   bit ready_hold = 1'b0;
   bit words_checked = 1'b1;
   int words_taken = 0;
-  int phase_requests = 0;
   int request_beat = 0;
+  realtime request_time = 0.0;
+  realtime request_cap_edge = 0.0;
+  longint request_cycle = 0;
+  bit mid_frame = 1'b0;
   int allowed_phase = -1;
   logic [63:0] word_log [0:255];
   longint last_phase_cycle = 0;
@@ -260,6 +383,12 @@ module asv_tb;
       build_capture(phy_seed, int'(word[5:0]), phase_requests);
       phy_tag = word[5:0];
       request_beat = phy_beat;
+      request_time = $realtime;
+      request_cap_edge = cap_edge_time;
+      request_cycle = core_cycle;
+      frame_wanted = 1'b1;
+      frame_open = 1'b0;
+      done_known = 1'b0;
       phase_requests = phase_requests + 1;
       last_phase_cycle = core_cycle;
     end
@@ -286,8 +415,16 @@ module asv_tb;
       previous_waiting = 1'b0;
     end
     if (powered_up && coef_valid === 1'b1 && coef_ready === 1'b1) take_word(coef_data);
-    coef_ready <= !ready_hold && next_random(100) < ready_percent;
+    coef_ready <= !ready_hold && next_random(100) < ready_percent && !holding_request();
   end
+
+  // With mid_frame set, the DSP takes a phase request only while the PHY is well inside a frame, so that the arm
+  // reaches the writer long before the next frame starts and the capture takes that frame. Ready is also low
+  // near a frame boundary while no word waits, because a word is taken in the cycle after it appears.
+  function automatic bit holding_request();
+    return mid_frame && (coef_valid !== 1'b1 || coef_data[63:62] == 2'b10)
+           && (phy_beat < FRAME_MARGIN || phy_beat > ROWS - FRAME_MARGIN);
+  endfunction
 
   // AHB-Lite master, with a second slave on the bus for hready
   bit other_owns = 1'b0;
@@ -308,6 +445,9 @@ module asv_tb;
   logic [31:0] sequence_rdata [0:7];
   int sequence_response [0:7];
   int sequence_waits [0:7];
+  realtime sequence_start_time [0:7];
+  realtime sequence_end_time [0:7];
+  event address_phase_taken;
   int other_waits = 3;
 
   task automatic add_transfer(input int kind, input bit write, input logic [15:0] address, input logic [2:0] size,
@@ -364,6 +504,7 @@ module asv_tb;
     bit ready_seen;
     bit response_seen;
     logic [31:0] rdata_seen;
+    realtime edge_time;
     @(posedge hclk);
     #(DRIVE_NS);
     if (access_request) begin
@@ -380,6 +521,7 @@ module asv_tb;
       drive_address(0);
       forever begin
         @(posedge hclk);
+        edge_time = $realtime;
         ready_seen = hready === 1'b1;
         response_seen = hresp === 1'b1;
         rdata_seen = hrdata;
@@ -392,7 +534,12 @@ module asv_tb;
           break;
         end
         if (ready_seen) begin
+          if (pending >= 0) begin
+            sequence_start_time[pending] = edge_time;
+            -> address_phase_taken;
+          end
           if (data >= 0) begin
+            sequence_end_time[data] = edge_time;
             sequence_waits[data] = waits;
             sequence_rdata[data] = rdata_seen;
             if (sequence_kind[data] == TRANS_OTHER) begin
@@ -452,6 +599,12 @@ module asv_tb;
       access_request = 1'b0;
     end
   end
+
+  function automatic string response_name(input int response);
+    if (response == OKAY) return "OKAY";
+    if (response == ERROR) return "ERROR";
+    return "abandoned";
+  endfunction
 
   task automatic ahb_access(input bit write, input logic [15:0] address, input logic [2:0] size,
                             input logic [31:0] wdata, output logic [31:0] rdata, output int response);
@@ -518,15 +671,15 @@ module asv_tb;
     else replicas = int'(id[3:0]);
   endtask
 
+  // a pass that was running ends first, and the idle level then crosses to hclk
   task automatic do_wait_core_ready();
     logic [31:0] status;
-    int polls;
-    polls = 0;
-    do begin
-      read_status(status);
-      polls = polls + 1;
-    end while ((status[1] !== 1'b1 || status[2] !== 1'b0 || status[3] !== 1'b0) && polls < 200);
-    if (polls >= 200) fail($sformatf("core not idle after reset, STATUS %h", status));
+    realtime limit;
+    limit = $realtime + 2 * PASS_LENGTH * core_period + 40 * hclk_period;
+    do read_status(status);
+    while ((status[1] !== 1'b1 || status[2] !== 1'b0 || status[3] !== 1'b0) && $realtime < limit);
+    if (status[1] !== 1'b1 || status[2] !== 1'b0 || status[3] !== 1'b0)
+      fail($sformatf("core not idle after reset, STATUS %h", status));
     repeat (4) @(posedge core_clk);
     core_reset_window = 1'b0;
   endtask
@@ -572,15 +725,16 @@ module asv_tb;
     write_register(CTRL, header(1) == KIND_MEASURE ? MEASURE : START);
   endtask
 
-  task automatic do_wait_not_busy(input int limit_us, output logic [31:0] status);
+  // a hang guard, in thousands of core cycles
+  task automatic do_wait_not_busy(input int limit_kcycles, output logic [31:0] status);
     realtime limit;
-    limit = $realtime + limit_us * 1000.0;
+    limit = $realtime + limit_kcycles * 1000.0 * core_period;
     do begin
       repeat (poll_interval) @(posedge hclk);
       read_status(status);
     end while (status[0] === 1'b1 && $realtime < limit);
     if (status[0] !== 1'b0) begin
-      fail($sformatf("%s: still busy after %0d us", case_name, limit_us));
+      fail($sformatf("%s: still busy after %0d thousand core cycles", case_name, limit_kcycles));
       $display("BENCH FAIL");
       $finish;
     end
@@ -644,19 +798,24 @@ module asv_tb;
     do_check_pairs();
   endtask
 
-  task automatic do_run_case(input string name, input int limit_us);
+  task automatic do_run_case(input string name, input int limit_kcycles);
     logic [31:0] status;
     do_start_case(name);
-    do_wait_not_busy(limit_us, status);
+    do_wait_not_busy(limit_kcycles, status);
     wait_words_drained();
     do_check_result(status);
   endtask
 
-  // cap_clk cycles from a phase request to the end of the first whole frame that an arm can still catch
-  function automatic int capture_end_cycles();
-    int rest;
-    rest = ROWS - request_beat;
-    return rest > 6 ? rest + ROWS + 1 : rest + 2 * (ROWS + 1);
+  // cap_clk edges from the last one before the phase request to the last beat of the first frame after it
+  function automatic int capture_last_beat();
+    return (request_beat == 0 ? 1 : ROWS - request_beat + 2) + ROWS - 1;
+  endfunction
+
+  // core_clk edges from the phase request to the one at which the core sees done for that frame
+  function automatic int done_after_request();
+    longint raised_ps;
+    raised_ps = picoseconds(request_cap_edge) + (capture_last_beat() + 2) * cap_period_ps;
+    return int'(floor_divide(raised_ps - picoseconds(request_time), core_period_ps)) + 2;
   endfunction
 
   // reset positions: each cycle around the arm and around done, and two between
@@ -770,9 +929,9 @@ module asv_tb;
     op_code = 0;
   end
 
-  task automatic run_case(input string name, input int limit_us);
+  task automatic run_case(input string name, input int limit_kcycles);
     op_text = name;
-    op_number = limit_us;
+    op_number = limit_kcycles;
     call_op(OP_RUN_CASE);
   endtask
 
@@ -790,8 +949,8 @@ module asv_tb;
     call_op(OP_CONFIGURE_CASE);
   endtask
 
-  task automatic wait_not_busy(input int limit_us, output logic [31:0] status);
-    op_number = limit_us;
+  task automatic wait_not_busy(input int limit_kcycles, output logic [31:0] status);
+    op_number = limit_kcycles;
     call_op(OP_WAIT_NOT_BUSY);
     status = op_word;
   endtask
@@ -850,10 +1009,11 @@ module asv_tb;
     logic [31:0] status;
     logic [31:0] cycles;
     longint tap_cycles;
+    longint capture_allowance;
     int tap_passes;
     ready_percent = 100;
     start_case("workload");
-    wait_not_busy(400, status);
+    wait_not_busy(540, status);
     check_result(status);
     if (case_words[5][5:0] != BEST_PHASE) fail("the workload's search does not end on the channel's best phase");
     read_register(PASS_CYCLES, cycles);
@@ -871,7 +1031,9 @@ module asv_tb;
              tap_cycles, tap_passes > 0 ? tap_cycles / tap_passes : 0);
     if (tap_cycles < tap_passes * longint'(cycles[15:0]))
       fail("the passes took less time than PASS_CYCLES gives");
-    if (tap_cycles > 600 + tap_passes * longint'(cycles[15:0] + 64))
+    // the tap capture waits at most two frames, and 200 core cycles cover its arm, its done and the setting word
+    capture_allowance = longint'($ceil(2.0 * (ROWS + 1) * cap_period / core_period)) + 200;
+    if (tap_cycles > capture_allowance + tap_passes * longint'(cycles[15:0] + 64))
       fail("the passes take more than 64 cycles each beyond PASS_CYCLES");
   endtask
 
@@ -880,24 +1042,24 @@ module asv_tb;
     logic [127:0] record;
     int response;
     // replica state right after reset, then after other candidates
-    run_case("measure_stale", 100);
-    run_case("stale", 200);
-    run_case("measure_128", 400);
+    run_case("measure_stale", 140);
+    run_case("stale", 270);
+    run_case("measure_128", 540);
     read_record(0, record, response);
     if (record[79:64] != 16'hffff || record[127:112] != 16'hffff) fail("the 128-capture measure did not saturate");
-    run_case("measure_full", 100);
+    run_case("measure_full", 140);
     if (case_words[7] != 32'h0fffffff) fail("measure_full does not reach the largest cost");
-    run_case("measure_stale", 100);
+    run_case("measure_stale", 140);
   endtask
 
   task automatic run_gain();
     logic [31:0] setting;
-    run_case("gain_x3", 200);
+    run_case("gain_x3", 270);
     read_register(RESULT_SETTING, setting);
     if (setting[11:6] == 6'd24 || setting[11:6] > 6'd16) fail("the search chose a gain of three");
-    run_case("gain_x3_weights", 200);
-    run_case("gain_x3_occupancy", 200);
-    run_case("gain_third", 200);
+    run_case("gain_x3_weights", 270);
+    run_case("gain_x3_occupancy", 270);
+    run_case("gain_third", 270);
     read_register(RESULT_SETTING, setting);
     if (setting[11:6] < 6'd16) fail("the search chose a gain of one third");
 
@@ -906,26 +1068,26 @@ module asv_tb;
     // The gain cases before them and these cases each take one capture at phase 40, the last five from other
     // data each, so a bank filled by an earlier search that still counted as holding the winning phase would
     // be replayed.
-    run_case("occupancy_l0", 200);
+    run_case("occupancy_l0", 270);
     expect_register(RESULT_COST, 32'h0fffffff, "occupancy_l0: RESULT_COST of a search where every setting starves");
-    run_case("occupancy_l1", 200);
+    run_case("occupancy_l1", 270);
     read_register(RESULT_SETTING, setting);
     if (setting[17:12] != 6'h3e) fail("occupancy_l1 did not end on c1 = -2, where no level starves");
-    run_case("occupancy_l2", 200);
+    run_case("occupancy_l2", 270);
     read_register(RESULT_SETTING, setting);
     if (setting[17:12] != 6'h3e) fail("occupancy_l2 did not end on c1 = -2, where no level starves");
-    run_case("occupancy_l3", 200);
+    run_case("occupancy_l3", 270);
     expect_register(RESULT_COST, 32'h0fffffff, "occupancy_l3: RESULT_COST of a search where every setting starves");
-    run_case("tiny", 100);
+    run_case("tiny", 140);
 
     // c0 = -8 and c0 = +8 tie below the starved centre c0 = 0: the search must take c - S. The phase axis has
     // only c + S in bounds, and c1 and h1 start with step exponents 6 and 7, which count as 5.
-    run_case("tie", 200);
+    run_case("tie", 270);
     read_register(RESULT_SETTING, setting);
     if (setting[11:6] != 6'h38) fail($sformatf("the tie of c0 = -8 and c0 = +8 below the centre went to c0 = %0d",
                                                $signed(setting[11:6])));
-    run_case("retake", 400);
-    run_case("bounds", 400);
+    run_case("retake", 540);
+    run_case("bounds", 540);
   endtask
 
   task automatic run_ahb();
@@ -1018,7 +1180,7 @@ module asv_tb;
     wait_core_ready();
     write_register(CTRL, START | ABORT);
     expect_error(1'b1, CTRL, 3'd2, START | ABORT, "START with ABORT while busy");
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     check_result(status);
 
     // IDLE and BUSY transfers, and another slave's wait states on hready
@@ -1051,7 +1213,7 @@ module asv_tb;
     configure_case();
     arm_bench(1'b1);
     issue_command(START);
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     check_result(status);
     keep_log_as_older();
     load_case("short_a");
@@ -1085,9 +1247,9 @@ module asv_tb;
                            record[32 * w +: 32], old_word, new_word));
         end
       end
-      repeat (300) @(posedge hclk);
+      repeat (PASS_LENGTH) @(posedge core_clk);
     end
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     check_result(status);
 
     // trial-log reads back to back, each taken while the core still acknowledges the one before
@@ -1105,7 +1267,7 @@ module asv_tb;
 
     // a search of more than 512 records: LOG_COUNT counts on past 512, slot k mod 512 holds record k, and the
     // log keeps the latest 512 records
-    run_case("log_wrap", 400);
+    run_case("log_wrap", 540);
     if (header(12) <= 512) fail("log_wrap does not write more than 512 records");
   endtask
 
@@ -1116,7 +1278,7 @@ module asv_tb;
     // gaps and foreign tags inside frames, with the DSP stalling
     phy_mode = PHY_NOISY;
     ready_percent = 60;
-    run_case("noisy", 400);
+    run_case("noisy", 540);
     $display("PHY disturbances: %0d", disturbances);
     if (disturbances < 10) fail("too few PHY disturbances to test restarts");
 
@@ -1129,7 +1291,7 @@ module asv_tb;
     issue_command(START);
     wait_requests(2);
     phy_mode = PHY_REFUSE;
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     phy_mode = PHY_CLEAN;
     expect_equal("timeout: STATUS.RESULT", status[7:4], 2);
     if (words_taken != 2) fail($sformatf("timeout: %0d words taken", words_taken));
@@ -1143,7 +1305,7 @@ module asv_tb;
     issue_command(START);
     wait_words(1);
     ready_hold = 1'b1;
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     expect_equal("settings timeout: STATUS.RESULT", status[7:4], 3);
     expect_register(RESULT_SETTING, case_words[5], "settings timeout: RESULT_SETTING");
     expect_register(RESULT_COST, case_words[7], "settings timeout: RESULT_COST");
@@ -1157,7 +1319,7 @@ module asv_tb;
     write_register(TIMEOUT, 32'd4);
     arm_bench(1'b0);
     issue_command(START);
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     expect_equal("older word past TIMEOUT: STATUS.RESULT", status[7:4], 3);
     check_cut_short(status, 3);
     check_stopped_after(0);
@@ -1174,7 +1336,7 @@ module asv_tb;
     wait_words(1);
     expect_equal("first word after the new start", word_log[0], waiting);
     arm_bench(1'b1);
-    wait_not_busy(200, status);
+    wait_not_busy(270, status);
     check_result(status);
 
     // the writer does not return to idle: cap_clk stands while the writer still holds an arm that the core has
@@ -1187,21 +1349,21 @@ module asv_tb;
     repeat (40) @(posedge cap_clk);
     cap_clock_run = 1'b0;
     write_register(CTRL, ABORT);
-    wait_not_busy(50, status);
+    wait_not_busy(70, status);
     expect_equal("abort with cap_clk standing: STATUS.RESULT", status[7:4], 4);
     load_case("tiny_b");
     configure_case();
     write_register(TIMEOUT, 32'd4);
     arm_bench(1'b1);
     issue_command(START);
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     cap_clock_run = 1'b1;
     expect_equal("re-arm wait past TIMEOUT: STATUS.RESULT", status[7:4], 2);
     if (words_taken != 1) fail($sformatf("re-arm wait past TIMEOUT: %0d words taken, expected the phase request",
                                          words_taken));
     check_cut_short(status, 2);
     check_stopped_after(0);
-    run_case("tiny", 100);
+    run_case("tiny", 140);
 
     // a phase request that is not taken
     load_case("short_c");
@@ -1210,14 +1372,14 @@ module asv_tb;
     arm_bench(1'b1);
     ready_hold = 1'b1;
     issue_command(START);
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     expect_equal("phase request timeout: STATUS.RESULT", status[7:4], 3);
     if (coef_valid !== 1'b1 || coef_data !== case_coef_word(0)) fail("phase request dropped after its timeout");
     ready_hold = 1'b0;
     wait_words(1);
     repeat (100) @(posedge core_clk);
     if (words_taken != 1) fail("words after a timed out search");
-    run_case("short_c", 200);
+    run_case("short_c", 270);
   endtask
 
   // a stop before a pass has ended, or in the middle of one: LOG_COUNT and the result registers show the last
@@ -1241,6 +1403,9 @@ module asv_tb;
   task automatic run_abort();
     logic [31:0] status;
     realtime written;
+    realtime took;
+    realtime abort_limit;
+    longint written_cycle;
     int points [0:5];
     points[0] = 3;
     points[1] = 6;
@@ -1248,34 +1413,49 @@ module asv_tb;
     points[3] = -2;
     points[4] = -3;
     points[5] = -4;
+
+    // the search ends within 64 core cycles of the abort reaching the core, and the CTRL write, the crossings
+    // both ways and one STATUS poll add 8 core and 10 hclk cycles
+    abort_limit = 72 * core_period + 10 * hclk_period;
     for (int i = 0; i < 6; i++) begin
       load_case("retake");
       configure_case();
       arm_bench(1'b1);
+      mid_frame = 1'b1;
       issue_command(START);
       if (points[i] > 0) begin
+        // in the capture of a phase candidate
         wait_requests(points[i]);
-        repeat (50 + 97 * i) @(posedge core_clk);
+        repeat (32 + 63 * i) @(posedge cap_clk);
       end else if (points[i] == -1) begin
+        // halfway through the second tap pass
         wait_requests(header(17) + 1);
-        repeat (3000) @(posedge core_clk);
+        wait (done_known);
+        repeat (5 * PASS_LENGTH / 2) @(posedge core_clk);
       end else if (points[i] == -2) begin
         wait_setting();
       end else begin
         // halfway through the pass that follows a capture: the start phase's pass (-3), or the centre pass
         // on the tap capture (-4), which the retake case takes again
         wait_requests(points[i] == -3 ? 1 : header(17) + 1);
-        repeat (capture_end_cycles() * 1543 / 1000 + 520) @(posedge core_clk);
+        wait (done_known);
+        repeat (PASS_LENGTH / 2) @(posedge core_clk);
       end
+      mid_frame = 1'b0;
       written = $realtime;
+      written_cycle = core_cycle - request_cycle;
       write_register(CTRL, ABORT);
       poll_interval = 0;
-      wait_not_busy(50, status);
+      wait_not_busy(70, status);
       poll_interval = 40;
-      if (points[i] != -2 && $realtime - written > 100.0)
-        fail($sformatf("abort took %0.1f ns", $realtime - written));
+      took = $realtime - written;
+      if (points[i] != -2 && took > abort_limit)
+        fail($sformatf("abort took %0.1f ns, more than %0.1f ns", took, abort_limit));
       wait_words_drained();
-      $display("abort at point %0d: RESULT %0d", points[i], status[7:4]);
+      wait (done_known);
+      $display("abort at point %0d: RESULT %0d, written at core cycle %0d after phase request %0d, done seen at %0d (%0d), BUSY low after %0.1f ns",
+               points[i], status[7:4], written_cycle, phase_requests, done_cycle - request_cycle,
+               written_cycle - (done_cycle - request_cycle), took);
       if (status[7:4] == 1) check_result(status);
       else check_cut_short(status, 4);
       if (points[i] == -3) begin
@@ -1290,7 +1470,7 @@ module asv_tb;
         check_stopped_after(header(17));
       end
     end
-    run_case("short_a", 200);
+    run_case("short_a", 270);
   endtask
 
   task automatic run_core_reset();
@@ -1301,6 +1481,12 @@ module asv_tb;
     logic [31:0] data;
     logic [127:0] record;
     int response;
+    realtime request_edge;
+    int first_request;
+    int read_end;
+    int last;
+    string outcome;
+    bit offset_hit [0:19];
 
     // in mid-capture, with a new search at once behind it
     for (int i = 0; i < 3; i++) begin
@@ -1318,7 +1504,7 @@ module asv_tb;
         begin
           repeat (4) @(posedge core_clk);
           if (coef_valid !== 1'b0) fail("coef_valid high in core reset");
-          #(10);
+          repeat (2) @(posedge hclk);
           expect_error(1'b1, CTRL, 3'd2, START, "START in core reset");
           read_status(status);
           if (status[2] !== 1'b1 || status[0] !== 1'b0 || status[7:4] != 6)
@@ -1332,7 +1518,7 @@ module asv_tb;
       read_status(status);
       if (status[2] !== 1'b0) fail("CORE_RESET still set 8 hclk cycles after core_rst_n rose");
       if (response == OKAY) begin
-        wait_not_busy(400, status);
+        wait_not_busy(540, status);
         check_result(status);
       end else begin
         expect_register(RESULT_SETTING, kept_setting, "RESULT_SETTING after a core reset");
@@ -1340,63 +1526,116 @@ module asv_tb;
         expect_register(LOG_COUNT, kept_count, "LOG_COUNT after a core reset");
       end
       wait_core_ready();
-      run_case("short_b", 200);
+      run_case("short_b", 270);
     end
 
     // a log read while CORE_RESET is 1
     fork
       pulse_core_reset(MIN_RESET_NS);
       begin
-        #(15);
+        repeat (2) @(posedge core_clk);
+        repeat (2) @(posedge hclk);
         ahb_access(1'b0, LOG, 3'd2, 32'h0, data, response);
         if (response != ERROR || sequence_waits[0] != 2) fail("log read in core reset not refused after one wait state");
       end
     join
     wait_core_ready();
 
-    // across the start handshake, one core cycle at a time
-    for (int i = 0; i < 40; i++) begin
+    // Across the start handshake. The request rises on the hclk edge that ends the START write's wait state,
+    // and core edge 0 is the last one at or before it, so a reset after edge 0 reaches the core with the
+    // request. A START without a reset gives the cycle of the first phase request, just after run rises.
+    load_case("tiny");
+    configure_case();
+    arm_bench(1'b1);
+    issue_command(START);
+    request_edge = sequence_start_time[0] + hclk_period;
+    while (coef_valid !== 1'b1) @(posedge core_clk);
+    first_request = int'(core_edges_between(request_edge, $realtime)) - 1;
+    wait_not_busy(140, status);
+    wait_words_drained();
+    check_result(status);
+
+    // run takes up to three hclk edges to drop the request, and the core sees it low two core edges later
+    last = first_request + int'($ceil(3 * hclk_period / core_period)) + 6;
+    for (int i = -2; i <= last; i++) begin
       load_case("tiny");
       configure_case();
       arm_bench(1'b1);
-      issue_command(START);
-      #(0.7407 * i);
-      pulse_core_reset(MIN_RESET_NS);
+      wait_core_ready();
+      fork
+        write_register(CTRL, START);
+        begin
+          @(address_phase_taken);
+          request_edge = sequence_start_time[0] + hclk_period;
+          wait_until(core_drive_time(request_edge, i), "core reset in the start handshake");
+          if (coef_valid === 1'b1 || words_taken > 0) outcome = "request out";
+          else outcome = "no request";
+          pulse_core_reset(MIN_RESET_NS);
+        end
+      join
+      $display("start sweep %0d: reset at core cycle %0d, phase request at core cycle %0d (%0d), %s", i + 2, i,
+               first_request, i - first_request, outcome);
       wait_core_ready();
       read_status(status);
       if (status[0] !== 1'b0 || status[7:4] != 6) fail($sformatf("STATUS %h after core reset at %0d", status, i));
     end
-    run_case("tiny", 100);
+    run_case("tiny", 140);
 
-    // across a log read's handshake
-    for (int i = 0; i < 24; i++) begin
+    // across a log read's handshake, from its address phase until the core has dropped the acknowledge
+    ahb_access(1'b0, LOG + 16'h4, 3'd2, 32'h0, data, response);
+    if (response != OKAY) fail("log read before the sweep refused");
+    expect_equal("log word read before the sweep", data, case_record(0) [63:32]);
+    read_end = int'(core_edges_between(sequence_start_time[0], sequence_end_time[0]));
+
+    // the core sees the request fall within three core edges of the read's end and then drops the acknowledge
+    last = read_end + 3 + 4;
+    for (int i = 1; i <= last; i++) begin
       fork
         begin
           ahb_access(1'b0, LOG + 16'h4, 3'd2, 32'h0, data, response);
           if (response == OKAY) expect_equal("log word read across a core reset", data, case_record(0) [63:32]);
         end
         begin
-          #(1.3 + 0.7407 * i);
+          @(address_phase_taken);
+          wait_until(core_drive_time(sequence_start_time[0], i), "core reset in a log read");
           pulse_core_reset(MIN_RESET_NS);
         end
       join
+      $display("log read sweep %0d: reset at core cycle %0d, read ends at core cycle %0d (%0d), %s", i, i, read_end,
+               i - read_end, response_name(response));
       wait_core_ready();
     end
     read_record(0, record, response);
     expect_equal("record kept through core resets", record[63:0], case_record(0) [63:0]);
 
-    // across the arm and done exchange, in core cycles
+    // across the arm and done exchange, in core cycles from the phase request, which the DSP takes mid-frame
+    for (int offset = 0; offset < 20; offset++) offset_hit[offset] = 1'b0;
     for (int i = 0; i < 34; i++) begin
+      int done_at;
+      int position;
+      int seen_at;
       load_case("tiny");
       configure_case();
       arm_bench(1'b1);
+      mid_frame = 1'b1;
       issue_command(START);
-      wait_requests(1);
-      repeat (sweep_position(i, capture_end_cycles() * 1543 / 1000)) @(posedge core_clk);
+      // positions count from the edge that takes the request, so the wait ends on that edge
+      wait (phase_requests >= 1);
+      mid_frame = 1'b0;
+      done_at = done_after_request();
+      position = sweep_position(i, done_at);
+      wait_until(core_drive_time(request_time, position), "core reset across arm and done");
       pulse_core_reset(MIN_RESET_NS);
+      wait (done_known);
+      seen_at = int'(done_cycle - request_cycle);
+      $display("arm/done sweep %0d: reset at core cycle %0d, done seen at core cycle %0d (%0d)", i, position,
+               seen_at, position - seen_at);
+      if (i >= 14 && position - seen_at >= -6 && position - seen_at <= 13) offset_hit[position - seen_at + 6] = 1'b1;
       wait_core_ready();
-      run_case(i % 2 == 0 ? "tiny_b" : "tiny", 100);
+      run_case(i % 2 == 0 ? "tiny_b" : "tiny", 140);
     end
+    for (int offset = 0; offset < 20; offset++)
+      if (!offset_hit[offset]) fail($sformatf("arm and done sweep has no core reset at done %0d", offset - 6));
   endtask
 
   task automatic run_cap_reset();
@@ -1405,23 +1644,32 @@ module asv_tb;
     logic [31:0] data;
     int response;
 
-    // across the arm and done exchange
+    // across the arm and done exchange, in cap_clk cycles from the phase request, which the DSP takes mid-frame
     cut = 0;
     for (int i = 0; i < 27; i++) begin
+      int last_beat;
+      int position;
       load_case("tiny");
       configure_case();
       arm_bench(1'b1);
+      mid_frame = 1'b1;
       issue_command(START);
-      wait_requests(1);
-      repeat (sweep_position(i, capture_end_cycles())) @(posedge cap_clk);
+      wait (phase_requests >= 1);
+      mid_frame = 1'b0;
+      last_beat = capture_last_beat();
+      position = sweep_position(i, last_beat);
+      wait_until(position == 0 ? request_time + DRIVE_NS : cap_drive_time(request_cap_edge, position),
+                 "capture reset across arm and done");
       pulse_cap_reset(MIN_RESET_NS);
-      wait_not_busy(100, status);
+      wait_not_busy(140, status);
+      $display("capture reset sweep %0d: reset at cap cycle %0d, done at cap cycle %0d (%0d), RESULT %0d", i, position,
+               last_beat + 2, position - last_beat - 2, status[7:4]);
       if (status[7:4] != 5 && status[7:4] != 1) fail($sformatf("RESULT %0d after a capture reset", status[7:4]));
       if (status[7:4] == 5) cut = cut + 1;
       if (status[7:4] == 1) check_result(status);
       wait_words_drained();
       wait_core_ready();
-      run_case(i % 2 == 0 ? "tiny_b" : "tiny", 100);
+      run_case(i % 2 == 0 ? "tiny_b" : "tiny", 140);
     end
     $display("capture reset across arm and done: %0d of 27 searches ended with RESULT 5", cut);
 
@@ -1429,7 +1677,8 @@ module asv_tb;
     fork
       pulse_cap_reset(MIN_RESET_NS);
       begin
-        #(25);
+        repeat (2) @(posedge cap_clk);
+        repeat (2) @(posedge hclk);
         read_status(status);
         if (status[3] !== 1'b1) fail($sformatf("STATUS %h in a capture reset", status));
       end
@@ -1444,25 +1693,31 @@ module asv_tb;
     fork
       pulse_cap_reset(MIN_RESET_NS);
       begin
-        #(20);
+        repeat (2) @(posedge cap_clk);
+        repeat (2) @(posedge hclk);
         ahb_access(1'b1, CTRL, 3'd2, START, data, response);
         if (response != OKAY) fail("START while CAP_RESET is 1 refused");
       end
     join
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     if (status[7:4] != 5) fail($sformatf("START while CAP_RESET is 1 ended with RESULT %0d", status[7:4]));
     wait_words_drained();
     wait_core_ready();
 
-    // while the search only replays
+    // while the search only replays, halfway through the first tap pass
     load_case("retake");
     configure_case();
     arm_bench(1'b1);
+    mid_frame = 1'b1;
     issue_command(START);
     wait_requests(header(17) + 1);
-    repeat (2500) @(posedge core_clk);
+    wait (done_known);
+    mid_frame = 1'b0;
+    repeat (3 * PASS_LENGTH / 2) @(posedge core_clk);
+    $display("capture reset while replaying: at core cycle %0d, done seen at core cycle %0d",
+             core_cycle - request_cycle, done_cycle - request_cycle);
     pulse_cap_reset(MIN_RESET_NS);
-    wait_not_busy(100, status);
+    wait_not_busy(140, status);
     check_cut_short(status, 5);
     wait_words_drained();
 
@@ -1475,14 +1730,14 @@ module asv_tb;
       arm_bench(1'b1);
       ahb_access(1'b1, CTRL, 3'd2, START, data, response);
       if (response == OKAY) begin
-        wait_not_busy(100, status);
+        wait_not_busy(140, status);
         if (status[7:4] == 1) check_result(status);
         else if (status[7:4] != 5) fail($sformatf("RESULT %0d for a start behind a capture reset", status[7:4]));
       end
       wait_words_drained();
       wait_core_ready();
     end
-    run_case("tiny_b", 100);
+    run_case("tiny_b", 140);
 
     // an abandoned capture armed again with its tag while cap_clk stands
     for (int i = 0; i < 8; i++) begin
@@ -1490,13 +1745,15 @@ module asv_tb;
       load_case("tiny");
       configure_case();
       arm_bench(1'b1);
+      mid_frame = 1'b1;
       issue_command(START);
-      wait_requests(1);
-      pause_at = i < 5 ? 3 + 30 * i : capture_end_cycles() - 10 + 4 * (i - 5);
-      repeat (pause_at) @(posedge cap_clk);
+      wait (phase_requests >= 1);
+      mid_frame = 1'b0;
+      pause_at = i < 5 ? 3 + 30 * i : capture_last_beat() - 10 + 4 * (i - 5);
+      wait_until(cap_drive_time(request_cap_edge, pause_at), "cap_clk pause");
       cap_clock_run = 1'b0;
       write_register(CTRL, ABORT);
-      wait_not_busy(50, status);
+      wait_not_busy(70, status);
       wait_words_drained();
       load_case("tiny_b");
       arm_bench(1'b1);
@@ -1504,7 +1761,7 @@ module asv_tb;
       wait_requests(1);
       repeat (300) @(posedge core_clk);
       cap_clock_run = 1'b1;
-      wait_not_busy(100, status);
+      wait_not_busy(140, status);
       check_result(status);
     end
   endtask
@@ -1514,6 +1771,9 @@ module asv_tb;
     logic [31:0] status;
     logic [31:0] data;
     int response;
+    realtime fell;
+    int read_end;
+    int last;
 
     // in mid-search, then a new search must not get the old result
     for (int i = 0; i < 2; i++) begin
@@ -1523,7 +1783,7 @@ module asv_tb;
       issue_command(START);
       wait_requests(3 + 4 * i);
       repeat (100) @(posedge core_clk);
-      #(0.9);
+      #(DRIVE_NS);
       hresetn = 1'b0;
       #(MIN_RESET_NS);
       @(posedge hclk);
@@ -1545,18 +1805,19 @@ module asv_tb;
         arm_bench(1'b1);
         issue_command(START);
       end
-      wait_not_busy(200, status);
+      wait_not_busy(270, status);
       check_result(status);
     end
 
     // a read in the first cycle after hresetn, with hreadyout high and hresp low in the reset
     hresetn = 1'b0;
+    fell = $realtime;
     repeat (3) @(posedge hclk);
     repeat (12) begin
       @(posedge hclk);
       if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("hreadyout low or hresp high in hresetn");
     end
-    #(MIN_RESET_NS - 37.5);
+    if ($realtime - fell < MIN_RESET_NS) #(MIN_RESET_NS - ($realtime - fell));
     @(posedge hclk);
     #(DRIVE_NS);
     hresetn = 1'b1;
@@ -1577,9 +1838,11 @@ module asv_tb;
       fork
         ahb_access(1'b1, CTRL, 3'd2, START, data, response);
         begin
-          // from the address phase on, each hclk cycle at its start, middle and end
+          // from the cycle before the address phase on, each hclk cycle near its start, a quarter and halfway
+          // through, and near its end
           @(posedge hclk);
-          #(2.5 * (i / 4) + (i % 4 == 0 ? 0.02 : i % 4 == 1 ? 2.48 : i % 4 == 2 ? 1.25 : 0.6));
+          #(hclk_period * (i / 4) + (i % 4 == 0 ? NEAR_EDGE_NS : i % 4 == 1 ? hclk_period - NEAR_EDGE_NS
+                                     : i % 4 == 2 ? hclk_period / 2 : hclk_period / 4));
           hresetn = 1'b0;
         end
       join
@@ -1597,13 +1860,26 @@ module asv_tb;
     end
     $display("hresetn near START: the search had started in %0d of 40 cases", started);
 
-    // across a log read's handshake
-    run_case("tiny", 100);
-    for (int i = 0; i < 16; i++) begin
+    // Across a log read's handshake, hresetn falling in each hclk cycle from two before the address phase until
+    // the acknowledge has returned low. The hclk domain enters reset on the third edge after the fall.
+    run_case("tiny", 140);
+    ahb_access(1'b0, LOG, 3'd2, 32'h0, data, response);
+    expect_equal("log word read before the sweep", data, case_record(0) [31:0]);
+    read_end = int'(picoseconds(sequence_end_time[0] - sequence_start_time[0]) / hclk_period_ps);
+
+    // the acknowledge falls within three core edges of the read's end and reaches hclk two edges later
+    last = read_end + int'($ceil(3 * core_period / hclk_period)) + 2;
+    for (int i = -2; i <= last; i++) begin
       fork
-        ahb_access(1'b0, LOG, 3'd2, 32'h0, data, response);
         begin
-          #(1.3 + 1.1 * i);
+          // the address phase is taken on the fourth edge
+          repeat (3) @(posedge hclk);
+          ahb_access(1'b0, LOG, 3'd2, 32'h0, data, response);
+        end
+        begin
+          // halfway through the cycle, so that the master has seen the end of a read on the edge before
+          repeat (4 + i) @(posedge hclk);
+          #(hclk_period / 2);
           hresetn = 1'b0;
           #(MIN_RESET_NS);
           @(posedge hclk);
@@ -1611,6 +1887,8 @@ module asv_tb;
           hresetn = 1'b1;
         end
       join
+      $display("hresetn log read sweep %0d: hclk reset from edge %0d, read ends at hclk edge %0d (%0d), %s", i + 2,
+               i + 3, read_end, i + 3 - read_end, response_name(response));
       wait_core_ready();
       ahb_access(1'b0, LOG, 3'd2, 32'h0, data, response);
       if (response != OKAY) fail("log read after hresetn refused");
@@ -1655,7 +1933,7 @@ module asv_tb;
       phy_mode = next_random(2) == 0 ? PHY_CLEAN : PHY_NOISY;
       issue_command(START);
       repeat (next_random(3000)) @(posedge core_clk);
-      #(0.001 * next_random(2500));
+      #(hclk_period * next_random(2500) / 2500.0);
       which = i < 3 ? 7 : 1 + next_random(7);
       core_reset_window = 1'b1;
       if (which[0]) core_rst_n = 1'b0;
@@ -1669,12 +1947,12 @@ module asv_tb;
         #(DRIVE_NS);
         hresetn = 1'b1;
       end
-      wait_not_busy(200, status);
+      wait_not_busy(270, status);
       wait_words_drained();
       wait_core_ready();
       ready_percent = 100;
       phy_mode = PHY_CLEAN;
-      run_case(i % 2 == 0 ? "tiny_b" : "short_c", 200);
+      run_case(i % 2 == 0 ? "tiny_b" : "short_c", 270);
     end
   endtask
 
@@ -1684,8 +1962,8 @@ module asv_tb;
       @(posedge hclk);
       if ($isunknown(hreadyout) || $isunknown(hresp)) fail("hreadyout or hresp unknown after reset");
     end
-    run_case("tiny", 100);
-    run_case("measure_stale", 100);
+    run_case("tiny", 140);
+    run_case("measure_stale", 140);
     repeat (200) begin
       @(posedge hclk);
       if ($isunknown(hreadyout) || $isunknown(hresp) || $isunknown(coef_valid))

@@ -148,11 +148,24 @@ WORST_PATHS_DIR ?= $(BUILD)/worst_paths
 WORST_PATHS_THREADS ?= 4
 WORST_PATHS_SPEF ?=
 WORST_PATHS_AGREEMENT ?=
-.PHONY: worst-paths
+WORST_PATHS_GRADE ?=
+.PHONY: worst-paths grade-start
 worst-paths:
 	TIMER="openroad -exit -no_splash -threads $(WORST_PATHS_THREADS)" python3 scripts/worst_paths.py \
 	    --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_DIR) --output-dir $(WORST_PATHS_DIR) \
-	    $(if $(WORST_PATHS_SPEF),--spef $(WORST_PATHS_SPEF)) $(if $(WORST_PATHS_AGREEMENT),--agreement $(WORST_PATHS_AGREEMENT))
+	    $(if $(WORST_PATHS_SPEF),--spef $(WORST_PATHS_SPEF)) $(if $(WORST_PATHS_AGREEMENT),--agreement $(WORST_PATHS_AGREEMENT)) \
+	    $(if $(WORST_PATHS_GRADE),--grade $(WORST_PATHS_GRADE))
+
+# The 1.5 GHz grade starts from the block's routed layout, timed by the sign-off under the grade's
+# constraints. Its slack check fails there, so the run is judged by the worst-paths tables alone.
+GRADE_DIR := $(BUILD)/asv_top_1500
+grade-start: final
+	mkdir -p $(GRADE_DIR)/layout
+	cp $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.gds $(GRADE_DIR)/layout/
+	signoff run signoff/asv_top_1500.toml --only corners,parasitics,slack -j 4 --out $(GRADE_DIR)/signoff_start \
+	    > $(GRADE_DIR)/signoff_start.log 2>&1 || grep -q '^SIGNOFF FAIL' $(GRADE_DIR)/signoff_start.log
+	$(MAKE) worst-paths LAYOUT_DIR=$(GRADE_DIR)/layout SIGNOFF_DIR=$(GRADE_DIR)/signoff_start \
+	    WORST_PATHS_DIR=$(GRADE_DIR)/worst_paths WORST_PATHS_GRADE=1500
 
 # clock spread by sink set, derate and extraction (doc/clocking.rst)
 skew-study:

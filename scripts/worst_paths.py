@@ -8,6 +8,7 @@ import re
 import shlex
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -17,20 +18,22 @@ SESSION_SECONDS = 1800
 AGREEMENT_PS = 0.5
 MACROS = ("fakeregfile_128x64", "fakeram_256x64")
 
-# name, title, has hold paths
+# name, title, has hold paths; the timing script puts every endpoint in the first class whose rule it meets
 CLASSES = (
-    ("macro_read", "capture macro read to pair register", True),
-    ("broadcast", "broadcast across the corner", True),
-    ("ffe", "FFE arithmetic", True),
-    ("dfe_loop", "DFE decision loop", True),
-    ("histogram", "histogram update", True),
-    ("ser_search", "SER estimator and search controller", True),
-    ("trial_log", "trial-log write", True),
+    ("crossing", "crossing bounds and asynchronous resets", False),
     ("capture_port", "capture bus inputs", True),
     ("settings_port", "settings port", True),
     ("ahb_port", "AHB ports", True),
-    ("crossing", "crossing bounds", False),
+    ("broadcast", "broadcast across the corner", True),
+    ("macro_read", "pair registers behind the capture macros", True),
+    ("ffe", "FFE registers", True),
+    ("dfe_loop", "DFE decision registers", True),
+    ("histogram", "histogram counters", True),
+    ("ser_search", "SER estimator and search controller", True),
+    ("trial_log", "trial-log macro inputs", True),
+    ("other", "every other endpoint", True),
 )
+CLASS_NAMES = [name for name, _, _ in CLASSES]
 
 NUMBER = r"-?\d+\.\d+"
 ROW = re.compile(rf"^\s*(?:({NUMBER})\s+)?(?:({NUMBER})\s+)?([\^v]\s+)?(\S.*?)\s*$")
@@ -192,36 +195,62 @@ def parse_block(lines, where):
     return [parse_path(lines[begin:end], where) for begin, end in zip(starts, ends)]
 
 
+@dataclass
+class Endpoint:
+    name: str
+    group: str
+    slack: float
+    start: str
+    launch: str
+    capture: str
+
+
 def read_session(path, mode, corner):
     if not path.is_file():
         raise ReportError(f"missing file {path}")
     lines = path.read_text().splitlines()
     header = {}
     blocks = {}
+    endpoints = {}
     current = None
     count = None
+    violations = None
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         if count is not None:
             if line.strip():
                 raise ReportError(f"{path.name}:{number}: line after the end")
-        elif fields[0] in ("mode", "corner", "check", "parasitics", "layout") and len(fields) == 2 and current is None:
+        elif fields[0] in ("mode", "corner", "check", "parasitics", "layout", "grade") and len(fields) == 2 \
+                and current is None:
             header[fields[0]] = fields[1]
+        elif fields[0] == "violations" and len(fields) == 3 and current is None:
+            violations = (int(fields[1]), float(fields[2]) * 1e12)
         elif fields[0] == "class" and len(fields) == 3:
             current = (fields[1], int(fields[2]))
             if current in blocks:
                 raise ReportError(f"{path.name}:{number}: {fields[1]} {fields[2]} twice")
             blocks[current] = []
-        elif fields[0] == "end" and len(fields) == 2:
-            count = int(fields[1])
+        elif fields[0] == "endpoint" and len(fields) == 7:
+            endpoint = Endpoint(fields[3], fields[1], float(fields[2]), fields[4], fields[5], fields[6])
+            if endpoint.group not in CLASS_NAMES:
+                raise ReportError(f"{path.name}:{number}: unknown class {endpoint.group}")
+            if endpoint.name in endpoints:
+                raise ReportError(f"{path.name}:{number}: endpoint {endpoint.name} twice")
+            endpoints[endpoint.name] = endpoint
+            current = None
+        elif fields[0] == "end" and len(fields) == 3:
+            count = (int(fields[1]), int(fields[2]))
         elif current is None:
             raise ReportError(f"{path.name}:{number}: unparsed line: {line}")
         else:
             blocks[current].append(line)
     if count is None:
         raise ReportError(f"{path.name}: no end line, the file is cut short")
-    if count != len(blocks):
-        raise ReportError(f"{path.name}: {len(blocks)} reports, the end line says {count}")
+    if count != (len(blocks), len(endpoints)):
+        raise ReportError(f"{path.name}: {len(blocks)} reports and {len(endpoints)} endpoints, "
+                          f"the end line says {count[0]} and {count[1]}")
+    if violations is None:
+        raise ReportError(f"{path.name}: no line with the session's failing endpoints")
     expected = {"mode": mode, "corner": corner, "check": "max" if corner == "SS" else "min"}
     for key, value in expected.items():
         if header.get(key) != value:
@@ -229,15 +258,17 @@ def read_session(path, mode, corner):
     paths = {}
     for (name, index), block in blocks.items():
         paths.setdefault(name, []).extend(parse_block(block, f"{path.name} {name} {index}"))
-    return header, paths
+    return header, paths, endpoints, violations
 
 
-def run_session(timer, signoff_dir, output_dir, mode, corner, spef):
+def run_session(timer, signoff_dir, output_dir, mode, corner, spef, grade):
     report = output_dir / f"{mode}_{corner}.rpt"
     log_file = output_dir / f"{mode}_{corner}.log"
     report.unlink(missing_ok=True)
     environment = dict(os.environ, SIGNOFF_DIR=str(signoff_dir), MODE=mode, CORNER=corner, OUTPUT=str(report),
                        SPEF=str(spef[corner]))
+    if grade:
+        environment["ASV_GRADE"] = grade
     print(f"worst paths: {mode} {corner}", flush=True)
     try:
         with open(log_file, "w") as log:
@@ -255,7 +286,17 @@ def worst(paths):
     return min(paths, key=lambda path: path.slack)
 
 
-def summarize(mode, corner, paths, figures, agreement):
+@dataclass
+class ClassRow:
+    name: str
+    title: str
+    endpoints: int
+    failing: int
+    total: float
+    path: TimingPath
+
+
+def summarize(mode, corner, paths, endpoints, violations, figures, agreement):
     check = "max" if corner == "SS" else "min"
     where = f"{mode} {corner}"
     if not paths.get("overall"):
@@ -268,16 +309,59 @@ def summarize(mode, corner, paths, figures, agreement):
     if abs(overall.slack - signoff_ps) > agreement:
         raise ReportError(f"{where}: worst slack {overall.slack:.4f} ps, the sign-off's {signoff_ps:.4f} ps, "
                           f"more than {agreement} ps apart")
+    if not endpoints:
+        raise ReportError(f"{where}: no endpoint rows")
+    lowest = min(endpoint.slack for endpoint in endpoints.values())
+    if abs(lowest - overall.slack) > 0.01:
+        raise ReportError(f"{where}: the lowest endpoint slack {lowest:.4f} ps is not the worst path's "
+                          f"{overall.slack:.4f} ps")
+
     rows = []
     for name, title, has_hold in CLASSES:
+        members = [endpoint for endpoint in endpoints.values() if endpoint.group == name]
         if check == "min" and not has_hold:
-            if paths.get(name):
+            if members or paths.get(name):
                 raise ReportError(f"{where}: {name} has hold paths, which the constraints make false")
             continue
-        if not paths.get(name):
-            raise ReportError(f"{where}: class {name} matches no path")
-        rows.append((title, worst(paths[name])))
-    return overall, signoff_ps, rows
+        if not members:
+            raise ReportError(f"{where}: class {name} holds no endpoint")
+        if len(paths.get(name, [])) != 1:
+            raise ReportError(f"{where}: class {name} has {len(paths.get(name, []))} worst-path reports, not one")
+        path = paths[name][0]
+        lowest = min(endpoint.slack for endpoint in members)
+        if abs(path.slack - lowest) > 0.01:
+            raise ReportError(f"{where}: the worst path of {name} has slack {path.slack:.4f} ps, "
+                              f"its lowest endpoint {lowest:.4f} ps")
+        failing = [endpoint.slack for endpoint in members if endpoint.slack < 0.0]
+        rows.append(ClassRow(name, title, len(members), len(failing), sum(failing), path))
+
+    # the classes must hold every failing endpoint that the timer itself counts, once
+    failing = sum(row.failing for row in rows)
+    total = sum(row.total for row in rows)
+    if failing != violations[0]:
+        raise ReportError(f"{where}: {failing} failing endpoints over the classes, the session counts {violations[0]}")
+    if abs(total - violations[1]) > 0.01 * max(1, failing):
+        raise ReportError(f"{where}: total negative slack {total:.2f} ps over the classes, "
+                          f"the session's {violations[1]:.2f} ps")
+    return overall, signoff_ps, rows, failing, total
+
+
+def unit(name):
+    # the instance path without the flop or pin, bus indices folded, for grouping failing endpoints
+    instance = re.sub(r"/[^/]*$", "", name)
+    instance = re.sub(r"\[\d+\]", "[*]", instance)
+    return re.sub(r"\.[^.]*$", "", instance) if "." in instance else instance
+
+
+def failing_groups(endpoints, limit=12):
+    groups = {}
+    for endpoint in endpoints.values():
+        if endpoint.slack < 0.0:
+            key = (endpoint.group, unit(endpoint.name), unit(endpoint.start))
+            count, lowest = groups.get(key, (0, 0.0))
+            groups[key] = (count + 1, min(lowest, endpoint.slack))
+    ordered = sorted(groups.items(), key=lambda item: item[1][1])
+    return ordered[:limit], len(ordered)
 
 
 def ps(value):
@@ -293,29 +377,42 @@ def table(title, header, rows):
     return lines + [""]
 
 
-def write_report(path, layout_dir, signoff_dir, results):
+def write_report(path, layout_dir, signoff_dir, grade, results):
     title = "Worst paths by class"
+    constraints = f"the constraints of grade {grade}" if grade else "the block's constraints"
     lines = [f".. generated by scripts/worst_paths.py", "", title, "=" * len(title), "",
-             f"Layout {layout_dir}, sign-off inputs and parasitics {signoff_dir}. Times in ps. "
-             "Cell is the sum of the cell arcs of the data path and wire the sum of its net delays. "
+             f"Layout {layout_dir}, sign-off inputs and parasitics {signoff_dir}, {constraints}. Times in ps. "
+             "Every endpoint that the timer reports is in exactly one class, and the failing endpoints over the "
+             "classes equal the timer's own count. TNS is the sum of the negative endpoint slacks. "
+             "Cell is the sum of the cell arcs of a class's worst path and wire the sum of its net delays. "
              "Skew is the capture clock latency minus the launch latency, with the reconvergence credit. "
              "Clock is what skew and uncertainty take from the slack. Paths marked estimate pass through "
              "an SRAM macro, whose view is typical only under a 10% derate.", ""]
-    header = ["class", "start point", "end point", "slack", "cell", "wire", "skew", "uncertainty", "clock",
-              "dominant"]
+    header = ["class", "endpoints", "failing", "TNS", "slack", "start point", "end point", "cell", "wire", "skew",
+              "clock", "dominant"]
     for check, heading in (("max", "Setup at SS"), ("min", "Hold at FF")):
         lines += [heading, "-" * len(heading), ""]
-        for (mode, corner), (overall, signoff_ps, rows) in results.items():
+        for (mode, corner), (overall, signoff_ps, rows, failing, total, groups) in results.items():
             if (corner == "SS") != (check == "max"):
                 continue
-            lines += [f"Worst slack of {mode} {corner}: {overall.slack:.2f} ps, the sign-off's {signoff_ps:.2f} ps.", ""]
+            lines += [f"Worst slack of {mode} {corner}: {overall.slack:.2f} ps, the sign-off's {signoff_ps:.2f} ps. "
+                      f"Failing endpoints {failing}, TNS {ps(total)} ps.", ""]
             cells = []
-            for name, timing in rows:
+            for row in rows:
+                timing = row.path
                 mark = " (estimate)" if timing.estimate else ""
-                cells.append([name, f"``{timing.start}``", f"``{timing.end}``", ps(timing.slack) + mark,
-                              ps(timing.cell), ps(timing.wire), ps(timing.skew), ps(timing.uncertainty),
-                              ps(timing.clock), timing.dominant])
+                cells.append([row.name, str(row.endpoints), str(row.failing), ps(row.total), ps(timing.slack) + mark,
+                              f"``{timing.start}``", f"``{timing.end}``", ps(timing.cell), ps(timing.wire),
+                              ps(timing.skew), ps(timing.clock), timing.dominant])
             lines += table(f"{heading}, {mode} mode", header, cells)
+            shown, groups_total = groups
+            if shown:
+                lines += [f"Failing endpoints of {mode} {corner} by endpoint and start-point unit, "
+                          f"{len(shown)} of {groups_total} groups:", ""]
+                lines += table(f"Failing endpoints, {mode} {corner}", ["class", "endpoint unit", "start unit",
+                                                                         "endpoints", "worst"],
+                               [[name, f"``{end}``", f"``{start}``", str(count), ps(lowest)]
+                                for (name, end, start), (count, lowest) in shown])
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -324,6 +421,8 @@ def main():
     parser.add_argument("--layout-dir", default=os.environ.get("LAYOUT_DIR", "build/layout"))
     parser.add_argument("--signoff-dir", default=os.environ.get("SIGNOFF_DIR", "build/signoff/asv_top"))
     parser.add_argument("--output-dir", default="build/worst_paths")
+    parser.add_argument("--grade", choices=("1500",), help="time under the constraints of a speed grade")
+    parser.add_argument("--jobs", type=int, default=2, help="timer sessions side by side")
     parser.add_argument("--reuse", action="store_true", help="read the reports of an earlier call again")
     parser.add_argument("--spef", help="parasitics for both corners in place of the sign-off's extraction")
     parser.add_argument("--agreement", type=float, default=AGREEMENT_PS,
@@ -356,23 +455,33 @@ def main():
         except (ValueError, KeyError) as error:
             raise ReportError(f"{summary}: no figures ({error})")
         output_dir.mkdir(parents=True, exist_ok=True)
+        if not arguments.reuse:
+            with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+                sessions = [pool.submit(run_session, timer, signoff_dir, output_dir, mode, corner, spef,
+                                        arguments.grade) for mode, corner in SESSIONS]
+                for session in sessions:
+                    session.result()
         results = {}
         for mode, corner in SESSIONS:
             report = output_dir / f"{mode}_{corner}.rpt"
-            if not arguments.reuse:
-                run_session(timer, signoff_dir, output_dir, mode, corner, spef)
-            _, paths = read_session(report, mode, corner)
-            results[(mode, corner)] = summarize(mode, corner, paths, figures, arguments.agreement)
+            header, paths, endpoints, violations = read_session(report, mode, corner)
+            if header.get("grade", "") != (arguments.grade or ""):
+                raise ReportError(f"{report.name}: timed for grade {header.get('grade') or 'of the block'}")
+            results[(mode, corner)] = summarize(mode, corner, paths, endpoints, violations, figures,
+                                                arguments.agreement) + (failing_groups(endpoints),)
     except ReportError as error:
         sys.exit(f"worst paths: {error}")
 
     output = output_dir / "worst_paths.rst"
-    write_report(output, layout_dir, signoff_dir, results)
-    for (mode, corner), (overall, signoff_ps, rows) in results.items():
-        print(f"{mode} {corner}: worst {overall.slack:.2f} ps, sign-off {signoff_ps:.2f} ps")
-        for name, timing in rows:
+    write_report(output, layout_dir, signoff_dir, arguments.grade, results)
+    for (mode, corner), (overall, signoff_ps, rows, failing, total, _) in results.items():
+        print(f"{mode} {corner}: worst {overall.slack:.2f} ps, sign-off {signoff_ps:.2f} ps, "
+              f"failing endpoints {failing}, TNS {ps(total)} ps")
+        for row in rows:
+            timing = row.path
             mark = " estimate" if timing.estimate else ""
-            print(f"  {name}: {timing.slack:.2f} ps{mark}, {timing.start} -> {timing.end}, cell {ps(timing.cell)}, "
+            print(f"  {row.name}: {timing.slack:.2f} ps{mark}, {row.failing} of {row.endpoints} failing, "
+                  f"TNS {ps(row.total)}, {timing.start} -> {timing.end}, cell {ps(timing.cell)}, "
                   f"wire {ps(timing.wire)}, clock {ps(timing.clock)}, {timing.dominant}")
     print(f"worst paths: written to {output}")
 

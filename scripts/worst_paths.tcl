@@ -69,62 +69,100 @@ set sta_gated_clock_checks_enabled 1
 # Reading the parasitics again replaces them, as the sign-off does.
 read_spef $spef_file
 
-proc objects {kind args} {
-    set found {}
-    foreach pattern $args {
-        set matched [get_$kind -quiet $pattern]
-        if {[llength $matched] == 0} {
-            error "worst paths: no $kind match $pattern"
-        }
-        lappend found {*}$matched
-    }
-    return $found
+# endpoint classes
+# Each endpoint falls in the first class whose rule its worst path meets, so no endpoint is
+# counted twice and the classes together hold every endpoint that the session times.
+set class_names {crossing capture_port settings_port ahb_port macro_read broadcast ffe dfe_loop histogram
+                 ser_search trial_log other}
+set ahb_inputs {hsel haddr htrans hwrite hsize hwdata hready hresetn}
+set ahb_outputs {hrdata hreadyout hresp}
+
+proc port_base {name} {
+    regsub {\[\d+\]$} $name {} base
+    return $base
 }
 
-# path classes
-# each class is a list of report_checks filters, and its worst path is the worst of them all
-set capture_read [objects pins g_bank*.u_macro/rclk]
-set pair_registers [objects pins u_replay.pair_data*/D]
-set broadcast [objects pins u_replay.corner_*/CLK u_replay.beat_*/CLK]
-set broadcast_loads [objects pins u_replay.beat_*/D g_replica*.u_replica.*/D]
-set ffe_sources [objects pins g_replica*.u_replica.u_ffe.*/CLK g_replica*.u_replica.candidate_taps*/CLK]
-set ffe_registers [objects pins g_replica*.u_replica.u_ffe.*/D]
-set decisions [objects pins g_replica*.u_replica.u_dfe.decision\[*/CLK]
-set decision_registers [objects pins g_replica*.u_replica.u_dfe.decision\[*/D]
-set bin_counters [objects pins g_replica*.u_replica.u_histogram.counts*/D]
-set core_clock [objects clocks core_clk]
-set estimator [objects pins u_ser.*/D u_search.*/D]
-set trial_log [objects cells u_trial_log.g_log*.u_macro]
-set capture_inputs [objects ports cap_data* cap_phase* cap_valid]
-set settings_outputs [objects ports coef_data* coef_valid]
-set settings_ready [objects ports coef_ready]
-set ahb_inputs [objects ports hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn]
-set ahb_outputs [objects ports hrdata* hreadyout hresp]
-
-set classes [dict create]
-dict set classes macro_read [list [list -from $capture_read -to $pair_registers]]
-dict set classes broadcast [list [list -from $broadcast -to $broadcast_loads]]
-dict set classes ffe [list [list -from $ffe_sources -to $ffe_registers]]
-dict set classes dfe_loop [list [list -from $decisions -to $decision_registers]]
-dict set classes histogram [list [list -to $bin_counters]]
-dict set classes ser_search [list [list -from $core_clock -to $estimator]]
-dict set classes trial_log [list [list -to $trial_log]]
-dict set classes capture_port [list [list -from $capture_inputs]]
-dict set classes settings_port [list [list -to $settings_outputs] [list -from $settings_ready]]
-dict set classes ahb_port [list [list -from $ahb_inputs] [list -to $ahb_outputs]]
-
-# crossing bounds, every ordered pair of clocks
-# the crossings are false paths for hold, so they take part in setup sessions alone
-if {$check eq "max"} {
-    set crossings {}
-    foreach launch [all_clocks] {
-        foreach capture [all_clocks] {
-            if {$launch ne $capture} {
-                lappend crossings [list -from $launch -to $capture]
-            }
-        }
+proc endpoint_class {start end launch capture} {
+    set start_port [port_base $start]
+    set end_port [port_base $end]
+    if {$launch ne "" && $capture ne "" && $launch ne $capture} {
+        return crossing
     }
-    dict set classes crossing $crossings
+    if {$start in {core_rst_n cap_rst_n}} {
+        return crossing
+    }
+    if {$start_port in {cap_data cap_phase cap_valid}} {
+        return capture_port
+    }
+    if {$end_port in {coef_data coef_valid} || $start eq "coef_ready"} {
+        return settings_port
+    }
+    if {$start_port in $::ahb_inputs || $end_port in $::ahb_outputs} {
+        return ahb_port
+    }
+    # register start points are the launching flop's output pin, so the start is matched by its instance
+    regsub {/[^/]*$} $start {} source
+    set replica {^g_replica\[\d+\]\.u_replica\.}
+    if {[regexp {^u_replay\.(corner|beat)_} $source]
+            && ([regexp {^u_replay\.beat_.*/D$} $end] || [regexp "${replica}.*/D\$" $end])} {
+        return broadcast
+    }
+
+    # the other classes are sets of endpoints, whatever their worst path starts from
+    if {[regexp {^u_replay\.pair_data.*/D$} $end]} {
+        return macro_read
+    }
+    if {[regexp "${replica}u_ffe\\..*/D\$" $end]} {
+        return ffe
+    }
+    if {[regexp "${replica}u_dfe\\.decision\\\[.*/D\$" $end]} {
+        return dfe_loop
+    }
+    if {[regexp "${replica}u_histogram\\.counts.*/D\$" $end]} {
+        return histogram
+    }
+    if {$launch eq "core_clk" && [regexp {^(u_ser|u_search)\..*/D$} $end]} {
+        return ser_search
+    }
+    if {[regexp {^u_trial_log\.g_log\[\d+\]\..*u_macro/} $end]} {
+        return trial_log
+    }
+    return other
+}
+
+proc clock_name {clock} {
+    if {$clock eq "NULL" || $clock eq ""} {
+        return ""
+    }
+    return [get_name $clock]
+}
+
+# every endpoint's worst path, once for each path group
+set path_ends [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1 \
+                   -unique_paths_to_endpoint]
+set endpoint_rows [dict create]
+foreach path_end $path_ends {
+    set end_object [get_property $path_end endpoint]
+    set start_object [get_property $path_end startpoint]
+    set end [string map {\\ {}} [get_full_name $end_object]]
+    set start [string map {\\ {}} [get_full_name $start_object]]
+    set slack [get_property $path_end slack]
+    if {[dict exists $endpoint_rows $end] && [lindex [dict get $endpoint_rows $end] 1] <= $slack} {
+        continue
+    }
+    set launch [clock_name [get_property $path_end startpoint_clock]]
+    set capture [clock_name [get_property $path_end endpoint_clock]]
+    set name [endpoint_class $start $end $launch $capture]
+    dict set endpoint_rows $end [list $name $slack $start $launch $capture $start_object $end_object]
+}
+
+# the worst endpoint of each class
+set class_worst [dict create]
+dict for {end row} $endpoint_rows {
+    set name [lindex $row 0]
+    if {![dict exists $class_worst $name] || [lindex $row 1] < [lindex [dict get $class_worst $name] 1]} {
+        dict set class_worst $name $row
+    }
 }
 
 proc report_block {report name index command} {
@@ -143,20 +181,33 @@ puts $report [join [list corner $timing_corner] \t]
 puts $report [join [list check $check] \t]
 puts $report [join [list parasitics $spef_file] \t]
 puts $report [join [list layout $def_file] \t]
+if {[info exists ::env(ASV_GRADE)]} {
+    puts $report [join [list grade $::env(ASV_GRADE)] \t]
+}
+# the timer's own count and total, the total in seconds
+puts $report [join [list violations [sta::endpoint_violation_count $check] \
+                         [format %.6e [sta::total_negative_slack_cmd $check]]] \t]
 
 report_block $report overall 1 [list report_checks -path_delay $check -group_path_count 1 -format full \
                                       -fields {input_pin net} -digits 4]
 set blocks 1
-dict for {name queries} $classes {
-    set index 0
-    foreach query $queries {
-        incr index
-        report_block $report $name $index [list report_checks -path_delay $check -group_path_count 1 -format full \
-                                               -fields {input_pin net} -digits 4 {*}$query]
-        incr blocks
+foreach name $class_names {
+    if {![dict exists $class_worst $name]} {
+        continue
     }
+    set row [dict get $class_worst $name]
+    report_block $report $name 1 [list report_checks -path_delay $check -group_path_count 1 -format full \
+                                       -fields {input_pin net} -digits 4 \
+                                       -from [lindex $row 5] -to [lindex $row 6]]
+    incr blocks
 }
-puts $report [join [list end $blocks] \t]
+
+# one row for each endpoint
+dict for {end row} $endpoint_rows {
+    lassign $row name slack start launch capture
+    puts $report [join [list endpoint $name [format %.4f $slack] $end $start $launch $capture] \t]
+}
+puts $report [join [list end $blocks [dict size $endpoint_rows]] \t]
 close $report
 file rename -force $output.partial $output
-puts "worst paths: $blocks reports of $mode $timing_corner in $output"
+puts "worst paths: $blocks reports and [dict size $endpoint_rows] endpoints of $mode $timing_corner in $output"

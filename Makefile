@@ -149,7 +149,7 @@ WORST_PATHS_THREADS ?= 4
 WORST_PATHS_SPEF ?=
 WORST_PATHS_AGREEMENT ?=
 WORST_PATHS_GRADE ?=
-.PHONY: worst-paths grade-start
+.PHONY: worst-paths grade-start grade-whatif
 worst-paths:
 	TIMER="openroad -exit -no_splash -threads $(WORST_PATHS_THREADS)" python3 scripts/worst_paths.py \
 	    --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_DIR) --output-dir $(WORST_PATHS_DIR) \
@@ -166,6 +166,15 @@ grade-start: final
 	    > $(GRADE_DIR)/signoff_start.log 2>&1 || grep -q '^SIGNOFF FAIL' $(GRADE_DIR)/signoff_start.log
 	$(MAKE) worst-paths LAYOUT_DIR=$(GRADE_DIR)/layout SIGNOFF_DIR=$(GRADE_DIR)/signoff_start \
 	    WORST_PATHS_DIR=$(GRADE_DIR)/worst_paths WORST_PATHS_GRADE=1500
+
+# what the plan's first means would reach on that layout: the occupancy limit's two-cycle path,
+# then SLVT on the cells of failing paths, round by round (setup at SS only)
+grade-whatif:
+	mkdir -p $(GRADE_DIR)/whatif
+	SIGNOFF_DIR=$(GRADE_DIR)/signoff_start MODE=func CORNER=SS OUTPUT=$(GRADE_DIR)/whatif/func_SS.tsv \
+	    SPEF=$(GRADE_DIR)/signoff_start/parasitics/SS.spef ASV_GRADE=1500 \
+	    openroad -exit -no_splash -threads 2 scripts/grade_whatif.tcl > $(GRADE_DIR)/whatif/func_SS.log 2>&1 \
+	    || { tail -5 $(GRADE_DIR)/whatif/func_SS.log; exit 1; }
 
 # clock spread by sink set, derate and extraction (doc/clocking.rst)
 skew-study:

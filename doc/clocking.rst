@@ -251,3 +251,130 @@ The script then traces each hold buffer through buffers alone in the final DEF, 
      -
 
 Every figure in this table is an estimate. The counts at the macros rest on the hold times of the macros' typical-only timing views, which carry a 10% derate, and on the latency at their clock pins, which also comes from the abstract views. The other 1,649 buffers were inserted on paths timed with the standard-cell views, but the trace stops at logic, so some of them may sit on paths that a macro launches. The total and its share of the area are estimates for that reason.
+
+1.5 GHz grade
+-------------
+
+The grade ``asv_top_1500`` is the same block with core_clk at 666.6 ps. It is configured by ``signoff/asv_top_1500.toml`` with its locked limits, and ``designs/asv_top_1500.json`` runs the testbench at the grade's clock. The constraints are the block's own, read with ``ASV_GRADE=1500``, which sets the period and the bounds that follow from it. cap_clk, hclk, the uncertainties, the derates and every port budget are unchanged.
+
+.. list-table:: Bounds that follow core_clk
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - bound
+     - block (ps)
+     - grade (ps)
+     - reason
+   * - core_rst_n and cap_rst_n to their synchronizers
+     - 740
+     - 666
+     - each reaches only the first flop of a two-flop synchronizer, so it is bounded like a crossing, by one core period rounded down to the ps
+   * - core_clk to cap_clk, cap_clk to core_clk, core_clk to hclk
+     - 740
+     - 666
+     - every crossing lands on a synchronizer or is data held behind one, so one period of the fastest clock bounds it
+   * - hclk to core_clk
+     - 1,480
+     - 1,332
+     - the configuration is held from an hclk cycle before its request, which the core sees two core cycles later at the earliest
+   * - cap_clk to hclk
+     - 1,140
+     - 1,140
+     - a cap_clk period, which the grade does not change
+
+Where the grade starts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run 012 timed release 1.1's routed layout, unchanged, with the sign-off's extraction under the grade's constraints (``make grade-start``). Every endpoint is in one class of ``scripts/worst_paths.py``, and the failing endpoints over the classes equal the timer's own count. Setup is at SS and hold at FF, in functional mode. Shift mode passes at both corners (setup +3,096.4 ps, hold +5.2 ps), and hold does not depend on the period.
+
+.. list-table:: Functional mode, in ps
+   :header-rows: 1
+   :widths: 18 9 8 10 9 8 38
+
+   * - class
+     - endpoints
+     - failing
+     - TNS
+     - setup SS
+     - hold FF
+     - worst path and cause
+   * - SER and search
+     - 1,712
+     - 119
+     - -3,190.7
+     - -49.2
+     - +26.3
+     - ``ser_occupancy`` through the 8 x 20-bit occupancy-limit multiply (15 endpoints). Behind it the weight multiply from ``fetch_weight`` into ``product`` (71 endpoints, -44.3), the starved compare (-41.0), the level totals (-31.9) and the search's state from its axis (-24.9)
+   * - FFE
+     - 2,304
+     - 652
+     - -12,995.2
+     - -41.5
+     - +31.2
+     - the candidate tap through a product, 610 ps of cells. The tap side gives 375 endpoints, the sample side (``held``, ``current``) 199 at up to -40.5, the sums 78 at -37.0
+   * - other
+     - 19,474
+     - 363
+     - -7,424.6
+     - -42.3
+     - +7.0
+     - the DFE's bins from the registered decision (78 endpoints, 625 ps of cells), its slices from the FFE sums (107, -37.4), thresholds and error offsets from the candidate level and feedback (-34.3 to -15.4), ``h1_times_a`` from the candidate tap (-38.8), the beat counters (-16.8) and the trial log's count (-5.0)
+   * - settings port
+     - 66
+     - 1
+     - -10.3
+     - -10.3
+     - +34.1
+     - ``coef_ready`` through the handshake into ``coef_valid``, 186 ps of regular-threshold cells after the 400 ps input delay
+   * - histogram
+     - 2,560
+     - 25
+     - -71.7
+     - -7.0
+     - +32.6
+     - the registered beat counts into the 20-bit counters, 608 ps of cells
+   * - DFE decision loop
+     - 64
+     - 0
+     - 0
+     - +122.5
+     - +45.1
+     -
+   * - pair registers, broadcast, trial-log inputs
+     - 512, 492, 296
+     - 0
+     - 0
+     - +76.4, +275.2, +239.3 (estimate)
+     - +65.1, +24.4, +26.6
+     -
+   * - crossings, capture, AHB
+     - 178, 519, 308
+     - 0
+     - 0
+     - +330.9, +489.8, +596.4
+     - none, +5.2, +12.5
+     -
+   * - all
+     - 28,485
+     - 1,160
+     - -23,692.5
+     - -49.2
+     - +5.2
+     - the sign-off's slack check gives the same worst slack and 1,160 failing endpoints of the 28,378 that it counts
+
+The plan's estimate from the worst path of each class (FFE -41.5, SER and search -49.2, settings port -10.3, histogram -7.0) holds to 0.1 ps. What it did not see is the class of other endpoints, as bad as the FFE, and that the SER and search class does not close with the occupancy limit alone. Every failing path loses about 45 ps to the late and early derates on a tree of about 320 ps, of which the common part of the tree gives back 15 to 40 ps.
+
+Plan of means
+~~~~~~~~~~~~~
+
+The means are taken in this order: constraints at their cause, then physical means, then RTL only where a report shows that a class cannot close without it. The slacks to reach are estimates from ``make grade-whatif`` on the released layout (run 012), which keeps its placement, wires and parasitics and times setup at SS only.
+
+#. **Occupancy limit, two-cycle path.** ``occupancy_limit`` is ``occupancy * symbol_count``, and its operands are ``u_search.ser_occupancy``, copied in the configuration copy, and ``u_ser.symbol_count``, computed from the copied capture count one cycle later. A two-cycle setup path (hold one cycle) from both operand registers to ``u_ser.occupancy_limit`` removes its 15 endpoints from the failing set (SER and search then -44.3 ps, 104 endpoints). It stands only with a proof, run by SBY on the search controller with the SER estimator, on smtbmc with z3: whenever either operand changed at the previous edge, neither changes at this edge, and the SER's ``starved`` registers, the product's only reader, load in neither this cycle nor the next. The proof must fail once on a copy of the RTL in which ``ser_occupancy`` follows the AHB register in every cycle. The SDC comment names the proof.
+#. **SLVT on the failing paths.** Taken round by round on the cells of every failing path, SLVT closed every class in four rounds with 9,996 cells, 11.4% of 88,015, against the limit of 25%. The first round (8,791 cells) left FFE at -2.8 ps, SER and search at -8.7 and the other class at -25.3. After the fourth, FFE reached +0.8 ps, SER and search +0.8, the other class +0.15, histogram +0.6 and the settings port +71.3 (12 cells). SLVT alone therefore closes the grade with no margin, and the routed ECO and hold repair will take some of that back.
+#. **Clock.** The replica leg's leaf buffers are regrouped so that each replica's FFE, DFE and histogram registers share their last two buffer levels, which raises the common-path credit of the paths above by about 10 ps. The DFE decision registers (16 in each replica) may be clocked 30 ps early, within the schedule's 100 ps and with a written reason, which gives the bins and slices fed by the decision 30 ps and takes it from the paths into the decision register, which have 122.5 ps. The offsets are checked at SS and FF after routing as the block's are.
+#. **Placement and sizing.** The repair after the tree runs with SLVT allowed and a setup margin of 10 ps, and each replica keeps its region, so that an FFE, DFE and histogram cone stays within its replica's quarter of the leg. The settings handshake's flop sits by the notch edge beside ``coef_ready``.
+#. **RTL, only with a report.** Candidates in order: the FFE's tap operand recoded once a pass, since the taps are constant through a pass; the histogram counters' carry split into a low and a high part within the cycle; a shallower ready path in the settings handshake; the SER's weight multiply. The fill stays at most 14 cycles, so the one spare cycle goes to at most one named stage. The DFE decision loop closes in one cycle and the histogram loop is not pipelined away. A form that adds no state is preferred, because new registers bring new mutants that the locked testbench must catch.
+
+A second family of two-cycle paths was looked at and not chosen. By the pass sequencer's states, the candidate registers (``candidate_taps``, ``candidate_level``) are loaded several cycles before the first beat of a pass reaches the FFE products, so a two-cycle path from them could be proved in the same way (not yet tried). It would take 445 tap and level endpoints out of the FFE and other classes, but the FFE would stay at -40.5 ps on its sample side and still need SLVT there. How far the SLVT count would fall was not measured.
+
+With the grade's power the static drop is checked on the floorplan before routing (about 2.6% on VSS expected against 3%), and leakage is reported beside the SLVT share. The hold figures above are those of the released layout; SLVT lowers hold slack at FF, so hold repair is redone against the 6% budget.

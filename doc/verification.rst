@@ -112,7 +112,7 @@ A trace entry is the search's centre and cost after a decision, which a search c
 Testbench
 ---------
 
-The testbench drives core_clk at the period given by ``+period_ns``, cap_clk at 1,142.8 ps and hclk at 2,500 ps. Its inputs change 0.1 ns after a clock edge and its outputs are sampled at the edge. It starts with all three resets low for 40 ns from the simulator's initial state. A run is chosen by ``+test=NAME``, has a watchdog of 3 ms of simulated time, and ends with BENCH PASS only when no check failed. Every trial record read over AHB and every settings word taken is compared with the case file.
+The testbench drives core_clk at the period given by ``+period_ns``, which it needs, cap_clk at 1,142.8 ps and hclk at 2,500 ps. It measures each period from the clock's first edges, and every delay, hang guard and reset sweep is counted in the periods in force, so the same bench serves the block at 740.7 ps and the 1.5 GHz grade at 666.6 ps. A sweep that aims at an event is placed from what the bench observes: the START transfer's wait state, the address phase of a trial-log read, and for the arm and done exchange the last beat of the captured frame, after which done is seen in the core two cap_clk edges and two core_clk edges later. During the sweeps and the abort run the bench's DSP takes a phase request only well inside a frame, so the capture takes the next frame. Its inputs change 0.1 ns after a clock edge and its outputs are sampled at the edge. It starts with all three resets low for 40 ns from the simulator's initial state. A run is chosen by ``+test=NAME``, has a watchdog of 3 ms of simulated time, and ends with BENCH PASS only when no check failed. Every trial record read over AHB and every settings word taken is compared with the case file.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +131,9 @@ The testbench drives core_clk at the period given by ``+period_ns``, cap_clk at 
    * - phy
      - full search with gaps and foreign tags inside frames and 40% DSP stalls, a capture that never arrives (RESULT 2), a settings word and a phase request left untaken past TIMEOUT (RESULT 3, the word stays valid), a new search whose TIMEOUT runs out while the old word still waits (RESULT 3, no word of its own, start setting and cost 2^28 - 1), a new search started while the old word waits, and a search whose wait before its arm runs out because cap_clk stands while the writer still holds a cancelled arm (RESULT 2 after its phase request, start setting and cost 2^28 - 1)
    * - abort
-     - ABORT in the phase axis, in the tap sweeps and as the search ends; BUSY falls within 100 ns, and the result and the log so far match the model. ABORT halfway through the start phase's pass must leave LOG_COUNT 0, the start setting and the cost 2^28 - 1, and halfway through the centre pass on a tap capture taken again, the phase axis's records, its winner and its cost from the older capture.
+     - ABORT in the phase axis, in the tap sweeps and as the search ends; BUSY falls within 64 core cycles and the synchronizers' 8 core and 10 hclk cycles (78.3 ns at 740.7 ps), and the result and the log so far match the model. ABORT halfway through the start phase's pass must leave LOG_COUNT 0, the start setting and the cost 2^28 - 1, and halfway through the centre pass on a tap capture taken again, the phase axis's records, its winner and its cost from the older capture.
    * - core_reset
-     - core reset in mid-capture with a START in the first hclk cycle after it and a new search behind it, START and a trial-log read during the reset (ERROR, the read after one wait state), coef_valid low, CORE_RESET falling within 8 hclk cycles, result registers and log kept; the reset swept one core cycle at a time over the start handshake, over a trial-log read and over the arm and done exchange
+     - core reset in mid-capture with a START in the first hclk cycle after it and a new search behind it, START and a trial-log read during the reset (ERROR, the read after one wait state), coef_valid low, CORE_RESET falling within 8 hclk cycles, result registers and log kept; the reset swept one core cycle at a time over the start handshake, over a trial-log read and over the arm and done exchange. Each sweep prints its positions beside the event it straddles, and the arm and done sweep fails unless its resets land on every cycle from done minus 6 to done plus 13, where done is the cycle at which the core sees it. Abort points after a capture count from that cycle too
    * - cap_reset
      - capture reset swept over the arm and done exchange, cycle by cycle around the arm and around done (RESULT 5), STATUS.CAP_RESET, START taken during the reset (RESULT 5), a reset while the search only replays, START swept over the release, and a cancelled capture armed again with the same tag while cap_clk stands
    * - hclk_reset
@@ -143,17 +143,17 @@ The testbench drives core_clk at the period given by ``+period_ns``, cap_clk at 
 
 ``+test=xcheck`` is the four-state run behind ``scripts/x_check.py``, which fails if hreadyout, hresp, coef_valid, coef_data while valid or hrdata on a read is unknown once reset has acted. It is not one of the sign-off runs because a two-state simulator cannot fail it. The simulator command is in ``tools/``.
 
-The ten runs together take 6 to 10 s in Verilator, depending on the machine's load (9.9 s in the function run of 24 December 2026), and about 7 s in the four-state simulator on this machine.
+The ten runs together take 12.1 s in Verilator at 740.7 ps and 11.7 s at 666.6 ps (run 011, sum of the runs' wall times), and about 7 s in the four-state simulator on this machine. The four-state run is given the block's period.
 
 Limits
 ------
 
-Every capture that follows one phase request is the same frame, so the captures of a measure are identical and a design that replayed one capture for all of them would pass. A search cut by hresetn shows nothing of its configuration but its first phase request. The testbench cannot see which replica costs a candidate, so equal pairs rest on the model's replica order. The X check uses the simulator's initial X state and does not try other start values.
+Every capture that follows one phase request is the same frame, so the captures of a measure are identical and a design that replayed one capture for all of them would pass. A search cut by hresetn shows nothing of its configuration but its first phase request. The testbench cannot see which replica costs a candidate, so equal pairs rest on the model's replica order. The X check uses the simulator's initial X state and does not try other start values. The latency of done into the core that the sweeps aim at is the specification's, and the bench checks its prediction against its own model of the frame, so a design whose latency differed by a cycle would show only in the printed positions. The sweeps take phase requests inside a frame, while the other runs take them wherever they fall.
 
 Surviving mutants
 -----------------
 
-The function run of 24 December 2026 (``signoff run signoff/asv_top.toml --only lock,design,bench,mutants``) passes both bars with 27 of 30 mutants caught in the general draw (26 needed) and 19 of 20 in the control draw (14 needed), where one more was proved equivalent by the tool. Of the six survivors of the run before it, two are now caught: the pair count of replica 1's histogram (mutant 3, a middle bin of level 1) by test=gain's four occupancy cases (copies of the RTL with that fault on each middle bin of each level in each replica, 96 in all, all fail test=gain), and the centre-cost case select (mutant 96) by test=abort's stops halfway through a pass. The four that remain change no output, for the reasons below. The tool's proof on the whole design did not decide them within its minute. ``tb/formal/prove_survivors.py`` proves two of them with ABC's pdr on the units around them, from a start of zeros as the tool does, after checking each harness on a mutant that does change an output.
+The function run of 24 December 2026 (``signoff run signoff/asv_top.toml --only lock,design,bench,mutants``) passes both bars with 27 of 30 mutants caught in the general draw (26 needed) and 19 of 20 in the control draw (14 needed), where one more was proved equivalent by the tool. Of the six survivors of the run before it, two are now caught: the pair count of replica 1's histogram (mutant 3, a middle bin of level 1) by test=gain's four occupancy cases (copies of the RTL with that fault on each middle bin of each level in each replica, 96 in all, all fail test=gain), and the centre-cost case select (mutant 96) by test=abort's stops halfway through a pass. The four that remain change no output, for the reasons below. Run 011 drew the same mutants with the bench that follows the clock periods, at 740.7 and 666.6 ps, and the same four survived at both. The tool's proof on the whole design did not decide them within its minute. ``tb/formal/prove_survivors.py`` proves two of them with ABC's pdr on the units around them, from a start of zeros as the tool does, after checking each harness on a mutant that does change an output.
 
 .. list-table::
    :header-rows: 1

@@ -105,3 +105,21 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,915
+   * - :doc:`011_bench_periods`
+     - 65e8e9f (frozen)
+     - function checks only, at core_clk 740.7 and 666.6 ps (commit a0f1d9d)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`012_grade_start`
+     - 65e8e9f (frozen)
+     - release 1.1's routed layout timed by the sign-off under the 1.5 GHz grade's constraints (commit e3e9462)
+     - -49.2 (sign-off, func SS at 666.6 ps)
+     - -23,692.5
+     - +5.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,915

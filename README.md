@@ -14,6 +14,8 @@ In release 1.0 (run 009), `make signoff` with `--record` in a clean clone of com
 
 Open: nothing of the release bars. What stays weak is listed in the section Release 1.1.
 
+A 1.5 GHz speed grade of the same block, `asv_top_1500`, is work in progress (section 1.5 GHz grade). It does not change the block's RTL, layout or record.
+
 The figures below come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Run 010 rebuilt the same DEF again. Each run is recorded in runs/.
 
 | target | limit | measured | source |
@@ -95,18 +97,33 @@ What stays weak or unchecked:
 - Skew offsets are planned and checked at SS. At FF they are about half the plan, and hold is repaired against them there.
 - Four mutant survivors are argued equivalent in doc/verification.rst, two of them proved by a script.
 
+## 1.5 GHz grade
+
+The grade `asv_top_1500` is the same RTL, macros, outline, pins and modes with core_clk at 666.6 ps. It is work in progress and not signed off.
+
+Done:
+
+- Its locked limits (signoff/asv_top_1500.limits.toml), its configuration (signoff/asv_top_1500.toml, sharing signoff/asv_block.toml with the block) and its design description (designs/asv_top_1500.json, which `scripts/check_grade_design.py` holds equal to design.json but for the period). The constraints take the grade from `ASV_GRADE`, and the crossing and reset bounds follow the period (doc/clocking.rst, section 1.5 GHz grade).
+- The testbench follows the clock periods in force and is shown to straddle its events at 740.7 and 666.6 ps (run 011). Bench, coverage (100% of lines and branches) and mutants (27 of 30, 19 of 20, the same four survivors) pass on both configurations, and CI runs both. `tb/asv_tb.sv` and `tb/asv_phy_pkg.sv` as they stand at commit a0f1d9d are the files to be locked for the grade's work.
+- `make worst-paths` puts every endpoint in one class, with a class for the rest, and stops unless the failing endpoints over the classes equal the timer's count.
+- The starting table (run 012): release 1.1's layout under the grade's constraints misses setup at SS by 49.2 ps, 1,160 endpoints and -23,692.5 ps in all, in the SER and search, FFE, DFE slicer and bin, histogram and settings-port paths; shift mode and hold pass. The plan of means is in doc/clocking.rst.
+
+Open: the occupancy limit's two-cycle path and its proof, the grade's flow settings, layout, trees, closure, views and sign-off, its gate-level simulation and X check at its own period, and its IR drop with the grade's power. CI runs the grade's function checks but no grade flow yet.
+
 ## Building
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD, KLayout and Python 3, and the four team tools that tools/README.rst names. `build/` should be a link to a folder under /var/cache.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts, about 18 minutes: cases against the model, the function sign-off with coverage and mutants, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
+| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts, about 25 minutes: cases against the model, the grade's design description against the block's, the function sign-off with coverage and mutants of the block and then of the 1.5 GHz grade, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
 | `make cases` | rebuilds tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes |
 | `make views` | the hand-off views (doc/integration.rst): abstract, netlist and SDC from the layout, and the four timing models characterized side by side (about 25 minutes with THREADS=8); the committed copies in views/ must then be refreshed from build/layout/views |
 | `make views-check` | reads the views back as an integrator would: abstract and GDS in KLayout, the abstract routed in a wrapper, the four timing models against the block's own port slack (3 ps above, 10 ps below), the netlist view's equivalence with the RTL; `-j 4` runs the block sessions side by side |
-| `make clock-report`, `skew-study`, `worst-paths` | the clock tables of doc/clocking.rst, the reading of the sign-off's skew figure, the worst paths by class of the run records |
+| `make clock-report`, `skew-study`, `worst-paths` | the clock tables of doc/clocking.rst, the reading of the sign-off's skew figure, the worst paths by class of the run records (`WORST_PATHS_GRADE=1500` for the grade's constraints) |
+| `make function`, `function-1500` | the function sign-off (lock, design, bench, coverage, mutants) of the block or of the 1.5 GHz grade |
+| `make grade-start`, `grade-whatif` | the 1.5 GHz grade's starting table on the block's routed layout (sign-off timing under the grade's constraints, then the worst paths by class), and what the occupancy limit's two-cycle path and SLVT on the failing paths would reach there |
 | `python3 scripts/pin_table.py build/layout/5_final.def -o doc/dsp_pins.rst` | regenerates the DSP pin order, which the floorplan check compares with the placed pins |
 | `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check, views read-back); about 110 minutes from a clean checkout with THREADS=8, and SIGNOFF_FLAGS passes options such as `--record` to the sign-off |
 

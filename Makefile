@@ -9,7 +9,7 @@ LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(TH
 LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints
 
 .PHONY: all cases synth floorplan place cts route final picture check-floorplan early equivalence \
-        function function-1500 test signoff views scan clock-report skew-study cell-mix x-check project-checks clean
+        function function-1500 test signoff views scan clock-report skew-study cell-mix x-check x-check-1500 project-checks clean
 
 all: final
 
@@ -189,6 +189,9 @@ cell-mix:
 
 x-check:
 	python3 scripts/x_check.py
+
+x-check-1500:
+	python3 scripts/x_check.py --period-ns 0.6666 --log $(BUILD)/asv_top_1500/xcheck/xcheck.log
 
 project-checks: final
 	status=0; \

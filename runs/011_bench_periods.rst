@@ -6,7 +6,7 @@ The testbench was written for core_clk at 740.7 ps. Its core-reset sweeps across
 Change
 ------
 
-The bench was changed from the specification by an engineer who did not write the RTL (commit a0f1d9d). It now needs ``+period_ns`` and measures each clock's period from its first edges. Every delay, hang guard and sweep is counted in the periods in force. Where a sweep aims at an event, the event is taken from what the bench observes at the ports:
+The change was written from the specification alone, not from the RTL (commit a0f1d9d). It now needs ``+period_ns`` and measures each clock's period from its first edges. Every delay, hang guard and sweep is counted in the periods in force. Where a sweep aims at an event, the event is taken from what the bench observes at the ports:
 
 .. list-table::
    :header-rows: 1

@@ -105,10 +105,11 @@ Done:
 
 - Its locked limits (signoff/asv_top_1500.limits.toml), its configuration (signoff/asv_top_1500.toml, sharing signoff/asv_block.toml with the block) and its design description (designs/asv_top_1500.json, which `scripts/check_grade_design.py` holds equal to design.json but for the period). The constraints take the grade from `ASV_GRADE`, and the crossing and reset bounds follow the period (doc/clocking.rst, section 1.5 GHz grade).
 - The testbench follows the clock periods in force and is shown to straddle its events at 740.7 and 666.6 ps (run 011). Bench, coverage (100% of lines and branches) and mutants (27 of 30, 19 of 20, the same four survivors) pass on both configurations, and CI runs both. `tb/asv_tb.sv` and `tb/asv_phy_pkg.sv` as they stand at commit a0f1d9d are the files to be locked for the grade's work.
+- The four-state X check runs at the grade's period too (`make x-check-1500`, passes).
 - `make worst-paths` puts every endpoint in one class, with a class for the rest, and stops unless the failing endpoints over the classes equal the timer's count.
 - The starting table (run 012): release 1.1's layout under the grade's constraints misses setup at SS by 49.2 ps, 1,160 endpoints and -23,692.5 ps in all, in the SER and search, FFE, DFE slicer and bin, histogram and settings-port paths; shift mode and hold pass. The plan of means is in doc/clocking.rst.
 
-Open: the occupancy limit's two-cycle path and its proof, the grade's flow settings, layout, trees, closure, views and sign-off, its gate-level simulation and X check at its own period, and its IR drop with the grade's power. CI runs the grade's function checks but no grade flow yet.
+Open: the occupancy limit's two-cycle path and its proof, the grade's flow settings, layout, trees, closure, views and sign-off, its gate-level simulation at its own period, and its IR drop with the grade's power. CI runs the grade's function checks but no grade flow yet.
 
 ## Building
 

@@ -267,4 +267,4 @@ Not checked
 
 The what-if is an estimate: it moves no cell and keeps the parasitics, it does not time hold (SLVT lowers hold slack at FF), and it does not weigh leakage or the static drop. The two-cycle path is assumed there, not yet proved. Setup at FF and hold at SS were not tabled by class. The sign-off gives them overall: setup +123.7 ps func FF, hold +18.6 ps func SS. The shift mode's classes were timed but are not tabled, since none fails.
 
-The bench of run 011 also passed gate-level simulation of the block (``signoff run signoff/asv_top.toml --only gatesim -j 6`` on commit a0f1d9d's bench with this build: 20 of 20 items, both netlists, 771 s). The grade has no netlist of its own yet, so its gate-level simulation was not run.
+The bench of run 011 also passed gate-level simulation of the block (``signoff run signoff/asv_top.toml --only gatesim -j 6`` on commit a0f1d9d's bench with this build: 20 of 20 items, both netlists, 771 s). The grade has no netlist of its own yet. Its configuration ran the same gate-level simulation at 0.6666 ns on the block's synthesized and routed netlists, copied into its folder as its starting point (``signoff run signoff/asv_top_1500.toml --only gatesim -j 4``): 20 of 20 items, 776 s.

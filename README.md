@@ -109,7 +109,7 @@ Done:
 - `make worst-paths` puts every endpoint in one class, with a class for the rest, and stops unless the failing endpoints over the classes equal the timer's count.
 - The starting table (run 012): release 1.1's layout under the grade's constraints misses setup at SS by 49.2 ps, 1,160 endpoints and -23,692.5 ps in all, in the SER and search, FFE, DFE slicer and bin, histogram and settings-port paths; shift mode and hold pass. The plan of means is in doc/clocking.rst.
 
-Open: the occupancy limit's two-cycle path and its proof, the grade's flow settings, layout, trees, closure, views and sign-off, its gate-level simulation at its own period, and its IR drop with the grade's power. CI runs the grade's function checks but no grade flow yet.
+Open: the occupancy limit's two-cycle path and its proof, the grade's flow settings, layout, trees, closure, views and sign-off, its gate-level simulation on a netlist of its own (at its period it passed on the block's netlists, run 012), and its IR drop with the grade's power. CI runs the grade's function checks but no grade flow yet.
 
 ## Building
 

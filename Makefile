@@ -160,7 +160,8 @@ worst-paths:
 # constraints. Its slack check fails there, so the run is judged by the worst-paths tables alone.
 GRADE_DIR := $(BUILD)/asv_top_1500
 grade-start: final
-	mkdir -p $(GRADE_DIR)/layout
+	mkdir -p $(GRADE_DIR)/synth $(GRADE_DIR)/layout
+	cp $(SYNTH_DIR)/synth.v $(GRADE_DIR)/synth/
 	cp $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.gds $(GRADE_DIR)/layout/
 	signoff run signoff/asv_top_1500.toml --only corners,parasitics,slack -j 4 --out $(GRADE_DIR)/signoff_start \
 	    > $(GRADE_DIR)/signoff_start.log 2>&1 || grep -q '^SIGNOFF FAIL' $(GRADE_DIR)/signoff_start.log

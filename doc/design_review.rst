@@ -98,7 +98,7 @@ Minor findings
      - Corrected in the plan.
      - none needed
    * - A flat run of about 80,000 instances may not reach detailed routing within CI's aim of 30 minutes.
-     - Measured: the whole of CI (.ci/run in a fresh clone with an empty HOME, 8 threads), function checks with coverage and mutants, the flow through detailed routing and the final stage, the layout and timing checks of the routed design and the equivalence proof, took 27 minutes on commit 261824c and 54 minutes on commit 6edc221, in which the routed design's constraint checks (constrained, exceptions and sdc of the sign-off) took 35 minutes. The cause of that change was not found. From commit 90daa27 on, CI judges those three on the placed netlist in its early run only, and the whole sign-off judges them on the routed design. CI then took 34 minutes on commit 7f70912, 11 checks passed, one after the other. From commit 227f7d4 on, the function checks run beside synthesis and placement, the early run beside routing and the final stage, and the routed checks beside the equivalence proof, with the thread counts pinned (8 for the flow and the routed checks, 4 for the function checks and the early run). On commit 64ff3dc CI took 18 minutes (1,082 s), 11 checks passed, with the routed checks (634 s) after the flow (448 s) as the longest chain, the function checks 602 s and the early run 485 s beside it, and a peak of 25 GB of memory. On commit fe1378d, with the DSP pin-order figure in the floorplan check, CI took 19 minutes (1,131 s), 11 checks passed.
+     - Measured: the whole of CI (.ci/run in a fresh clone with an empty HOME, 8 threads), function checks with coverage and mutants, the flow through detailed routing and the final stage, the layout and timing checks of the routed design and the equivalence proof, took 27 minutes on commit 261824c and 54 minutes on commit 6edc221, in which the routed design's constraint checks (constrained, exceptions and sdc of the sign-off) took 35 minutes. The cause of that change was not found. From commit 90daa27 on, CI judges those three on the placed netlist in its early run only, and the whole sign-off judges them on the routed design. CI then took 34 minutes on commit 7f70912, 11 checks passed, one after the other. From commit 227f7d4 on, the function checks run beside synthesis and placement, the early run beside routing and the final stage, and the routed checks beside the equivalence proof, with the thread counts pinned (8 for the flow and the routed checks, 4 for the function checks and the early run). On commit 64ff3dc CI took 18 minutes (1,082 s), 11 checks passed, with the routed checks (634 s) after the flow (448 s) as the longest chain, the function checks 602 s and the early run 485 s beside it, and a peak of 25 GB of memory. On commit fe1378d, with the DSP pin-order figure in the floorplan check, CI took 19 minutes (1,131 s), 11 checks passed. On commit e3e9462, with the 1.5 GHz grade's function checks after the block's (597 s and 584 s), CI took 25 minutes (1,511 s) in a fresh clone with an empty HOME, 13 checks passed.
      - .ci/run
 
 Second review
@@ -138,3 +138,73 @@ Second review
      - serious
      - The slave's reset is hresetn OR its two-flop synchronized copy, so the whole domain enters reset on one edge and leaves it at once.
      - test=hclk_reset (hresetn during the start handshake, swept over the hclk phase)
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The release run of release 1.1 ran on commit af37d1d and the views read-back on commit 1d46220, so no single commit was seen to pass both, although 1d46220 changed only the read-back's own block session.
+     - minor
+     - A release run is ``make signoff``, which runs the read-back after the sign-off, in one clean clone of one commit.
+     - run 013 (``make signoff`` with ``--release`` in a clean clone of one commit)
+   * - 2
+     - The lock check was not applicable in the release clone, because no locked limits stood beside it, so the release's own run did not compare the limits with the locked copy.
+     - minor
+     - The release clone is made beside the locked limits, so that the lock check runs in the release run itself.
+     - run 013
+   * - 3
+     - The cap_clk port net carries the eight capture write-clock buffers and the tree's root, 45.6 fF of wire and pins, so a driving cell at the top sees a lumped load and times the capture bus up to 20 ps optimistic at SS.
+     - minor
+     - The 1.35 GHz block keeps that net while its layout stands, and doc/integration.rst gives the arrival to use at the model's cap_clk pin. In the 1.5 GHz grade each clock port drives one cell near its pin.
+     - doc/integration.rst, section Port timing; the grade's clock report when its trees are built (not yet)
+
+Review of the 1.5 GHz grade
+---------------------------
+
+The plan of the 1.5 GHz grade and its limits were reviewed against the released design before any work on the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The testbench stepped its core-reset sweeps by 0.7407 ns and placed the resets around the capture's done at 1,543/1,000 core cycles per cap_clk cycle. At 666.6 ps the positions meant for done minus 6 to done plus 13 fell 23 to 45 core cycles early, so no reset met the crossing of done into the core, and the bench still passed. Locked as it stood, it could not be mended.
+     - serious
+     - Before the bench is locked, every delay and sweep follows the clock periods in force, each sweep is placed from an event that the bench observes, and the arm and done sweep fails unless it covers done minus 6 to done plus 13.
+     - run 011: bench, coverage and mutants at 0.7407 and 0.6666 ns, the reset positions printed beside the cycle at which done is seen; the old placement fails the new check at both periods
+   * - 2
+     - An RTL change for the grade (a tap register for each pass, carry registers in 128 counters) adds state and new mutants. One new survivor among the 30 general mutants fails the bar of 26, and the locked bench cannot be given a better test, so neither grade could be released. A reset pipeline stage would move the interface's reset timing, which the locked bench checks.
+     - serious
+     - Constraint and physical means come first. An RTL change passes bench, coverage and mutants on both configurations before it is taken further, changes no interface cycle count or reset timing, and prefers forms that add no state.
+     - CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on signoff/asv_top.toml and signoff/asv_top_1500.toml on every landing; doc/clocking.rst, section Plan of means
+   * - 3
+     - Run 009's path classes left out the FFE-to-slicer and prefix stages, the beat counters, the clock-gate enables, recovery and removal, so anything there under +74.1 ps at 740.7 ps would fail at the grade unseen. The planned two-cycle path named the search's operands, but ``occupancy_limit`` is ``occupancy * symbol_count``, and ``symbol_count`` is a register of its own.
+     - serious
+     - Every endpoint falls in one class, with a class for the rest, and the failing endpoints over the classes must equal the timer's count. The two-cycle path covers both operand registers, ``ser_occupancy`` and ``symbol_count``, with a proof that fails once on an operand that changes.
+     - run 012: 1,160 failing endpoints over the classes, equal to the timer's and the sign-off's count, 363 of them in the class of other endpoints at -42.3 ps; the stop seen to fail on a report with one endpoint taken out. The proof is planned (doc/clocking.rst), not yet run.
+   * - 4
+     - Two flat flows side by side in CI need about 16 threads and 40 GB, and a release of both grades is four runs of about two hours, more than one session holds.
+     - minor
+     - CI runs both grades within about 45 minutes, and the release is spread over sessions, each landing between runs.
+     - CI runs the grade's function checks after the block's on the same threads (584 s beside 597 s in a local run of .ci/run); the grade's flow is not in CI yet, since it has none. The release record will name each run's session.
+   * - 5
+     - The locked pending row ``*`` also admits rows of the 1.35 GHz block, whose regressions could then be listed.
+     - minor
+     - The row is kept as the lock of a job that pushes speed, and the 1.35 GHz block keeps no open item.
+     - signoff/pending is empty; run 013 signs off the block at the head of the project with nothing open. The locked files hold no pending list yet.
+
+Smaller points of that review, all taken into the grade's limits: the macros' power for IR analysis scales with their core_clk rate (3.4 and 4.5 mW); the limits name the grade as the source of their period; the trial-log write starts at +239.3 ps, not +275; the grade's views go in a folder of their own, since the block's rebuilt patterns would match them. Crossing bounds stay out of the limits, as the project derives them from the period (doc/clocking.rst, section 1.5 GHz grade).

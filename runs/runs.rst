@@ -123,3 +123,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,915
+   * - :doc:`013_head_release`
+     - 65e8e9f (frozen)
+     - whole sign-off, ``make signoff`` with ``--release`` in a clean clone beside the locked limits (commit f9249ea), read-back on the same build
+     - +24.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,915

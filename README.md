@@ -12,11 +12,13 @@ The block is **signed off and released as 1.1**. Release 1.1 (run 010) keeps the
 
 In release 1.0 (run 009), `make signoff` with `--record` in a clean clone of commit 64ff3dc and with `--release` in a clean clone of commit 8860f8d gave SIGNOFF PASS with nothing open. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars.
 
+At the head of the project the block still signs off with nothing open: run 013, `make signoff` with `--release` in a clean clone of commit f9249ea made beside the locked limits, gave SIGNOFF PASS (30 passed, the lock check among them), the project's checks and the views read-back passed on the same build, and the routed DEF equals release 1.1's byte for byte.
+
 Open: nothing of the release bars. What stays weak is listed in the section Release 1.1.
 
 A 1.5 GHz speed grade of the same block, `asv_top_1500`, is work in progress (section 1.5 GHz grade). It does not change the block's RTL, layout or record.
 
-The figures below come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Run 010 rebuilt the same DEF again. Each run is recorded in runs/.
+The figures below come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Runs 010 and 013 (commit f9249ea) rebuilt the same DEF again, and run 013's sign-off gave the same figures. Each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|

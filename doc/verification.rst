@@ -143,7 +143,7 @@ The testbench drives core_clk at the period given by ``+period_ns``, which it ne
 
 ``+test=xcheck`` is the four-state run behind ``scripts/x_check.py``, which fails if hreadyout, hresp, coef_valid, coef_data while valid or hrdata on a read is unknown once reset has acted. It is not one of the sign-off runs because a two-state simulator cannot fail it. The simulator command is in ``tools/``.
 
-The ten runs together take 12.1 s in Verilator at 740.7 ps and 11.7 s at 666.6 ps (run 011, sum of the runs' wall times), and about 7 s in the four-state simulator on this machine. The four-state run is given the block's period.
+The ten runs together take 12.1 s in Verilator at 740.7 ps and 11.7 s at 666.6 ps (run 011, sum of the runs' wall times), and about 7 s in the four-state simulator on this machine. The four-state run is given the core period as well, the block's by ``make x-check`` and the 1.5 GHz grade's by ``make x-check-1500``.
 
 Limits
 ------

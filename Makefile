@@ -1,15 +1,30 @@
 include tools/tools.mk
 
 BUILD := build
+STAGE := python3 scripts/stage.py
+
+# GRADE=1500 builds the 1.5 GHz grade in a folder of its own, with its constraints and flow settings
+GRADE ?= 1350
+ifeq ($(GRADE),1350)
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 SIGNOFF_CONFIG := signoff/asv_top.toml
-STAGE := python3 scripts/stage.py
-LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK)
-LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints
+GRADE_ENV :=
+ROUTED_STAGE := 4_route
+ROUTED_TARGET := route
+else
+SYNTH_DIR := $(BUILD)/asv_top_$(GRADE)/synth
+LAYOUT_DIR := $(BUILD)/asv_top_$(GRADE)/layout
+SIGNOFF_CONFIG := signoff/asv_top_$(GRADE).toml
+GRADE_ENV := ASV_GRADE=$(GRADE) GRADE_SETTINGS=flow/grade_$(GRADE).tcl ROUTED_STAGE=4_eco
+ROUTED_STAGE := 4_eco
+ROUTED_TARGET := eco
+endif
+LAYOUT_ENV := $(strip $(GRADE_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
+LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints $(if $(GRADE_ENV),flow/grade_$(GRADE).tcl)
 
-.PHONY: all cases synth floorplan place cts route final picture check-floorplan early equivalence \
-        function function-1500 test signoff views scan clock-report skew-study cell-mix x-check x-check-1500 project-checks clean
+.PHONY: all cases synth floorplan place cts route eco final picture check-floorplan early equivalence \
+        function function-1500 test signoff views scan clock-report clock-ports skew-study cell-mix x-check x-check-1500 project-checks clean
 
 all: final
 
@@ -20,7 +35,7 @@ cases:
 synth:
 	mkdir -p $(SYNTH_DIR)
 	$(STAGE) $(SYNTH_DIR)/.stamp rtl constraints/func.sdc tools/synth.tcl -- \
-	    sh -c '$(SYNTHESIZE) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }'
+	    sh -c '$(strip $(GRADE_ENV) $(SYNTHESIZE)) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }'
 	python3 scripts/cell_count.py $(SYNTH_DIR)/synth.v
 
 floorplan: synth
@@ -33,7 +48,7 @@ place: floorplan
 	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(LAYOUT_DIR)/2_place.log 2>&1 || { tail -30 $(LAYOUT_DIR)/2_place.log; exit 1; }'
 
 cts: place
-	$(STAGE) $(LAYOUT_DIR)/3_cts.stamp $(LAYOUT_DIR)/2_place.stamp flow/cts.tcl flow/skew_schedule.tcl $(LAYOUT_COMMON) -- \
+	$(STAGE) $(LAYOUT_DIR)/3_cts.stamp $(LAYOUT_DIR)/2_place.stamp flow/cts.tcl flow/skew_schedule.tcl flow/clock_ports.tcl $(LAYOUT_COMMON) -- \
 	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(LAYOUT_DIR)/3_cts.log 2>&1 || { tail -30 $(LAYOUT_DIR)/3_cts.log; exit 1; }'
 
 route: cts
@@ -43,10 +58,17 @@ route: cts
 # The router's own extraction gave 12% more wire capacitance than the sign-off's and
 # took no via resistance from the technology, so OpenROAD's extractor writes the parasitics.
 EXTRACT := openroad -exit -no_splash -threads $(THREADS)
-final: route
-	$(STAGE) $(LAYOUT_DIR)/5_final.stamp $(LAYOUT_DIR)/4_route.stamp flow/final.tcl flow/extract.tcl scripts/merge_gds.py $(LAYOUT_COMMON) -- \
+
+# the grade's routed design is repaired on its own extracted wires before the final stage
+eco: route
+	$(STAGE) $(LAYOUT_DIR)/4_eco.stamp $(LAYOUT_DIR)/4_route.stamp flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) -- \
+	    sh -c '$(strip $(GRADE_ENV) LAYOUT_DIR=$(LAYOUT_DIR)) EXTRACT_STAGE=4_route $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/4_extract.log 2>&1 && \
+	        $(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(LAYOUT_DIR)/4_eco.log 2>&1' || { tail -20 $(LAYOUT_DIR)/4_extract.log $(LAYOUT_DIR)/4_eco.log 2>/dev/null; exit 1; }
+
+final: $(ROUTED_TARGET)
+	$(STAGE) $(LAYOUT_DIR)/5_final.stamp $(LAYOUT_DIR)/$(ROUTED_STAGE).stamp flow/final.tcl flow/extract.tcl scripts/merge_gds.py $(LAYOUT_COMMON) -- \
 	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(LAYOUT_DIR)/5_final.log 2>&1 && \
-	        LAYOUT_DIR=$(LAYOUT_DIR) $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/5_extract.log 2>&1 && \
+	        $(strip $(GRADE_ENV) LAYOUT_DIR=$(LAYOUT_DIR)) $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/5_extract.log 2>&1 && \
 	        python3 scripts/merge_gds.py $(LAYOUT_DIR)' || { tail -20 $(LAYOUT_DIR)/5_final.log $(LAYOUT_DIR)/5_extract.log 2>/dev/null; exit 1; }
 
 picture:
@@ -61,7 +83,7 @@ early: place
 # the last netlist that the flow wrote, against the RTL
 EQUIVALENCE_NETLIST ?= $(LAYOUT_DIR)/2_place.v
 equivalence:
-	python3 $(EQUIVALENCE_JOB) $(SYNTH_DIR) $(BUILD)/equivalence $(EQUIVALENCE_NETLIST)
+	python3 $(EQUIVALENCE_JOB) $(SYNTH_DIR) $(dir $(SYNTH_DIR))equivalence $(EQUIVALENCE_NETLIST)
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -82,16 +104,16 @@ views: final
 	$(STAGE) $(LAYOUT_DIR)/views.stamp $(LAYOUT_DIR)/5_final.stamp flow/views.tcl scripts/abstract_notch.py \
 	        scripts/model_characterize.tcl scripts/model_liberty.py $(LAYOUT_COMMON) -- \
 	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views.log 2>&1 || { tail -30 $(LAYOUT_DIR)/views.log; exit 1; }; \
-	        python3 scripts/abstract_notch.py $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef \
+	        $(strip $(GRADE_ENV) python3) scripts/abstract_notch.py $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef \
 	            $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/views/asv_top.lef && rm $(LAYOUT_DIR)/views/asv_top_cover.lef $(LAYOUT_DIR)/views/asv_top_drawn.lef || exit 1; \
 	        for view in $(MODEL_VIEWS); do \
 	            rm -f $(LAYOUT_DIR)/model_$$view.tsv; \
-	            MODE=$${view%_*} CORNER_TAG=$${view#*_} NETLIST=$(LAYOUT_DIR)/views/asv_top.v SPEF=$(LAYOUT_DIR)/5_final.spef \
+	            $(GRADE_ENV) MODE=$${view%_*} CORNER_TAG=$${view#*_} NETLIST=$(LAYOUT_DIR)/views/asv_top.v SPEF=$(LAYOUT_DIR)/5_final.spef \
 	                MODEL_TABLE=$(LAYOUT_DIR)/model_$$view.tsv sta -no_splash -exit -threads $(MODEL_THREADS) \
 	                scripts/model_characterize.tcl > $(LAYOUT_DIR)/model_$$view.log 2>&1 & \
 	        done; wait; \
 	        for view in $(MODEL_VIEWS); do \
-	            python3 scripts/model_liberty.py $(LAYOUT_DIR)/model_$$view.tsv \
+	            $(strip $(GRADE_ENV) python3) scripts/model_liberty.py $(LAYOUT_DIR)/model_$$view.tsv \
 	                $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$${view#*_}_nldm_220122.lib.gz $(LAYOUT_DIR)/5_final.def \
 	                asv_top_$$view $(LAYOUT_DIR)/views/asv_top_$$view.lib || { grep -v "^Warning" $(LAYOUT_DIR)/model_$$view.log | tail -5; exit 1; }; \
 	        done'
@@ -108,7 +130,7 @@ READBACK_BLOCK := $(foreach view,$(MODEL_VIEWS),$(READBACK_DIR)/block_ports_$(vi
 $(READBACK_DIR)/block_ports_%.tsv: $(LAYOUT_DIR)/views/asv_top.v $(LAYOUT_DIR)/model_%.tsv scripts/views_block_ports.tcl \
         constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(READBACK_DIR)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER_TAG=$(word 2,$(subst _, ,$*)) READBACK_DIR=$(READBACK_DIR) \
+	$(GRADE_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER_TAG=$(word 2,$(subst _, ,$*)) READBACK_DIR=$(READBACK_DIR) \
 	    MODEL_TABLE=$(LAYOUT_DIR)/model_$*.tsv \
 	    NETLIST=$(LAYOUT_DIR)/views/asv_top.v SPEF=$(VIEWS_SPEF_$(word 2,$(subst _, ,$*))) \
 	    sta -no_splash -exit scripts/views_block_ports.tcl > $(READBACK_DIR)/block_$*.log 2>&1 || \
@@ -124,7 +146,7 @@ views-check: $(READBACK_BLOCK)
 	grep '^views route' $(READBACK_DIR)/route.log || { tail -5 $(READBACK_DIR)/route.log; status=1; }; \
 	for view in $(MODEL_VIEWS); do \
 	    MODEL_LIB=$(LAYOUT_DIR)/views/asv_top_$$view.lib MODEL_TABLE=$(LAYOUT_DIR)/model_$$view.tsv \
-	        MODE=$${view%_*} CORNER_TAG=$${view#*_} READBACK_DIR=$(READBACK_DIR) \
+	        $(GRADE_ENV) MODE=$${view%_*} CORNER_TAG=$${view#*_} READBACK_DIR=$(READBACK_DIR) \
 	        BLOCK_PORTS=$(READBACK_DIR)/block_ports_$$view.tsv \
 	        sta -no_splash -exit scripts/views_model.tcl > $(READBACK_DIR)/model_$$view.log 2>&1 || \
 	        { grep -v '^Warning' $(READBACK_DIR)/model_$$view.log | tail -5; status=1; }; \
@@ -156,11 +178,29 @@ worst-paths:
 	    $(if $(WORST_PATHS_SPEF),--spef $(WORST_PATHS_SPEF)) $(if $(WORST_PATHS_AGREEMENT),--agreement $(WORST_PATHS_AGREEMENT)) \
 	    $(if $(WORST_PATHS_GRADE),--grade $(WORST_PATHS_GRADE))
 
+# where the clock paths of the failing setup paths part, at SS in functional mode; with a worst-paths
+# table the class slacks are held to it
+CLOCK_PATHS_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+CLOCK_PATHS_DIR ?= $(BUILD)/clock_paths
+CLOCK_PATHS_WORST_PATHS ?=
+.PHONY: clock-paths
+clock-paths:
+	mkdir -p $(CLOCK_PATHS_DIR)
+	SIGNOFF_DIR=$(CLOCK_PATHS_SIGNOFF_DIR) MODE=func CORNER=SS OUTPUT=$(CLOCK_PATHS_DIR)/func_SS.tsv \
+	    SPEF=$(CLOCK_PATHS_SIGNOFF_DIR)/parasitics/SS.spef $(if $(ASV_GRADE),ASV_GRADE=$(ASV_GRADE)) \
+	    openroad -exit -no_splash -threads 3 scripts/clock_paths.tcl > $(CLOCK_PATHS_DIR)/func_SS.log 2>&1 \
+	    || { tail -5 $(CLOCK_PATHS_DIR)/func_SS.log; exit 1; }
+	python3 scripts/clock_paths.py $(CLOCK_PATHS_DIR)/func_SS.tsv --output $(CLOCK_PATHS_DIR)/clock_paths.rst \
+	    $(if $(CLOCK_PATHS_WORST_PATHS),--worst-paths $(CLOCK_PATHS_WORST_PATHS))
+
 # The 1.5 GHz grade starts from the block's routed layout, timed by the sign-off under the grade's
 # constraints. Its slack check fails there, so the run is judged by the worst-paths tables alone.
+# The block's files take the place of the grade's own, so the grade's stage stamps are removed and
+# its next flow starts afresh.
 GRADE_DIR := $(BUILD)/asv_top_1500
 grade-start: final
 	mkdir -p $(GRADE_DIR)/synth $(GRADE_DIR)/layout
+	rm -f $(GRADE_DIR)/synth/.stamp $(GRADE_DIR)/layout/*.stamp
 	cp $(SYNTH_DIR)/synth.v $(GRADE_DIR)/synth/
 	cp $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.gds $(GRADE_DIR)/layout/
 	signoff run signoff/asv_top_1500.toml --only corners,parasitics,slack -j 4 --out $(GRADE_DIR)/signoff_start \
@@ -194,9 +234,37 @@ x-check:
 x-check-1500:
 	python3 scripts/x_check.py --period-ns 0.6666 --log $(BUILD)/asv_top_1500/xcheck/xcheck.log
 
+# the occupancy limit's two-cycle path at the 1.5 GHz grade, proved on the search and the SER
+# (doc/clocking.rst), and the same proof on a mutant copy of the RTL, which must fail it
+.PHONY: proof proof-mutant
+proof:
+	mkdir -p $(BUILD)
+	sby -f -d $(BUILD)/proof formal/occupancy_limit.sby > /dev/null || { tail -20 $(BUILD)/proof/logfile.txt; exit 1; }
+	grep -E 'summary|DONE' $(BUILD)/proof/logfile.txt
+	grep -q '^PASS' $(BUILD)/proof/status
+
+proof-mutant:
+	bash formal/occupancy_limit_mutant.sh $(BUILD)/proof_mutant
+
+# the same for the replicas' candidate registers, whose two-cycle family the grade leaves out (doc/clocking.rst)
+.PHONY: proof-candidate proof-candidate-mutant
+proof-candidate:
+	mkdir -p $(BUILD)
+	sby -f -d $(BUILD)/proof_candidate formal/candidate.sby > /dev/null || { tail -20 $(BUILD)/proof_candidate/logfile.txt; exit 1; }
+	grep -E 'summary|DONE' $(BUILD)/proof_candidate/logfile.txt
+	grep -q '^PASS' $(BUILD)/proof_candidate/status
+
+proof-candidate-mutant:
+	bash formal/candidate_mutant.sh $(BUILD)/proof_candidate_mutant
+
+# the grade's clock ports each drive one root buffer beside the pin, which the block's do not
+clock-ports:
+	python3 scripts/clock_ports.py $(LAYOUT_DIR)/5_final.def
+
+PROJECT_CHECKS := scan clock-report cell-mix check-floorplan $(if $(GRADE_ENV),x-check-$(GRADE) clock-ports,x-check)
 project-checks: final
 	status=0; \
-	for target in scan clock-report cell-mix check-floorplan x-check; do \
+	for target in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -98,6 +98,19 @@ set_max_delay 1140.0 -ignore_clock_latency -from [get_clocks cap_clk] -to [get_c
 # a synchronizer's first stage has no hold relation to the other clock
 set_false_path -hold -from [get_clocks cap_clk] -to [get_clocks hclk]
 
+# occupancy limit at the 1.5 GHz grade
+# The limit is the product of two configuration registers. After either changes it holds for the
+# next edge too, and the SER's starved registers, the product's only reader, load in neither of the
+# two cycles that follow a change (k-induction by make proof, formal/occupancy_limit.sby; the same
+# proof fails on a copy of the RTL whose ser_occupancy follows the AHB register every cycle). Hold
+# stays at the launch edge. The block meets timing without it and keeps release 1.1's constraints.
+if {$grade == 1500} {
+    set occupancy_operands [get_cells {u_search.ser_occupancy* u_ser.symbol_count*}]
+    set occupancy_product [get_cells {u_ser.occupancy_limit*}]
+    set_multicycle_path 2 -setup -from $occupancy_operands -to $occupancy_product
+    set_multicycle_path 1 -hold -from $occupancy_operands -to $occupancy_product
+}
+
 # scan chains, stitched within each clock domain; in functional mode their ends carry no tester timing
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]

@@ -1,5 +1,8 @@
 set layout_dir $::env(LAYOUT_DIR)
 set stage_input $layout_dir/4_route.odb
+if {[info exists ::env(ROUTED_STAGE)]} {
+    set stage_input $layout_dir/$::env(ROUTED_STAGE).odb
+}
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -12,7 +12,7 @@ set_wire_rc -signal -layer M4
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $layout_dir/4_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 3
 detailed_placement
 global_route -start_incremental
@@ -34,7 +34,7 @@ puts $summary "router violations $markers"
 close $summary
 
 # fill every free site
-filler_placement {DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_masters
 global_connect
 check_placement
 

@@ -29,3 +29,16 @@ if {[info exists stage_input]} {
 # fill-size cells block routing and the slvt flavour is kept for repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
 source $platform/setRC.tcl
+
+# stage settings of the 1.35 GHz block, which a grade's own settings override
+set clock_root_master ""
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set leaf_sinks 20
+set leaf_diameter 20
+set tree_setup_margin 5
+set route_setup_margin 5
+set filler_masters {DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                    DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

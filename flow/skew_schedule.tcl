@@ -85,6 +85,10 @@ proc tree_taps {clock corner} {
         if {[$net getSigType] ne "CLOCK" || !([$net getName] eq $clock || [string match "clknet_*_$clock" [$net getName]])} {
             continue
         }
+        # a grade whose clock ports drive one root buffer hangs nothing else on the port's net
+        if {$::clock_root_master ne "" && [llength [$net getBTerms]] > 0} {
+            continue
+        }
         foreach bterm [$net getBTerms] {
             set arrival [clock_arrival [$bterm getName] $clock $corner]
             if {$arrival ne ""} {

@@ -13,7 +13,9 @@ routed_jobs=8
 logs=build/ci/logs
 rm -rf "$logs"
 mkdir -p "$logs"
-order="cases grade-design function function-1500 synthesis placement floorplan early routing router-markers final routed equivalence"
+order="cases grade-design proof proof-mutant function function-1500 synthesis placement floorplan early routing router-markers final routed equivalence
+       grade-synthesis grade-placement grade-floorplan grade-early grade-routing grade-router-markers grade-eco grade-eco-markers
+       grade-final grade-routed grade-equivalence"
 
 run() {
     local name=$1
@@ -36,13 +38,20 @@ not_run() {
     done
 }
 
+# the grade's flow starts once the block's has written its final stage, or stopped
+block_flow_done() {
+    touch build/ci/block_flow_done
+}
+
 layout_checks() {
     if ! run synthesis make synth THREADS=$flow_threads; then
         not_run "synthesis failed" placement floorplan early routing router-markers final routed equivalence
+        block_flow_done
         return
     fi
     if ! run placement make place THREADS=$flow_threads; then
         not_run "placement failed" floorplan early routing router-markers final routed equivalence
+        block_flow_done
         return
     fi
 
@@ -52,14 +61,18 @@ layout_checks() {
     if ! run routing make route THREADS=$flow_threads; then
         not_run "routing failed" router-markers final routed equivalence
         wait
+        block_flow_done
         return
     fi
     run router-markers python3 scripts/route_markers.py build/layout/4_route_summary.rpt
     if ! run final make final THREADS=$flow_threads; then
         not_run "the final stage failed" routed equivalence
         wait
+        block_flow_done
         return
     fi
+
+    block_flow_done
 
     # Unconstrained endpoints and constraints that match nothing are judged on the placed
     # netlist by the early run. On the routed design the same audit takes over half an hour,
@@ -69,9 +82,59 @@ layout_checks() {
     wait
 }
 
+# the 1.5 GHz grade's flow, from its own synthesis to its own routed checks
+grade_layout_checks() {
+    while [ ! -e build/ci/block_flow_done ]; do
+        sleep 10
+    done
+    local make_grade="make GRADE=1500 THREADS=$flow_threads"
+    local layout=build/asv_top_1500/layout
+    if ! run grade-synthesis $make_grade synth; then
+        not_run "synthesis failed" grade-placement grade-floorplan grade-early grade-routing grade-router-markers \
+            grade-eco grade-eco-markers grade-final grade-routed grade-equivalence
+        return
+    fi
+    if ! run grade-placement $make_grade place; then
+        not_run "placement failed" grade-floorplan grade-early grade-routing grade-router-markers grade-eco \
+            grade-eco-markers grade-final grade-routed grade-equivalence
+        return
+    fi
+
+    run grade-floorplan python3 scripts/check_floorplan.py $layout/2_place.def &
+    run grade-early signoff run signoff/asv_top_1500.toml --early $layout/2_place.def -j $side_jobs \
+        --out build/ci/grade_early &
+
+    if ! run grade-routing $make_grade route; then
+        not_run "routing failed" grade-router-markers grade-eco grade-eco-markers grade-final grade-routed grade-equivalence
+        wait
+        return
+    fi
+    run grade-router-markers python3 scripts/route_markers.py $layout/4_route_summary.rpt
+    if ! run grade-eco $make_grade eco; then
+        not_run "the routed repair failed" grade-eco-markers grade-final grade-routed grade-equivalence
+        wait
+        return
+    fi
+    run grade-eco-markers python3 scripts/route_markers.py $layout/4_eco_route_summary.rpt
+    if ! run grade-final $make_grade final; then
+        not_run "the final stage failed" grade-routed grade-equivalence
+        wait
+        return
+    fi
+    run grade-routed signoff run signoff/asv_top_1500.toml --only placement,macros,grid,routing,slack -j $routed_jobs \
+        --out build/ci/grade_routed &
+    run grade-equivalence make GRADE=1500 equivalence EQUIVALENCE_NETLIST=$layout/5_final.v &
+    wait
+}
+
 begin=$(date +%s)
 run cases python3 model/make_cases.py --check &
 run grade-design python3 scripts/check_grade_design.py &
+# the occupancy limit's proof, then its mutant
+{
+    run proof make proof
+    run proof-mutant make proof-mutant
+} &
 # the two grades' function checks one after the other, so that they share the side threads
 {
     run function signoff run signoff/asv_top.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
@@ -79,7 +142,10 @@ run grade-design python3 scripts/check_grade_design.py &
     run function-1500 signoff run signoff/asv_top_1500.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
         --out build/ci/function_1500
 } &
+# The grade's layout follows the block's, so that two flows never share the cores.
+rm -f build/ci/block_flow_done
 layout_checks &
+grade_layout_checks &
 wait
 
 passed=0

@@ -113,7 +113,7 @@ The results below are those of ``make -j 4 views-check`` at commit 1d46220 on th
      - ``scripts/views_model.tcl`` in OpenSTA, once for each model. The wrapper brings every port of the block out, and ``tests/cases/readback/asv_top_wrapper_func.sdc`` and ``asv_top_wrapper_shift.sdc`` apply the budgets of the mode's constraints to it. ``scripts/views_block_ports.tcl`` times the routed block with ``views/asv_top.v``, the parasitics and the mode's constraints at the same corner, and ``scripts/views_timing.py`` compares the worst setup and hold slack of every port by the rule below.
      - Passes in both modes at SS and FF: no port check misses, see below.
    * - exceptions
-     - ``scripts/views_timing.py`` lists every exception of ``constraints/func.sdc`` and ``constraints/shift.sdc`` that has ``-to`` or ``-through``, and sorts each port's paths in the block by the clock of the register at their far end. The models' arcs are read from the Liberty files.
+     - ``scripts/views_timing.py`` lists every exception of ``constraints/func.sdc`` and ``constraints/shift.sdc`` that has ``-to`` or ``-through``, and sorts each port's paths in the block by the clock of the register at their far end. An exception whose ``-from`` and ``-to`` both name cells is listed without a search, because no port path starts or ends at a cell. The models' arcs are read from the Liberty files.
      - No exception reaches a port arc, see below.
    * - netlist
      - ``scripts/views_netlist.py`` requires the view to hold exactly the instances of ``5_final.v`` less its fill, decap and tap cells, and its ports to equal the pins of the abstract and of the four models in name and direction. The equivalence job then proves the view equal to the RTL, as CI does for ``5_final.v``.
@@ -291,7 +291,7 @@ The replica clock gates (``ICGx1_ASAP7_75t_R``) take ``scan_mode`` as their test
 What was not read back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The SDC views (``views/asv_top_func.sdc``, ``views/asv_top_shift.sdc``) were read only by eye. They fix each budget's reference register as the writing session chose it, merge the exceptions into fewer commands and keep none of the written reasons of ``constraints/``.
+- The SDC views (``views/asv_top_func.sdc``, ``views/asv_top_shift.sdc``) were read only by eye. They count each port budget from the clock's edge with no ``-reference_pin``, because the session that writes them has ideal clocks, so the reference register of ``constraints/`` is lost and an integrator must add the clock arrival at the reference (section Clock arrival and port budgets) to each budget. They also merge the exceptions into fewer commands and keep none of the written reasons of ``constraints/``. This was found while the grade's views were made and has not been mended.
 - The GDS was not run through DRC or LVS here, and the macro cells in it are empty. The sign-off's drc and lvs checks read the block's GDS.
 - The models were read back in OpenSTA only, with the constraints' driving cell and load. Other drivers and loads are covered by the tables' range, not by a read-back.
 
@@ -449,6 +449,208 @@ VDD and VSS are block pins on the M9 straps of the grid, which run vertically. N
 The static IR drop was analysed with bump pads of 16 um for each rail on a 50 um grid, VDD from (12.5, 12.5) um and VSS moved by 25 um in x and y. Each pad feeds the M9 straps of its net under it at points 2 um apart, and pads in the notch are left out, which gives 248 VDD and 192 VSS points (:doc:`Floorplan <floorplan>`, section Bumps). The analysis holds the supply ideal at these points. On that model run 008 read 2.00% (14 mV) on VDD and 2.32% (16.3 mV) on VSS, within the 3% limit. The analysis adds the specification's macro power to the power that the macros' abstract Liberty views already give (9.12 mW a capture macro against the specification's 3 mW), so these figures are estimates and an upper bound.
 
 The block's drop adds to the chip's drop from its supply to the bumps, so the chip's budget for each rail must leave room for the block's share. A chip with another bump plan must repeat the analysis.
+
+1.5 GHz grade
+-------------
+
+The grade ``asv_top_1500`` (:doc:`Clocking <clocking>`, section 1.5 GHz grade) is handed over with views of its own, of the same kinds and file names as the block's. ``make views GRADE=1500`` builds them under ``build/asv_top_1500/layout/views``, the abstract, the timing models and the written constraints are committed under ``views/asv_top_1500/``, and the rebuilt check of ``signoff/asv_top_1500.toml`` proves the committed files equal to the ones just built. ``make views-check GRADE=1500`` reads them back by the block's rules and comparison rule, with the wrapper's functional constraints taking the grade's period from ``ASV_GRADE``. Both grades describe a cell named ``asv_top``, so a chip reads the views of one grade only.
+
+The figures of this section come from the grade's routed layout t2 of run 014, before the grade's sign-off. The views were built and read back with ``make views views-check GRADE=1500`` on a copy of that layout, and the clock figures are those of the sign-off's clocks check on the same layout. The clock arrivals rest on the loads that the abstract SRAM views give the macros' clock pins, and the SLVT and hold-buffer counts on repairs timed with those views, so these figures are estimates.
+
+What differs from the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - block
+     - grade
+   * - core_clk period
+     - 740.7 ps
+     - 666.6 ps
+   * - bound of the resets and of the crossings core_clk to cap_clk, cap_clk to core_clk and core_clk to hclk
+     - 740 ps
+     - 666 ps
+   * - bound of the crossing hclk to core_clk
+     - 1,480 ps
+     - 1,332 ps
+   * - occupancy limit
+     - one cycle
+     - a two-cycle setup path between its operand and product registers, which reaches no port
+   * - clock port nets
+     - core_clk and hclk reach a root buffer placed by the tree builder, up to 99 um from the pin, and cap_clk's net also carries the eight capture write buffers (45.6 fF at SS)
+     - each clock port drives one ``BUFx16f_ASAP7_75t_L`` root 2.3 to 4.9 um from its pin (2.5 to 2.8 fF at SS)
+   * - standard cells (estimate)
+     - 87,995, of which no SLVT cell
+     - 93,622, of which 5,758 SLVT (6.15%)
+   * - hold buffers (estimate)
+     - 1,678, 1.01% of cell area
+     - 1,837, 1.04% of cell area
+
+cap_clk, hclk, the shift mode, the uncertainties, the derates and every port budget are the block's. The written functional constraints (``views/asv_top_1500/asv_top_func.sdc``) carry the grade's period and bounds and the two-cycle path, and the shift constraints equal the block's apart from their first line.
+
+Ports and budgets
+~~~~~~~~~~~~~~~~~
+
+The grade has the block's 699 signal ports with the same names and directions. Its pins are the block's, because the pin sections of the two final DEFs are equal line for line, so the sections Pins for the DSP and Pin order hold for both grades. The budgets at the pins are unchanged. What changes is the time that the block keeps behind the budgets that count from core_clk, which is 74.1 ps shorter.
+
+.. list-table:: Functional budgets and the worst port slack of the block and the grade (setup at SS, hold at FF, in ps)
+   :header-rows: 1
+   :widths: 22 10 20 12 12 12 12
+
+   * - ports
+     - clock
+     - budget at the pins
+     - block setup
+     - grade setup
+     - block hold
+     - grade hold
+   * - ``cap_data``, ``cap_phase``, ``cap_valid``
+     - cap_clk
+     - input, 400 after the edge
+     - 489.8
+     - 528.6
+     - 5.2
+     - 4.2
+   * - ``coef_data``, ``coef_valid``
+     - core_clk
+     - output, valid 335 before the next edge
+     - 175.0
+     - 106.9
+     - 57.8
+     - 54.5
+   * - ``coef_ready``
+     - core_clk
+     - input, 400 after the edge
+     - 64.0
+     - 28.5
+     - 34.0
+     - 20.9
+   * - AHB inputs
+     - hclk
+     - input, 1,100 after the edge
+     - 714.1
+     - 661.2
+     - 12.5
+     - 13.2
+   * - AHB outputs
+     - hclk
+     - output, valid 1,100 before the next edge
+     - 596.4
+     - 538.6
+     - 80.9
+     - 78.3
+   * - ``scan_in``, ``scan_out``
+     - by chain
+     - input 100 after the edge, output valid 100 before the next edge
+     - 198.1
+     - 179.8
+     - 15.4
+     - 19.6
+   * - ``core_rst_n``, ``cap_rst_n``
+     - none
+     - to the first synchronizer flop, 740 in the block, 666 in the grade
+     - 626.9
+     - 556.9
+     - none
+     - none
+
+The block's figures are those of run 010's read-back (section Comparison rule), which the read-back of the block's present layout repeats, and the grade's are those of layout t2. In shift mode every budget and bound is the block's.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The grade's port budgets count from the mean clock arrival at its registers, as the block's do (section Clock arrival and port budgets). The mean is the sign-off's figure ``clock_arrival_<clock>_func_<corner>_ns`` and the offset comes from the items ``port_skew`` of its clocks check. The sign-off's bar for core_clk follows the period.
+
+.. list-table:: mean clock arrival at the registers, layout t2 of run 014
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - FF (ps)
+     - port registers
+     - largest offset at SS / FF (ps)
+     - sign-off bar (ps)
+   * - core_clk
+     - 294.0
+     - 168.8
+     - 77
+     - 6.8 / 5.5
+     - 33.3
+   * - cap_clk
+     - 191.0
+     - 103.4
+     - 520
+     - 15.4 / 11.5
+     - 57.1
+   * - hclk
+     - 113.2
+     - 66.8
+     - 433
+     - 8.7 / 7.8
+     - 125.0
+
+The means lie 22.9 ps (core_clk), 24.2 ps (cap_clk) and 7.9 ps (hclk) earlier at SS than the block's, so a DSP that meets the block's budgets must be checked again against the grade's means. The core_clk insertion delay at SS is 300.7 ps as the latest mean of early and late arrival and 321.9 ps as the latest late arrival with the derate (``make clock-report GRADE=1500``), against the block's 324.8 and 347.5 ps and the 380 ps limit. The wrapper gives the models' clock pins the arrivals below, derived as in section Port timing.
+
+.. list-table:: arrival at the models' clock pins, late / early (ps), and the port net's capacitance at SS
+   :header-rows: 1
+
+   * - clock
+     - block SS
+     - block FF
+     - block (fF)
+     - grade SS
+     - grade FF
+     - grade (fF)
+   * - core_clk
+     - 22.4 / 19.8
+     - 8.8 / 7.9
+     - 13.2
+     - 5.8 / 4.1
+     - 2.8 / 2.0
+     - 2.7
+   * - cap_clk
+     - 70.2 / 57.5
+     - 25.4 / 21.2
+     - 45.6
+     - 5.5 / 3.8
+     - 2.7 / 1.9
+     - 2.5
+   * - hclk
+     - 12.8 / 11.2
+     - 5.4 / 4.7
+     - 6.7
+     - 6.0 / 4.3
+     - 2.9 / 2.1
+     - 2.8
+
+Each port net of the grade is a short wire to one buffer input, and the derived arrival lies within 0.4 ps of the arrival at that input. In the block the two differ by up to 10.2 ps (core_clk, whose root stands 99 um from the pin). A driving cell at the top sees about the load that the block's own net presents. The lumped-load error of section Port timing should therefore be small at the grade, but no trial with a driving cell on the grade's models was run.
+
+Read-back
+~~~~~~~~~
+
+``make views views-check GRADE=1500`` passed on layout t2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - views
+     - result
+   * - GDS and abstract
+     - Passes: 749 of 749 pin rectangles and 701 of 701 pins found, no drawn shape in the notch bands missing from the abstract (3,162 shapes kept there).
+   * - abstract in the router
+     - Passes: 699 nets routed with no router violation.
+   * - netlist
+     - Passes: 93,642 instances (93,622 standard cells and 20 macros) and 699 ports, equal to the abstract and the models. The equivalence job proves the view equal to the RTL.
+   * - timing models
+     - Passes in both modes at SS and FF: 5,536 port checks, none missed. The largest model slack above the block's is +0.62 ps on hold and +0.09 ps on setup, and the lowest is -0.06 ps. Every reset check agrees to 0.0 ps once the latency is taken off (core_rst_n 271.2 ps at SS and 157.8 ps at FF, cap_rst_n 159.1 and 85.7 ps).
+   * - exceptions
+     - The ten clock-pair exceptions reach no port arc, and the two commands of the occupancy limit's two-cycle path run from cells to cells, so no port path can fall under them. Every arc of the four models (1,277 each) relates a port to the clock of its own budget.
+
+Read back without ``ASV_GRADE``, the wrapper clocks the grade's functional model at the block's 740.7 ps, and the check fails with 80 misses at func SS, every setup check of a core_clk port and of the resets 74.0 to 74.2 ps above the block's.
 
 Pin order
 ---------

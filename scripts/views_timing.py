@@ -22,6 +22,7 @@ GROUPS = [
 OPTIMISM_LIMIT = 3.0
 PESSIMISM_LIMIT = 10.0
 EXCEPTION = re.compile(r"^\s*(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\b(.*)$")
+ASSIGNMENT = re.compile(r"^\s*set\s+(\w+)\s+(.*)$")
 
 
 def read_table(path):
@@ -91,13 +92,28 @@ def show(value):
 
 
 def exceptions(path):
-    found = []
     with open(path) as handle:
-        for number_, line in enumerate(handle, 1):
-            match = EXCEPTION.match(line)
-            if match and re.search(r"\s-(through|to|rise_to|fall_to)\b", match.group(2)):
-                clocks = re.findall(r"-(from|to)\s+\[get_clocks\s+(\w+)\]", match.group(2))
-                found.append((number_, line.strip(), dict(clocks)))
+        lines = handle.readlines()
+
+    # variables that the constraints set to cells and to nothing else
+    assigned = {}
+    for line in lines:
+        match = ASSIGNMENT.match(line)
+        if match:
+            assigned.setdefault(match.group(1), set()).add(match.group(2).startswith("[get_cells "))
+    cell_variables = {name for name, kinds in assigned.items() if kinds == {True}}
+
+    found = []
+    for number_, line in enumerate(lines, 1):
+        match = EXCEPTION.match(line)
+        if match and re.search(r"\s-(through|to|rise_to|fall_to)\b", match.group(2)):
+            options = match.group(2)
+            clocks = re.findall(r"-(from|to)\s+\[get_clocks\s+(\w+)\]", options)
+            cells = {side for side, target in re.findall(r"-(from|to)\s+(\[get_cells\s|\$\w+)", options)
+                     if target.startswith("[get_cells") or target[1:] in cell_variables}
+            if re.search(r"\s-(through|rise_to|fall_to|rise_from|fall_from)\b", options):
+                cells = set()
+            found.append((number_, line.strip(), dict(clocks), cells))
     return found
 
 
@@ -217,7 +233,7 @@ def main():
             failed.append(f"{mode}: no port reach in the block session")
         untimed = sorted(name for name, (_, far) in table["reach"].items() if not far)
         print(f"{mode}: ports with no path, so not sorted: {' '.join(untimed) or 'none'}")
-        for line_number, text, ends in exceptions(os.path.join("constraints", f"{mode}.sdc")):
+        for line_number, text, ends, cells in exceptions(os.path.join("constraints", f"{mode}.sdc")):
             source, target = ends.get("from"), ends.get("to")
             touched = []
             if source and target:
@@ -228,6 +244,9 @@ def main():
                     if direction == "output" and own == target and source in far:
                         touched.append(name)
                 result = f"port arcs: {' '.join(touched[:6]) or 'none'}"
+            elif cells == {"from", "to"}:
+                # a path that starts and ends at cells neither starts nor ends at a port
+                result = "from cells to cells, so no port arc"
             else:
                 result = "not a clock pair, so not sorted"
                 failed.append(f"{mode}.sdc:{line_number}: exception not sorted")

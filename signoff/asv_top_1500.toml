@@ -17,3 +17,16 @@ vars = { ASV_GRADE = "1500" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { ASV_GRADE = "1500" }
+
+# hand-off views, committed beside the flow that builds them (make views GRADE=1500)
+[[rebuilt]]
+committed = "views/asv_top_1500/asv_top.lef"
+built = "build/asv_top_1500/layout/views/asv_top.lef"
+
+[[rebuilt]]
+committed = "views/asv_top_1500/asv_top_*.lib"
+built = "build/asv_top_1500/layout/views/asv_top_*.lib"
+
+[[rebuilt]]
+committed = "views/asv_top_1500/asv_top_*.sdc"
+built = "build/asv_top_1500/layout/views/asv_top_*.sdc"

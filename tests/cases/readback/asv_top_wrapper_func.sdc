@@ -1,7 +1,13 @@
 # times in ps, capacitance in fF
 
 # clocks at the wrapper's ports, as in the block's functional constraints
-create_clock -name core_clk -period 740.7 [get_ports core_clk]
+# the 1.5 GHz grade sets ASV_GRADE to 1500, and only core_clk changes
+set grade 1350
+if {[info exists ::env(ASV_GRADE)]} {
+    set grade $::env(ASV_GRADE)
+}
+set core_period [dict get {1350 740.7 1500 666.6} $grade]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cap_clk -period 1142.8 [get_ports cap_clk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 set_clock_uncertainty -setup 22.0 [get_clocks core_clk]
@@ -25,7 +31,7 @@ foreach clock {core_clk cap_clk hclk} {
 # arrival for setup and its early one for hold, as a launching clock does. Output
 # delays take the late arrival for setup and the early one for hold as well, the
 # reverse of a capturing clock, so their clocks carry the two latencies swapped.
-foreach clock {core_clk cap_clk hclk} period {740.7 1142.8 2500.0} uncertainty {22.0 35.0 75.0} {
+foreach clock {core_clk cap_clk hclk} period [list $core_period 1142.8 2500.0] uncertainty {22.0 35.0 75.0} {
     create_clock -name ${clock}_launch -period $period
     set_clock_latency -max $reference_late($clock) [get_clocks ${clock}_launch]
     set_clock_latency -min $reference_early($clock) [get_clocks ${clock}_launch]
@@ -63,13 +69,14 @@ set_input_delay -clock hclk_launch -min 0.0 $ahb_inputs
 set_output_delay -clock hclk_capture -max 1100.0 $ahb_outputs
 set_output_delay -clock hclk_capture -min 0.0 $ahb_outputs
 
-# asynchronous resets
+# asynchronous resets, bounded by one core period rounded down to the ps
+set crossing_bound [expr {floor($core_period)}]
 # core_rst_n reaches only its two-flop synchronizer, so it is bounded like a crossing
-set_max_delay 740.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # an asynchronous pin has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
 # cap_rst_n reaches only its two-flop synchronizer, so it is bounded like a crossing
-set_max_delay 740.0 -ignore_clock_latency -from [get_ports cap_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports cap_rst_n]
 # an asynchronous pin has no hold relation to cap_clk
 set_false_path -hold -from [get_ports cap_rst_n]
 

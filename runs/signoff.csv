@@ -14,3 +14,19 @@ asv_top,setup_slack_ns,0.024876
 asv_top,synth_cells,81146
 asv_top,timed_endpoints,56970
 asv_top,wire_length_um,504248
+asv_top_1500,bench_fill_cycles,13
+asv_top_1500,bench_pass_cycles,1037
+asv_top_1500,cell_area_um2,13517.6
+asv_top_1500,core_area_um2,42391.7
+asv_top_1500,die_area_um2,43350
+asv_top_1500,excepted_endpoints,1804
+asv_top_1500,exceptions,34
+asv_top_1500,hold_slack_ns,0.004186
+asv_top_1500,max_delays_ns,8.138
+asv_top_1500,multicycles,3
+asv_top_1500,period_ns,0.6666
+asv_top_1500,power_mw,231.94
+asv_top_1500,setup_slack_ns,0.026163
+asv_top_1500,synth_cells,85941
+asv_top_1500,timed_endpoints,56970
+asv_top_1500,wire_length_um,534521

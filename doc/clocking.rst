@@ -369,12 +369,144 @@ Plan of means
 
 The means are taken in this order: constraints at their cause, then physical means, then RTL only where a report shows that a class cannot close without it. The slacks to reach are estimates from ``make grade-whatif`` on the released layout (run 012), which keeps its placement, wires and parasitics and times setup at SS only.
 
-#. **Occupancy limit, two-cycle path.** ``occupancy_limit`` is ``occupancy * symbol_count``, and its operands are ``u_search.ser_occupancy``, copied in the configuration copy, and ``u_ser.symbol_count``, computed from the copied capture count one cycle later. A two-cycle setup path (hold one cycle) from both operand registers to ``u_ser.occupancy_limit`` removes its 15 endpoints from the failing set (SER and search then -44.3 ps, 104 endpoints). It stands only with a proof, run by SBY on the search controller with the SER estimator, on smtbmc with z3: whenever either operand changed at the previous edge, neither changes at this edge, and the SER's ``starved`` registers, the product's only reader, load in neither this cycle nor the next. The proof must fail once on a copy of the RTL in which ``ser_occupancy`` follows the AHB register in every cycle. The SDC comment names the proof.
+#. **Occupancy limit, two-cycle path.** ``occupancy_limit`` is ``occupancy * symbol_count``, and its operands are ``u_search.ser_occupancy``, copied in the configuration copy, and ``u_ser.symbol_count``, computed from the copied capture count one cycle later. A two-cycle setup path (hold one cycle) from both operand registers to ``u_ser.occupancy_limit`` removes its 15 endpoints from the failing set (SER and search then -44.3 ps, 104 endpoints). It stands on the proof of the section Occupancy-limit proof below, and the SDC comment names it. The path is set for the grade alone, because the block meets timing without it and keeps release 1.1's constraints.
 #. **SLVT on the failing paths.** Taken round by round on the cells of every failing path, SLVT closed every class in four rounds with 9,996 cells, 11.4% of 88,015, against the limit of 25%. The first round (8,791 cells) left FFE at -2.8 ps, SER and search at -8.7 and the other class at -25.3. After the fourth, FFE reached +0.8 ps, SER and search +0.8, the other class +0.15, histogram +0.6 and the settings port +71.3 (12 cells). SLVT alone therefore closes the grade with no margin, and the routed ECO and hold repair will take some of that back.
 #. **Clock.** The replica leg's leaf buffers are regrouped so that each replica's FFE, DFE and histogram registers share their last two buffer levels, which raises the common-path credit of the paths above by about 10 ps. The DFE decision registers (16 in each replica) may be clocked 30 ps early, within the schedule's 100 ps and with a written reason, which gives the bins and slices fed by the decision 30 ps and takes it from the paths into the decision register, which have 122.5 ps. The offsets are checked at SS and FF after routing as the block's are.
 #. **Placement and sizing.** The repair after the tree runs with SLVT allowed and a setup margin of 10 ps, and each replica keeps its region, so that an FFE, DFE and histogram cone stays within its replica's quarter of the leg. The settings handshake's flop sits by the notch edge beside ``coef_ready``.
 #. **RTL, only with a report.** Candidates in order: the FFE's tap operand recoded once a pass, since the taps are constant through a pass; the histogram counters' carry split into a low and a high part within the cycle; a shallower ready path in the settings handshake; the SER's weight multiply. The fill stays at most 14 cycles, so the one spare cycle goes to at most one named stage. The DFE decision loop closes in one cycle and the histogram loop is not pipelined away. A form that adds no state is preferred, because new registers bring new mutants that the locked testbench must catch.
 
-A second family of two-cycle paths was looked at and not chosen. By the pass sequencer's states, the candidate registers (``candidate_taps``, ``candidate_level``) are loaded several cycles before the first beat of a pass reaches the FFE products, so a two-cycle path from them could be proved in the same way (not yet tried). It would take 445 tap and level endpoints out of the FFE and other classes, but the FFE would stay at -40.5 ps on its sample side and still need SLVT there. How far the SLVT count would fall was not measured.
+A second family of two-cycle paths was measured and left out. The candidate registers of each replica (``candidate_taps``, ``candidate_level``, 172 flops) load in the pass sequencer's launch cycle, several cycles before the first beat of a pass reaches the FFE products, so a two-cycle path from them can be proved in the same way (``make proof-candidate`` proves it by k-induction, and fails on a copy that loads the candidates in every active cycle). On run 012's layout, ``make grade-whatif CANDIDATE_TWO_CYCLE=1 REPORT_LEAKAGE=1`` gives the figures below. The path reaches 2,936 endpoints, and 445 failing ones have their worst path from these registers, but only 145 stop failing, because the rest fail on paths from other registers (the FFE's sample side stays at -40.5 ps).
 
-With the grade's power the static drop is checked on the floorplan before routing (about 2.6% on VSS expected against 3%), and leakage is reported beside the SLVT share. The hold figures above are those of the released layout; SLVT lowers hold slack at FF, so hold repair is redone against the 6% budget.
+.. list-table:: Candidate two-cycle path in the what-if, after four SLVT rounds at SS
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - without
+     - with
+     - saved
+   * - SLVT cells
+     - 9,996 (11.4%)
+     - 9,212 (10.5%)
+     - 784
+   * - standard-cell leakage at SS
+     - 1,042.7 uW
+     - 979.4 uW
+     - 63.3 uW (6.1%)
+   * - leakage with the macros' 2,578 uW
+     - 3,620.7 uW
+     - 3,557.4 uW
+     - 1.7%
+
+The family is not taken. It saves 1.7% of the leakage at SS in the what-if, the grade's own flow closes without it with fewer SLVT cells than either column (section Closure of the grade), and it would put every candidate reader of four replicas under an exception whose safety also rests on an argued point that the proof does not cover, that values captured in the empty cycles after a load never reach a counted beat. ``candidate_clear``, which selects the histogram's accumulating counters, would have to stay a one-cycle path in any case.
+
+Closure of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade is built by the block's flow with ``make GRADE=1500``, in build/asv_top_1500, from the same floorplan, macro placement and pin order. ``flow/grade_1500.tcl`` holds what differs from the block's settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - setting
+     - block
+     - grade
+   * - libraries that repair may choose from
+     - regular and low threshold
+     - low-threshold (SLVT) cells as well, with fill of their flavour
+   * - clock ports
+     - each drives the tree's root, placed by the tree builder (core_clk 99 um from its pin, cap_clk with eight capture write buffers on its net)
+     - each drives one root buffer (BUFx16f) beside its pin, held after the tree
+   * - cap_clk's first tree level
+     - on the root
+     - behind a delay buffer sized so that the capture write group keeps its -80 ps offset
+   * - setup margin after the tree, at global route
+     - 5, 5 ps
+     - 15, 0 ps
+   * - routed repair
+     - none
+     - ``flow/eco.tcl`` on the routed design's own extraction, setup margin 5 ps, hold margin 8 ps, then the changed nets routed again
+   * - occupancy limit
+     - one cycle
+     - two cycles, with the proof below
+
+The clock was measured first. On run 012's layout ``make clock-paths`` tables, for the worst path of each failing class, the launch and capture insertion, the pin where the two clock paths part, and what the clock takes from the budget after the common-path credit.
+
+.. list-table:: Clock of the worst path of each failing class, run 012, func SS, ps
+   :header-rows: 1
+
+   * - class
+     - slack
+     - launch, capture insertion
+     - parting pin (level)
+     - credit
+     - divergent launch, capture (levels)
+     - clock cost
+   * - SER and search
+     - -49.2
+     - 343.4, 292.7
+     - ``clkbuf_2_2__f_core_clk`` (2)
+     - 15.4
+     - 203.0 (6), 167.7 (5)
+     - 35.3
+   * - other (DFE bin)
+     - -42.3
+     - 340.9, 295.5
+     - replica 0's gated root (5)
+     - 31.3
+     - 92.9 (2), 78.7 (2)
+     - 14.1
+   * - FFE
+     - -41.5
+     - 343.1, 296.4
+     - replica 0's gated root (5)
+     - 31.3
+     - 95.0 (2), 79.6 (2)
+     - 15.4
+   * - settings port
+     - -10.3
+     - 340.2 (reference pin), 295.8
+     - ``clkbuf_2_2__f_core_clk`` (2)
+     - none, an input port
+     - 199.8 (5), 170.8 (6)
+     - 44.4
+   * - histogram
+     - -7.0
+     - 339.2, 293.0
+     - a mid-level branch of replica 3's gated tree (6)
+     - 39.9
+     - 36.6 (1), 30.3 (1)
+     - 6.3
+
+The derates spread every path's clock by 44 to 51 ps before the credit, as the starting table said, but the credit leaves 6 to 15 ps on the replica classes, whose launch and capture already share the gated root. Of the 1,160 failing endpoints, 729 part at a replica's gated root and 359 one level below it. With every failing endpoint's clock cost set to zero, 769 of 1,159 would still fail (the worst at -36.8 ps), so regrouping the leaves could not close the grade, and the tree variants of run 014 (stronger drivers with larger clusters, and smaller clusters) gained nothing at the tree stage. The grade's tree keeps the block's settings, and the clock's only changes are the roots at the pins and cap_clk's delay buffer.
+
+Closure then came from the repair with SLVT allowed. The grade's routed layout (run 014, layout t2) meets setup at SS by 26.2 ps and hold at FF by 4.2 ps in the sign-off's timing, with 5,758 SLVT cells (6.15%), fewer than the what-if's 9,996, because the repair also sized and rebuffered. Every class meets: SER and search +34.8, other +31.8, FFE +27.6, settings port +26.2, histogram +57.7. The first layout, which repaired with a 10 ps margin at global route, reached +38.5 ps but with 16,601 SLVT cells (17.8%) and +1.0 ps of hold. Hold buffers take 1.04% of cell area against 6%. The static drop, read on the routed design with the grade's power, is 2.18% on VDD and 2.53% on VSS, and the power at TT is 231.9 mW, of which 2.70 mW is leakage and 193.5 mW the macros' (estimates: typical-only SRAM views and the limits' macro power). The drop was not checked on the floorplan as a step of its own. The grade keeps the block's grid, whose drop at the block's power was 2.32% on VSS.
+
+The router's timer read the capture bus's hold paths about 5 ps better than OpenSTA on the same parasitics, so the ECO stage pads hold to 8 ps in that timer to leave 4 ps in the sign-off's.
+
+Occupancy-limit proof
+~~~~~~~~~~~~~~~~~~~~~
+
+``make proof`` runs SBY (``formal/occupancy_limit.sby``, smtbmc with z3, mode prove) on a harness that instantiates ``asv_search`` with its pass and capture sequencers and ``asv_ser``, connected as in ``asv_top``, with every other input free. k-induction proves four properties, and five invariants of the two state machines that the induction needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - property
+     - meaning
+   * - ``occupancy_held``
+     - after ``ser_occupancy`` changes, it does not change at the next edge
+   * - ``symbol_count_held``
+     - after ``symbol_count`` changes, it does not change at the next edge
+   * - ``starved_quiet_first_cycle``
+     - the ``starved`` registers, the only reader of ``occupancy_limit``, do not load in the cycle that follows an operand change
+   * - ``starved_quiet_second_cycle``
+     - nor in the cycle after that
+
+The plan's first wording, that neither operand changes at the edge after either changed, is false. Both copies are loaded at the same configuration copy and ``symbol_count`` follows one edge later, so the operands change on consecutive edges. The reader's two quiet cycles after each change are what a two-cycle setup path needs, and they cover both changes. Hold stays at the launch edge as on any one-cycle path.
+
+The harness assumes that the core is reset in its first cycle, and that a new start request rises only after the core has shown ``core_idle`` since it last saw the previous request, which ``asv_ahb_regs`` ensures by accepting a start only with its synchronized idle high and its busy flag low. One case lies outside that assumption. When the AHB side sees a core reset during a search, a start written in the next hclk cycle can be accepted on an idle sample taken one hclk cycle before the old request falls. From the RTL, the starved registers could then load within the two cycles only if about 30 core cycles passed within that hclk cycle, which needs hclk more than 14 times slower than core_clk, against 3.75 times at the grade. This case is argued, not proved.
+
+The proof passes in 30 to 40 s. ``make proof-mutant`` runs it on a copy of the RTL in which ``ser_occupancy`` follows the AHB register in every cycle, and passes only if the proof fails with a counterexample to one of the harness's assertions (``occupancy_held`` at step 3). It was also seen to fail as it must when an invariant is removed (undecided) and when an RTL file is missing (error). Both run in CI.

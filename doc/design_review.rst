@@ -208,3 +208,43 @@ The plan of the 1.5 GHz grade and its limits were reviewed against the released 
      - signoff/pending is empty; run 013 signs off the block at the head of the project with nothing open. The locked files hold no pending list yet.
 
 Smaller points of that review, all taken into the grade's limits: the macros' power for IR analysis scales with their core_clk rate (3.4 and 4.5 mW); the limits name the grade as the source of their period; the trial-log write starts at +239.3 ps, not +275; the grade's views go in a folder of their own, since the block's rebuilt patterns would match them. Crossing bounds stay out of the limits, as the project derives them from the period (doc/clocking.rst, section 1.5 GHz grade).
+
+Review of the grade's closure
+-----------------------------
+
+The starting table and the plan of means (run 012) left five points open, which the grade's own layout answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The what-if closed setup with SLVT alone at +0.15 ps, keeping release 1.1's placement and parasitics and timing no hold, so it promised no margin for routing, the ECO or hold repair.
+     - serious
+     - The grade has its own flow with SLVT in every repair, a setup margin after the tree and a scripted ECO stage on the routed design's own extraction.
+     - run 014: the sign-off's timing of layout t2, setup +26.2 ps at SS and hold +4.2 ps at FF, every class beside the starting table (SER and search -49.2 to +34.8, FFE -41.5 to +27.6, other -42.3 to +31.8) with 5,758 SLVT cells (6.15%)
+   * - 2
+     - About 45 ps of every failing path went to the derates on the clock tree, and how much of it the common path gives back was not measured by class.
+     - minor
+     - ``make clock-paths`` tables, for the worst path of each failing class, the launch and capture insertion, the parting pin and the clock's cost after the credit. Tree changes are judged at the tree stage.
+     - doc/clocking.rst, section Closure of the grade: 6 to 15 ps of cost on the replica classes, 35 ps on SER and search. Run 014: stronger drivers with larger clusters and smaller clusters both lost at the tree stage, so the tree keeps the block's settings
+   * - 3
+     - The candidate registers' two-cycle family was set aside without a figure.
+     - minor
+     - Measured with ``make grade-whatif CANDIDATE_TWO_CYCLE=1 REPORT_LEAKAGE=1`` and left out, with the reason written in the plan.
+     - doc/clocking.rst, section Plan of means: 784 fewer SLVT cells and 1.7% less leakage at SS in the what-if. ``make proof-candidate`` proves the family, and fails on its mutant, but is not in CI since the family is not taken
+   * - 4
+     - Hold at FF starts at +5.2 ps on the released layout, and every SLVT cell lowers hold slack at FF.
+     - serious
+     - Hold is repaired in the ECO stage to 8 ps in the router's timer, which reads the capture bus's hold 5 ps better than OpenSTA, and the hold buffers are measured against 6% of cell area.
+     - run 014: the first layout left +1.0 ps, layout t2 +4.2 ps at FF (capture bus) with hold buffers at 1.04% of cell area
+   * - 5
+     - The occupancy limit's proof was planned, not run, and its planned property, that neither operand changes at the edge after either changed, is false, since ``symbol_count`` follows ``ser_occupancy`` one edge later.
+     - serious
+     - SBY proves by k-induction that each operand holds for two edges and that the starved registers load in neither of the two cycles after a change. The case of a core reset seen during a search is argued, not proved.
+     - ``make proof`` and ``make proof-mutant`` in CI: the proof passes in 30 to 40 s and fails at step 3 on a copy of the RTL whose ``ser_occupancy`` follows the AHB register (doc/clocking.rst, section Occupancy-limit proof)

@@ -132,3 +132,21 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,915
+   * - :doc:`014_grade_layout`
+     - 65e8e9f (frozen)
+     - the 1.5 GHz grade's own layout t2, sign-off timing, power and drop on it (commit 6157f8c); first layout t1 and three trees compared
+     - +26.2 (sign-off, func SS at 666.6 ps)
+     - 0
+     - +4.2 (sign-off, func FF)
+     - none
+     - 0 router
+     - 13,518
+   * - :doc:`015_grade_record`
+     - 65e8e9f (frozen)
+     - the 1.5 GHz grade's whole sign-off with ``--record`` on layout t2 (commit 0a7ab5d), project checks and read-back on the same build
+     - +26.2 (sign-off, func SS at 666.6 ps)
+     - 0
+     - +4.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 13,518

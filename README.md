@@ -14,11 +14,11 @@ In release 1.0 (run 009), `make signoff` with `--record` in a clean clone of com
 
 At the head of the project the block still signs off with nothing open: run 013, `make signoff` with `--release` in a clean clone of commit f9249ea made beside the locked limits, gave SIGNOFF PASS (30 passed, the lock check among them), the project's checks and the views read-back passed on the same build, and the routed DEF equals release 1.1's byte for byte.
 
-Open: nothing of the release bars. What stays weak is listed in the section Release 1.1.
+Open for the block: nothing of the release bars. What stays weak is listed in the section Release 1.1. At the head (commit 40ad400) the block's flow rebuilt release 1.1's synthesized netlist and routed DEF byte for byte again, but its whole sign-off has not been run on that commit.
 
-A 1.5 GHz speed grade of the same block, `asv_top_1500`, is work in progress (section 1.5 GHz grade). It does not change the block's RTL, layout or record.
+The 1.5 GHz speed grade of the same block, `asv_top_1500`, has its own layout, closed, and passes its whole sign-off in a record run (run 015, section Release 1.2). Release 1.2, which signs off both configurations at one commit, is not done yet. The grade did not change the block's RTL, synthesized netlist or routed DEF.
 
-The figures below come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Runs 010 and 013 (commit f9249ea) rebuilt the same DEF again, and run 013's sign-off gave the same figures. Each run is recorded in runs/.
+The figures of this table are the block's. They come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Runs 010 and 013 (commit f9249ea) rebuilt the same DEF again, and run 013's sign-off gave the same figures. Each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -52,6 +52,49 @@ The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage 
 | L area | 31,270 um2 |
 | capture leg | x 0 to 104 um, y 90 to 170 um |
 | replica leg | x 0 to 255 um, y 0 to 90 um |
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds the 1.5 GHz grade `asv_top_1500` beside the 1.35 GHz block: the same RTL, macros, outline, pins, grid, modes, cap_clk, hclk and scan shift, with core_clk at 666.6 ps. The grade has its own constraints (`ASV_GRADE=1500`), configuration (signoff/asv_top_1500.toml with its locked limits), flow settings (`flow/grade_1500.tcl`, `make GRADE=1500`), build folder (build/asv_top_1500), views (views/asv_top_1500) and records. The grade is laid out, closed and passes its whole sign-off in a record run (run 015). The release itself, `make signoff` with `--release` of both configurations at one commit in a clean clone beside the locked limits, has not been run yet. The figures below come from commit 40ad400 and its build.
+
+![routed asv_top_1500](doc/images/layout_1500.png)
+
+The picture is the grade's routed layout (runs 014 and 015): the floorplan, macros and regions of the block, with the clock roots beside the core_clk pin at the bottom edge and the cap_clk pin at the notch.
+
+| figure | 1.35 GHz block | run | 1.5 GHz grade | run |
+|---|---|---|---|---|
+| core_clk period | 740.7 ps | | 666.6 ps | |
+| replay pass, 1,037 cycles | 768.1 ns | bench, run 013 | 691.3 ns | bench, run 015 |
+| setup slack, func SS | +24.9 ps | 013 | +26.2 ps | 015 |
+| hold slack, func FF | +5.2 ps | 013 | +4.2 ps | 015 |
+| power at TT, of which leakage | 211.3 mW, 2.62 mW | 013 | 231.9 mW, 2.70 mW | 015 |
+| SLVT cells | 0% | 009 | 6.15% (5,758) | 015 |
+| synthesized, placed cells | 81,146, 87,995 | 013 | 85,941, 93,622 | 015 |
+| cell area | 12,915 um2 | 013 | 13,518 um2 | 015 |
+| die area | 43,350 um2 | 013 | 43,350 um2 | 015 |
+| static drop VDD, VSS | 2.00%, 2.32% | 009 | 2.18%, 2.53% | 015 |
+| hold buffers | 1.01% of cell area | 009 | 1.04% | 015 |
+| core_clk insertion, late with derate at SS | 347.5 ps | 009 | 321.9 ps | 015 |
+
+Power and drop are estimates, since the SRAM views are typical only and the sign-off adds the limits' macro power to the macros' Liberty power.
+
+What changed and why:
+
+- Constraints at their cause: the occupancy limit's two-cycle path, at the grade only, with the proof that `make proof` runs in CI (SBY, k-induction) and a mutant copy of the RTL on which the proof must fail (`make proof-mutant`). The candidate registers' two-cycle family was measured (784 SLVT cells and 1.7% of leakage in the what-if) and left out (doc/clocking.rst, section Plan of means).
+- The clock: each clock port drives one root buffer beside its pin, and cap_clk's tree sits behind a sized delay buffer that keeps the capture write group's offset. The clock cost of run 012's failing paths was tabled by class (`make clock-paths`). The replica classes lose 6 to 15 ps after the common-path credit, and the tree variants that were tried gained nothing.
+- Repair with SLVT allowed after the tree and at global route, and a scripted ECO stage (`flow/eco.tcl`) on the routed design's own extraction, which closes hold.
+- No RTL change. The 1.35 GHz block was built again at the head, and its synthesized netlist and routed DEF equal release 1.1's (sha256 66edbf3d and 4f652a22).
+- CI runs both configurations' function checks, the proofs, and the grade's flow, early run, routed checks and equivalence after the block's.
+
+Open or weak:
+
+- Release 1.2 itself: both `make signoff --release` runs and the read-back on their build.
+- Scheduled offsets are met within 15 ps at SS only. At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst). Hold is repaired against the fast corner's own offsets and passes.
+- The static drop was not checked on the floorplan before routing, only on the routed design.
+- The router's timer reads the capture bus's hold 5 ps better than the sign-off's timer, so the ECO stage keeps an 8 ps margin to leave 4.2 ps (tools/README.rst).
+- The SDC views count their port budgets from the clock's edge, without the reference register of the constraints (doc/integration.rst, section What was not read back).
+- The occupancy-limit proof assumes the AHB side's start handshake; the case of a core reset seen during a search is argued from the RTL, not proved.
+- In placement, the scan swap drops the occupancy limit's cell-based exceptions, so placement times that path in one cycle; the later stages read them again.
 
 ## Release 1.1
 
@@ -99,29 +142,17 @@ What stays weak or unchecked:
 - Skew offsets are planned and checked at SS. At FF they are about half the plan, and hold is repaired against them there.
 - Four mutant survivors are argued equivalent in doc/verification.rst, two of them proved by a script.
 
-## 1.5 GHz grade
-
-The grade `asv_top_1500` is the same RTL, macros, outline, pins and modes with core_clk at 666.6 ps. It is work in progress and not signed off.
-
-Done:
-
-- Its locked limits (signoff/asv_top_1500.limits.toml), its configuration (signoff/asv_top_1500.toml, sharing signoff/asv_block.toml with the block) and its design description (designs/asv_top_1500.json, which `scripts/check_grade_design.py` holds equal to design.json but for the period). The constraints take the grade from `ASV_GRADE`, and the crossing and reset bounds follow the period (doc/clocking.rst, section 1.5 GHz grade).
-- The testbench follows the clock periods in force and is shown to straddle its events at 740.7 and 666.6 ps (run 011). Bench, coverage (100% of lines and branches) and mutants (27 of 30, 19 of 20, the same four survivors) pass on both configurations, and CI runs both. `tb/asv_tb.sv` and `tb/asv_phy_pkg.sv` as they stand at commit a0f1d9d are the files to be locked for the grade's work.
-- The four-state X check runs at the grade's period too (`make x-check-1500`, passes).
-- `make worst-paths` puts every endpoint in one class, with a class for the rest, and stops unless the failing endpoints over the classes equal the timer's count.
-- The starting table (run 012): release 1.1's layout under the grade's constraints misses setup at SS by 49.2 ps, 1,160 endpoints and -23,692.5 ps in all, in the SER and search, FFE, DFE slicer and bin, histogram and settings-port paths; shift mode and hold pass. The plan of means is in doc/clocking.rst.
-
-Open: the occupancy limit's two-cycle path and its proof, the grade's flow settings, layout, trees, closure, views and sign-off, its gate-level simulation on a netlist of its own (at its period it passed on the block's netlists, run 012), and its IR drop with the grade's power. CI runs the grade's function checks but no grade flow yet.
-
 ## Building
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD, KLayout and Python 3, and the four team tools that tools/README.rst names. `build/` should be a link to a folder under /var/cache.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts, about 25 minutes: cases against the model, the grade's design description against the block's, the function sign-off with coverage and mutants of the block and then of the 1.5 GHz grade, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL |
+| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts: cases against the model, the grade's design description against the block's, the function sign-off with coverage and mutants of the block and then of the 1.5 GHz grade, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL, then the same for the 1.5 GHz grade with its ECO stage, and the occupancy limit's proof and its mutant |
 | `make cases` | rebuilds tests/cases from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes; with `GRADE=1500` the 1.5 GHz grade's flow in build/asv_top_1500, which adds the ECO stage `eco` between routing and the final stage, and every other target below then works on the grade |
+| `make proof`, `proof-mutant` | the occupancy limit's proof and its mutant copy, which must fail it (`proof-candidate`, `proof-candidate-mutant` for the family that the grade leaves out) |
+| `make clock-paths`, `clock-ports` | where the clock paths of each failing class part, and the grade's check that each clock port drives one root buffer beside its pin |
 | `make views` | the hand-off views (doc/integration.rst): abstract, netlist and SDC from the layout, and the four timing models characterized side by side (about 25 minutes with THREADS=8); the committed copies in views/ must then be refreshed from build/layout/views |
 | `make views-check` | reads the views back as an integrator would: abstract and GDS in KLayout, the abstract routed in a wrapper, the four timing models against the block's own port slack (3 ps above, 10 ps below), the netlist view's equivalence with the RTL; `-j 4` runs the block sessions side by side |
 | `make clock-report`, `skew-study`, `worst-paths` | the clock tables of doc/clocking.rst, the reading of the sign-off's skew figure, the worst paths by class of the run records (`WORST_PATHS_GRADE=1500` for the grade's constraints) |

@@ -84,13 +84,13 @@ What changed and why:
 - The clock: each clock port drives one root buffer beside its pin, and cap_clk's tree sits behind a sized delay buffer that keeps the capture write group's offset. The clock cost of run 012's failing paths was tabled by class (`make clock-paths`). The replica classes lose 6 to 15 ps after the common-path credit, and the tree variants that were tried gained nothing.
 - Repair with SLVT allowed after the tree and at global route, and a scripted ECO stage (`flow/eco.tcl`) on the routed design's own extraction, which closes hold.
 - No RTL change. The 1.35 GHz block was built again at the head, and its synthesized netlist and routed DEF equal release 1.1's (sha256 66edbf3d and 4f652a22).
-- CI runs both configurations' function checks, the proofs, and the grade's flow, early run, routed checks and equivalence after the block's.
+- CI runs both configurations' function checks, the proofs, and the grade's flow, early run, routed checks and equivalence after the block's. A local run of .ci/run in a fresh clone of commit 40ad400 with an empty HOME passed 26 checks in 45 minutes and rebuilt both routed DEFs byte for byte.
 
 Open or weak:
 
 - Release 1.2 itself: both `make signoff --release` runs and the read-back on their build.
 - Scheduled offsets are met within 15 ps at SS only. At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst). Hold is repaired against the fast corner's own offsets and passes.
-- The static drop was not checked on the floorplan before routing, only on the routed design.
+- The static drop was not checked on the floorplan before routing, only on the routed design. The sign-off's drop check needs routed nets (on the placed DEF it stopped with "extraction found no routed net"), and no pre-route drop script of the project's own was written.
 - The router's timer reads the capture bus's hold 5 ps better than the sign-off's timer, so the ECO stage keeps an 8 ps margin to leave 4.2 ps (tools/README.rst).
 - The SDC views count their port budgets from the clock's edge, without the reference register of the constraints (doc/integration.rst, section What was not read back).
 - The occupancy-limit proof assumes the AHB side's start handshake; the case of a core reset seen during a search is argued from the RTL, not proved.

@@ -224,8 +224,17 @@ Two more checks run on their own make targets, outside ``make signoff``:
    * - worst paths by class
      - ``make worst-paths``
      - a class that matches no path, a path whose parts do not add up to the timer's slack, an unread report line, or a worst slack more than 0.5 ps from the sign-off's figure
+   * - clock paths of the failing classes
+     - ``make clock-paths``
+     - a failing class without a row, a missing or unreadable field, insertion minus the common path that differs from the divergent delay by over 0.5 ps, a credit that is not the common path's late minus early delay, or a class slack or failing count that differs from a given worst-paths table
+   * - the grade's clock ports
+     - ``make clock-ports GRADE=1500`` (in ``make project-checks`` of the grade)
+     - a clock port that drives more than one pin, or a cell over 10 um from its pin
+   * - the occupancy limit's two-cycle path
+     - ``make proof``, ``make proof-mutant`` (in CI)
+     - a proof that is not PASS (FAIL, undecided or an error), or a mutant copy on which the proof does not fail with a counterexample to one of the harness's assertions (:doc:`Clocking <clocking>`, section Occupancy-limit proof)
 
-Each was seen to fail on a bad input: the scan check on netlist copies with a chain link cut, two flops swapped, a flop moved to another clock and a chain ending on a first stage; the clock report on a changed plan, a 300 ps limit, a missing SPEF, a clock net left out of the SPEF and an unreadable arrival; the floorplan check on the notch pins before its set-back rule, and its pin-table figure on copies of the table with one pin moved and one removed, with another pin added, with two rows swapped, with a pin on another layer, with an unparsed line and without its first line, and on a missing table; the marker check on a count of 3, an unparsed line and a missing file; the cell mix on a hold limit of 0.5%, and its macro trace on DEF copies with a hold buffer moved onto a macro clock pin, a cut NETS section and a hold buffer without its output net. The clock report's group latencies failed on a schedule copy that plans the trial log at -80 ps. The views read-back failed on the fully covered abstract of run 008 (651 router violations), on an abstract with one band shape removed, on the netlist view of run 008 with its fill cells, on a LEF with a pin moved by 0.064 um, on a model slack raised 16.1 ps above the block's under the rule of run 009, on a model hold slack raised 3.1 ps above and a setup slack lowered 10.1 ps below the block's under the present rule (2.9 and 9.9 ps passed), and on block files without the clock-port arrivals or the reset register. The sign-off's rebuilt check failed on a committed model with one delay raised by 5 ps. The worst-path script failed on reports with a class emptied, a delay changed, an unknown line and the end cut off, on a sign-off figure moved to 25.5 ps, on a missing sign-off folder and on a misspelt class pattern in a copy of the script.
+Each was seen to fail on a bad input: the scan check on netlist copies with a chain link cut, two flops swapped, a flop moved to another clock and a chain ending on a first stage; the clock report on a changed plan, a 300 ps limit, a missing SPEF, a clock net left out of the SPEF and an unreadable arrival; the floorplan check on the notch pins before its set-back rule, and its pin-table figure on copies of the table with one pin moved and one removed, with another pin added, with two rows swapped, with a pin on another layer, with an unparsed line and without its first line, and on a missing table; the marker check on a count of 3, an unparsed line and a missing file; the cell mix on a hold limit of 0.5%, and its macro trace on DEF copies with a hold buffer moved onto a macro clock pin, a cut NETS section and a hold buffer without its output net. The clock report's group latencies failed on a schedule copy that plans the trial log at -80 ps. The views read-back failed on the fully covered abstract of run 008 (651 router violations), on an abstract with one band shape removed, on the netlist view of run 008 with its fill cells, on a LEF with a pin moved by 0.064 um, on a model slack raised 16.1 ps above the block's under the rule of run 009, on a model hold slack raised 3.1 ps above and a setup slack lowered 10.1 ps below the block's under the present rule (2.9 and 9.9 ps passed), and on block files without the clock-port arrivals or the reset register. The sign-off's rebuilt check failed on a committed model with one delay raised by 5 ps. The clock-path check failed on 22 edited tables (a class row removed, a field emptied, a delay moved by 1 ps, a credit changed, a slack or count that disagrees with the worst-paths table, a missing file) and its session on 11 copies of the script with a check broken. The clock-port check failed on the block's routed DEF, whose core_clk and hclk roots lie 99 and 41 um from their pins and whose cap_clk drives nine pins. The proof failed as it must with an invariant removed (undecided) and with an RTL file missing (error), and the mutant check failed when its edit did not apply. The worst-path script failed on reports with a class emptied, a delay changed, an unknown line and the end cut off, on a sign-off figure moved to 25.5 ps, on a missing sign-off folder and on a misspelt class pattern in a copy of the script.
 
 The specification's size, about 85,000 placed instances, is read from the sign-off's placement figure (87,995 placed cells in run 008). The size check's bound is wide: it reads the locked cells = 150000, a ceiling of twice the planned 75,000 synthesized cells, as a planned size and allows 1.5 times it.
 

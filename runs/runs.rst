@@ -150,3 +150,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 13,518
+   * - :doc:`016_block_release_12`
+     - 65e8e9f (frozen)
+     - the block's ``make signoff`` with ``--release`` for release 1.2 in a clean clone beside the locked limits (commit 520b43d); the project's checks and read-back not recorded
+     - +24.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,915

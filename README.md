@@ -88,7 +88,7 @@ What changed and why:
 
 Open or weak:
 
-- Release 1.2 itself: both `make signoff --release` runs and the read-back on their build.
+- Release 1.2 itself. The block's `make signoff --release` on commit 520b43d gave SIGNOFF PASS (30 passed, lock and record included, run 016), but its project checks and read-back are not recorded yet, and the grade's release run on the same commit has not been made.
 - Scheduled offsets are met within 15 ps at SS only. At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst). Hold is repaired against the fast corner's own offsets and passes.
 - The static drop was not checked on the floorplan before routing, only on the routed design. The sign-off's drop check needs routed nets (on the placed DEF it stopped with "extraction found no routed net"), and no pre-route drop script of the project's own was written.
 - The router's timer reads the capture bus's hold 5 ps better than the sign-off's timer, so the ECO stage keeps an 8 ps margin to leave 4.2 ps (tools/README.rst).

@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/asv_top.toml
 GRADE_ENV :=
 ROUTED_STAGE := 4_route
 ROUTED_TARGET := route
+CORE_PERIOD_NS := 0.7407
 else
 SYNTH_DIR := $(BUILD)/asv_top_$(GRADE)/synth
 LAYOUT_DIR := $(BUILD)/asv_top_$(GRADE)/layout
@@ -19,6 +20,7 @@ SIGNOFF_CONFIG := signoff/asv_top_$(GRADE).toml
 GRADE_ENV := ASV_GRADE=$(GRADE) GRADE_SETTINGS=flow/grade_$(GRADE).tcl ROUTED_STAGE=4_eco
 ROUTED_STAGE := 4_eco
 ROUTED_TARGET := eco
+CORE_PERIOD_NS := 0.6666
 endif
 LAYOUT_ENV := $(strip $(GRADE_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
 LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints $(if $(GRADE_ENV),flow/grade_$(GRADE).tcl)
@@ -261,7 +263,31 @@ proof-candidate-mutant:
 clock-ports:
 	python3 scripts/clock_ports.py $(LAYOUT_DIR)/5_final.def
 
-PROJECT_CHECKS := scan clock-report cell-mix check-floorplan $(if $(GRADE_ENV),x-check-$(GRADE) clock-ports,x-check)
+# Static drop of each rail on the placed layout before routing (doc/verification.rst). The sign-off's
+# drop check needs routed nets; this one takes the grid of the floorplan, the cells of the clock-tree
+# stage at the bench workload's register and port activity (an RTL run at the grade's period), and
+# each macro at its Liberty power plus the limits' macro power.
+DROP_DIR := $(LAYOUT_DIR)/drop
+LIMITS_FILE := $(SIGNOFF_CONFIG:.toml=.limits.toml)
+# supply of the typical corner, the sign-off's power corner (nominal voltage of the kit's typical Liberty)
+DROP_SUPPLY := 0.7
+.PHONY: drop-check
+drop-check: cts
+	rm -rf $(DROP_DIR)
+	mkdir -p $(DROP_DIR)
+	$(SIMULATE) -f tb/files.f --top asv_tb --seed 1 --timescale 1ns/1ps +test=workload +period_ns=$(CORE_PERIOD_NS) \
+	    -vcd $(DROP_DIR)/workload.vcd > $(DROP_DIR)/workload.log 2>&1 || { tail -20 $(DROP_DIR)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(DROP_DIR)/workload.log
+	python3 scripts/register_activity.py $(DROP_DIR)/workload.vcd $(DROP_DIR)/activity.tsv
+	rm -f $(DROP_DIR)/workload.vcd
+	python3 scripts/bump_sources.py $(LAYOUT_DIR)/1_floorplan.def --vsrc VDD --volts $(DROP_SUPPLY) > $(DROP_DIR)/VDD.vsrc
+	python3 scripts/bump_sources.py $(LAYOUT_DIR)/1_floorplan.def --vsrc VSS > $(DROP_DIR)/VSS.vsrc
+	$(strip $(GRADE_ENV) DROP_DIR=$(DROP_DIR) DROP_STAGE=$(LAYOUT_DIR)/3_cts.odb ACTIVITY=$(DROP_DIR)/activity.tsv) \
+	    MACRO_MW="$$(python3 scripts/drop_check.py --limits $(LIMITS_FILE) --macro-mw)" \
+	    $(LAYOUT) scripts/drop_check.tcl > $(DROP_DIR)/drop.log 2>&1 || { tail -20 $(DROP_DIR)/drop.log; exit 1; }
+	python3 scripts/drop_check.py --limits $(LIMITS_FILE) --supply $(DROP_SUPPLY) --macros 20 $(DROP_DIR)
+
+PROJECT_CHECKS := scan clock-report cell-mix check-floorplan drop-check $(if $(GRADE_ENV),x-check-$(GRADE) clock-ports,x-check)
 project-checks: final
 	status=0; \
 	for target in $(PROJECT_CHECKS); do \

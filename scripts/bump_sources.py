@@ -98,6 +98,10 @@ def main():
     parser = argparse.ArgumentParser(description="bump feed points on the M9 straps, as signoff power sources")
     parser.add_argument("layout", help="DEF with the power grid")
     parser.add_argument("--settings", default=os.path.join(here, "..", "flow", "floorplan_settings.tcl"))
+    parser.add_argument("--vsrc", metavar="NET",
+                        help="write NET's feed points as a source file of the layout tool's drop analysis "
+                             "(x, y, size in um and volts; the size is the feed step), not as signoff settings")
+    parser.add_argument("--volts", type=float, default=0.0, help="source voltage for --vsrc")
     arguments = parser.parse_args()
 
     settings = read_settings(os.path.abspath(arguments.settings))
@@ -106,6 +110,11 @@ def main():
     for net in ("VDD", "VSS"):
         if not sources[net]:
             sys.exit(f"no M9 strap of {net} lies under a bump")
+    if arguments.vsrc:
+        size = settings["bump_feed_step"][0]
+        for x, y in sorted(sources[arguments.vsrc]):
+            print(f"{x:.3f}, {y:.3f}, {size:g}, {arguments.volts:g}")
+        return
     print(f"# {pads['VDD']} VDD and {pads['VSS']} VSS bumps of {settings['bump_pad'][0]:g} um, "
           f"each rail on a {settings['bump_pitch'][0]:g} um pitch")
     for net in ("VDD", "VSS"):

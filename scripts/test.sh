@@ -13,9 +13,9 @@ routed_jobs=8
 logs=build/ci/logs
 rm -rf "$logs"
 mkdir -p "$logs"
-order="cases grade-design proof proof-mutant function function-1500 synthesis placement floorplan early routing router-markers final routed equivalence
-       grade-synthesis grade-placement grade-floorplan grade-early grade-routing grade-router-markers grade-eco grade-eco-markers
-       grade-final grade-routed grade-equivalence"
+order="cases grade-design proof proof-mutant function function-1500 synthesis placement floorplan early routing drop router-markers final
+       routed equivalence grade-synthesis grade-placement grade-floorplan grade-early grade-routing grade-drop grade-router-markers
+       grade-eco grade-eco-markers grade-final grade-routed grade-equivalence"
 
 run() {
     local name=$1
@@ -45,12 +45,12 @@ block_flow_done() {
 
 layout_checks() {
     if ! run synthesis make synth THREADS=$flow_threads; then
-        not_run "synthesis failed" placement floorplan early routing router-markers final routed equivalence
+        not_run "synthesis failed" placement floorplan early routing drop router-markers final routed equivalence
         block_flow_done
         return
     fi
     if ! run placement make place THREADS=$flow_threads; then
-        not_run "placement failed" floorplan early routing router-markers final routed equivalence
+        not_run "placement failed" floorplan early routing drop router-markers final routed equivalence
         block_flow_done
         return
     fi
@@ -59,11 +59,13 @@ layout_checks() {
     run early signoff run signoff/asv_top.toml --early build/layout/2_place.def -j $side_jobs --out build/ci/early &
 
     if ! run routing make route THREADS=$flow_threads; then
-        not_run "routing failed" router-markers final routed equivalence
+        not_run "routing failed" drop router-markers final routed equivalence
         wait
         block_flow_done
         return
     fi
+    # the static drop before routing, on the clock-tree stage that routing started from
+    run drop make drop-check THREADS=$flow_threads &
     run router-markers python3 scripts/route_markers.py build/layout/4_route_summary.rpt
     if ! run final make final THREADS=$flow_threads; then
         not_run "the final stage failed" routed equivalence
@@ -90,12 +92,12 @@ grade_layout_checks() {
     local make_grade="make GRADE=1500 THREADS=$flow_threads"
     local layout=build/asv_top_1500/layout
     if ! run grade-synthesis $make_grade synth; then
-        not_run "synthesis failed" grade-placement grade-floorplan grade-early grade-routing grade-router-markers \
+        not_run "synthesis failed" grade-placement grade-floorplan grade-early grade-routing grade-drop grade-router-markers \
             grade-eco grade-eco-markers grade-final grade-routed grade-equivalence
         return
     fi
     if ! run grade-placement $make_grade place; then
-        not_run "placement failed" grade-floorplan grade-early grade-routing grade-router-markers grade-eco \
+        not_run "placement failed" grade-floorplan grade-early grade-routing grade-drop grade-router-markers grade-eco \
             grade-eco-markers grade-final grade-routed grade-equivalence
         return
     fi
@@ -105,10 +107,11 @@ grade_layout_checks() {
         --out build/ci/grade_early &
 
     if ! run grade-routing $make_grade route; then
-        not_run "routing failed" grade-router-markers grade-eco grade-eco-markers grade-final grade-routed grade-equivalence
+        not_run "routing failed" grade-drop grade-router-markers grade-eco grade-eco-markers grade-final grade-routed grade-equivalence
         wait
         return
     fi
+    run grade-drop $make_grade drop-check &
     run grade-router-markers python3 scripts/route_markers.py $layout/4_route_summary.rpt
     if ! run grade-eco $make_grade eco; then
         not_run "the routed repair failed" grade-eco-markers grade-final grade-routed grade-equivalence

@@ -69,7 +69,9 @@ if {[llength $loaded] > 0 || $partial > 0} {
     error "views block: loaded drivers without parasitics: [lrange $loaded 0 9]"
 }
 
-set ports [open $out_dir/block_ports_${mode}_$corner_tag.tsv w]
+# written under a temporary name and renamed at the end, so that a session cut short leaves no table
+set ports_file $out_dir/block_ports_${mode}_$corner_tag.tsv
+set ports [open $ports_file.part w]
 
 # the budgets' reference registers, with their late and early clock arrival
 foreach clock {core_clk cap_clk hclk} {
@@ -219,3 +221,4 @@ set crossing [find_timing_paths -from [all_registers -clock cap_clk -clock_pins]
     -to [all_registers -clock core_clk -data_pins] -path_delay min -unconstrained -group_path_count 1]
 puts $ports "control\tcap_clk\tcore_clk\t[llength $crossing]"
 close $ports
+file rename -force $ports_file.part $ports_file

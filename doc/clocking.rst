@@ -481,7 +481,7 @@ The clock was measured first. On run 012's layout ``make clock-paths`` tables, f
 
 The derates spread every path's clock by 44 to 51 ps before the credit, as the starting table said, but the credit leaves 6 to 15 ps on the replica classes, whose launch and capture already share the gated root. Of the 1,160 failing endpoints, 729 part at a replica's gated root and 359 one level below it. With every failing endpoint's clock cost set to zero, 769 of 1,159 would still fail (the worst at -36.8 ps), so regrouping the leaves could not close the grade, and the tree variants of run 014 (stronger drivers with larger clusters, and smaller clusters) gained nothing at the tree stage. The grade's tree keeps the block's settings, and the clock's only changes are the roots at the pins and cap_clk's delay buffer.
 
-Closure then came from the repair with SLVT allowed. The grade's routed layout (run 014, layout t2) meets setup at SS by 26.2 ps and hold at FF by 4.2 ps in the sign-off's timing, with 5,758 SLVT cells (6.15%), fewer than the what-if's 9,996, because the repair also sized and rebuffered. Every class meets: SER and search +34.8, other +31.8, FFE +27.6, settings port +26.2, histogram +57.7. The first layout, which repaired with a 10 ps margin at global route, reached +38.5 ps but with 16,601 SLVT cells (17.8%) and +1.0 ps of hold. Hold buffers take 1.04% of cell area against 6%. The static drop, read on the routed design with the grade's power, is 2.18% on VDD and 2.53% on VSS, and the power at TT is 231.9 mW, of which 2.70 mW is leakage and 193.5 mW the macros' (estimates: typical-only SRAM views and the limits' macro power). The drop was not checked on the floorplan as a step of its own. The grade keeps the block's grid, whose drop at the block's power was 2.32% on VSS.
+Closure then came from the repair with SLVT allowed. The grade's routed layout (run 014, layout t2) meets setup at SS by 26.2 ps and hold at FF by 4.2 ps in the sign-off's timing, with 5,758 SLVT cells (6.15%), fewer than the what-if's 9,996, because the repair also sized and rebuffered. Every class meets: SER and search +34.8, other +31.8, FFE +27.6, settings port +26.2, histogram +57.7. The first layout, which repaired with a 10 ps margin at global route, reached +38.5 ps but with 16,601 SLVT cells (17.8%) and +1.0 ps of hold. Hold buffers take 1.04% of cell area against 6%. The static drop, read on the routed design with the grade's power, is 2.18% on VDD and 2.53% on VSS, and the power at TT is 231.9 mW, of which 2.70 mW is leakage and 193.5 mW the macros' (estimates: typical-only SRAM views and the limits' macro power). The grade keeps the block's grid, whose drop at the block's power was 2.32% on VSS. Checked before routing, on the floorplan's grid under the clock-tree stage's cells at the bench workload's activity (``make drop-check GRADE=1500``, run 017), the grade drops 2.11% on VDD and 2.54% on VSS, within 0.07 points of the routed figures.
 
 The router's timer read the capture bus's hold paths about 5 ps better than OpenSTA on the same parasitics, so the ECO stage pads hold to 8 ps in that timer to leave 4 ps in the sign-off's.
 

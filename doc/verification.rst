@@ -209,6 +209,9 @@ asv_top is one flat level, so the flat timing across a hierarchy that the requir
    * - router markers left
      - ``scripts/route_markers.py``
      - a marker that signoff/pending does not list, or an unreadable count
+   * - static drop before routing
+     - ``make drop-check`` (``scripts/drop_check.tcl``, ``scripts/drop_check.py``)
+     - a rail whose worst pin drops more than the limits' ir_drop_pct of the supply, workload activity on fewer than 95% of the registers, a macro without its power, a grid connectivity fault, or a missing or unreadable voltage table (section Static drop before routing)
 
 Two more checks run on their own make targets, outside ``make signoff``:
 
@@ -235,6 +238,33 @@ Two more checks run on their own make targets, outside ``make signoff``:
      - a proof that is not PASS (FAIL, undecided or an error), or a mutant copy on which the proof does not fail with a counterexample to one of the harness's assertions (:doc:`Clocking <clocking>`, section Occupancy-limit proof)
 
 Each was seen to fail on a bad input: the scan check on netlist copies with a chain link cut, two flops swapped, a flop moved to another clock and a chain ending on a first stage; the clock report on a changed plan, a 300 ps limit, a missing SPEF, a clock net left out of the SPEF and an unreadable arrival; the floorplan check on the notch pins before its set-back rule, and its pin-table figure on copies of the table with one pin moved and one removed, with another pin added, with two rows swapped, with a pin on another layer, with an unparsed line and without its first line, and on a missing table; the marker check on a count of 3, an unparsed line and a missing file; the cell mix on a hold limit of 0.5%, and its macro trace on DEF copies with a hold buffer moved onto a macro clock pin, a cut NETS section and a hold buffer without its output net. The clock report's group latencies failed on a schedule copy that plans the trial log at -80 ps. The views read-back failed on the fully covered abstract of run 008 (651 router violations), on an abstract with one band shape removed, on the netlist view of run 008 with its fill cells, on a LEF with a pin moved by 0.064 um, on a model slack raised 16.1 ps above the block's under the rule of run 009, on a model hold slack raised 3.1 ps above and a setup slack lowered 10.1 ps below the block's under the present rule (2.9 and 9.9 ps passed), and on block files without the clock-port arrivals or the reset register. The sign-off's rebuilt check failed on a committed model with one delay raised by 5 ps. The clock-path check failed on 22 edited tables (a class row removed, a field emptied, a delay moved by 1 ps, a credit changed, a slack or count that disagrees with the worst-paths table, a missing file) and its session on 11 copies of the script with a check broken. The clock-port check failed on the block's routed DEF, whose core_clk and hclk roots lie 99 and 41 um from their pins and whose cap_clk drives nine pins. The proof failed as it must with an invariant removed (undecided) and with an RTL file missing (error), and the mutant check failed when its edit did not apply. The worst-path script failed on reports with a class emptied, a delay changed, an unknown line and the end cut off, on a sign-off figure moved to 25.5 ps, on a missing sign-off folder and on a misspelt class pattern in a copy of the script.
+
+Static drop before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's drop check reads routed nets (on a placed DEF it stops with "extraction found no routed net"), so ``make drop-check`` judges each rail on the layout before routing: the power grid as the floorplan stage built it, under the cells and macros of the clock-tree stage (``3_cts``), in a session of the layout tool with OpenROAD's drop analysis. Cell power is the typical corner's, the sign-off's power corner, with wire parasitics estimated from placement. The activity is the bench's workload run (``+test=workload``, the run that the sign-off's power check uses) simulated on the RTL at the configuration's core_clk period: ``scripts/register_activity.py`` counts each register bit's and input port's toggles in the dump, the check gives them to the matching register outputs (13,395 of the 13,401 flip-flops; the six left are synchronizer stages, whose dump names differ, and the 4 clock gates and 20 macros are clocked; the 95% share is counted over all 13,425 sequential cells) and input ports, and the timing tool propagates them through the logic. Each macro takes its Liberty power plus the limits' macro power, as the sign-off counts them. The rails are fed at the bump feed points on the M9 straps that ``scripts/bump_sources.py`` also writes for the sign-off's configuration (440 points), and the worst instance pin of each rail is judged against ir_drop_pct of the 0.7 V supply.
+
+Run 017 (runs/) on the released layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - cells, macros (mW)
+     - VDD, VSS before routing
+     - sign-off, routed
+   * - 1.35 GHz block
+     - 47.6, 176.9
+     - 1.94%, 2.33%
+     - 2.00%, 2.32% (run 009)
+   * - 1.5 GHz grade
+     - 54.1, 193.4
+     - 2.11%, 2.54%
+     - 2.18%, 2.53% (run 015)
+
+The pre-route figures lie within 0.07 points of the routed sign-off's on both rails. Cell power before routing is higher than the sign-off's routed workload figure (38.4 mW of cells in the grade's run 015) because the timing tool propagates the register activities through the logic as if each gate's inputs were independent, which over-reads the datapaths, where the sign-off's gate-level workload counts each net's own toggles; the macros, 78% of the power, dominate the drop. With the timing tool's vectorless default activity instead (no table), the grade's cells read 241.3 mW and VDD drops 3.16%, so the workload's activity is what the check rests on.
+
+The check failed on a bad input each way: with one feed point a rail (VDD 63.5%, VSS 35.5%), with an activity table holding only core_clk (0% of registers annotated, VDD 3.16%), with an empty activity table (the session stops), and with one voltage emptied in the VSS table (unreadable row).
 
 The specification's size, about 85,000 placed instances, is read from the sign-off's placement figure (87,995 placed cells in run 008). The size check's bound is wide: it reads the locked cells = 150000, a ceiling of twice the planned 75,000 synthesized cells, as a planned size and allows 1.5 times it.
 

@@ -159,3 +159,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,915
+   * - :doc:`017_drop_check`
+     - 65e8e9f (frozen)
+     - static drop before routing on both released layouts (``make drop-check``, commit a7a3287), at the bench workload's activity: block 1.94% / 2.33%, grade 2.11% / 2.54%
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a

@@ -73,6 +73,7 @@ The picture is the grade's routed layout (runs 014 and 015): the floorplan, macr
 | cell area | 12,915 um2 | 013 | 13,518 um2 | 015 |
 | die area | 43,350 um2 | 013 | 43,350 um2 | 015 |
 | static drop VDD, VSS | 2.00%, 2.32% | 009 | 2.18%, 2.53% | 015 |
+| static drop before routing, VDD, VSS | 1.94%, 2.33% | 017 | 2.11%, 2.54% | 017 |
 | hold buffers | 1.01% of cell area | 009 | 1.04% | 015 |
 | core_clk insertion, late with derate at SS | 347.5 ps | 009 | 321.9 ps | 015 |
 
@@ -83,6 +84,7 @@ What changed and why:
 - Constraints at their cause: the occupancy limit's two-cycle path, at the grade only, with the proof that `make proof` runs in CI (SBY, k-induction) and a mutant copy of the RTL on which the proof must fail (`make proof-mutant`). The candidate registers' two-cycle family was measured (784 SLVT cells and 1.7% of leakage in the what-if) and left out (doc/clocking.rst, section Plan of means).
 - The clock: each clock port drives one root buffer beside its pin, and cap_clk's tree sits behind a sized delay buffer that keeps the capture write group's offset. The clock cost of run 012's failing paths was tabled by class (`make clock-paths`). The replica classes lose 6 to 15 ps after the common-path credit, and the tree variants that were tried gained nothing.
 - Repair with SLVT allowed after the tree and at global route, and a scripted ECO stage (`flow/eco.tcl`) on the routed design's own extraction, which closes hold.
+- The static drop is checked before routing (`make drop-check`, in the project checks and CI): the floorplan's grid under the clock-tree stage's cells at the bench workload's register activity, with the macros' power as the sign-off counts it (doc/verification.rst, section Static drop before routing).
 - No RTL change. The 1.35 GHz block was built again at the head, and its synthesized netlist and routed DEF equal release 1.1's (sha256 66edbf3d and 4f652a22).
 - CI runs both configurations' function checks, the proofs, and the grade's flow, early run, routed checks and equivalence after the block's. A local run of .ci/run in a fresh clone of commit 40ad400 with an empty HOME passed 26 checks in 45 minutes and rebuilt both routed DEFs byte for byte.
 
@@ -90,7 +92,6 @@ Open or weak:
 
 - Release 1.2 itself. The block's `make signoff --release` on commit 520b43d gave SIGNOFF PASS (30 passed, lock and record included, run 016), but its project checks and read-back are not recorded yet, and the grade's release run on the same commit has not been made.
 - Scheduled offsets are met within 15 ps at SS only. At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst). Hold is repaired against the fast corner's own offsets and passes.
-- The static drop was not checked on the floorplan before routing, only on the routed design. The sign-off's drop check needs routed nets (on the placed DEF it stopped with "extraction found no routed net"), and no pre-route drop script of the project's own was written.
 - The router's timer reads the capture bus's hold 5 ps better than the sign-off's timer, so the ECO stage keeps an 8 ps margin to leave 4.2 ps (tools/README.rst).
 - The SDC views count their port budgets from the clock's edge, without the reference register of the constraints (doc/integration.rst, section What was not read back).
 - The occupancy-limit proof assumes the AHB side's start handshake; the case of a core reset seen during a search is argued from the RTL, not proved.

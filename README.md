@@ -91,7 +91,7 @@ What changed and why:
 Open or weak:
 
 - Release 1.2 itself. The block's `make signoff --release` on commit 520b43d gave SIGNOFF PASS (30 passed, lock and record included, run 016), but its project checks and read-back are not recorded yet, and the grade's release run on the same commit has not been made.
-- Scheduled offsets are met within 15 ps at SS only. At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst). Hold is repaired against the fast corner's own offsets and passes.
+- Scheduled offsets are met within 15 ps at SS only. At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst). Hold is repaired against the fast corner's own offsets and passes. `scripts/corner_ratio.py` shows why no tree of this kit can meet the issue's "at SS and FF": every buffer and delay cell of the kit (27 cells in three flavours) is 0.51 to 0.63 times as slow at FF as at SS, so an offset of 80 ps at SS becomes 41 to 50 ps at FF, where meeting 80 within 15 ps would need a ratio of 0.81 (0.75 for 60 ps). The architecture plans and checks the offsets at SS; the FF target stays open, and no layout attempt was made at it.
 - The router's timer reads the capture bus's hold 5 ps better than the sign-off's timer, so the ECO stage keeps an 8 ps margin to leave 4.2 ps (tools/README.rst).
 - The SDC views count their port budgets from the clock's edge, without the reference register of the constraints (doc/integration.rst, section What was not read back).
 - The occupancy-limit proof assumes the AHB side's start handshake; the case of a core reset seen during a search is argued from the RTL, not proved.

@@ -21,4 +21,22 @@ The flow rebuilt release 1.1's synthesized netlist (sha256 66edbf3d) and routed 
 
 The figures equal release 1.1's, and the record check passed against runs/signoff.csv.
 
-Not in this record: the project's checks and the views read-back that ``make signoff`` runs after the sign-off were still running when this record was written, and the grade's release run on the same commit has not been made. Both are needed before release 1.2 is signed off. The build stays in /var/cache/arnica-asv/rel12_block.
+Project checks and read-back, on the same build and commit, in the next session (``make project-checks``, then ``make -j 4 views-check``, both in /work/rel12_block with the empty HOME): the checks that ``make signoff`` runs after the sign-off had been cut by the end of the session that started this run, so they were run again by hand. The cut session had left four empty port tables in the read-back folder, which make then took as built and the model step stopped on ("no reference or port arrival of core_clk"); the folder was removed and the read-back run again. Commit a7a3287 makes the read-back write its table under a temporary name, so that a cut session leaves none.
+
+.. code-block:: text
+
+   scan shift passed on build/layout/5_final.v
+   clock report: 0 misses
+   slvt cells 0 (0.00% of cells, limit 25%)
+   hold buffers 1678, area 130.1 um2 (1.01% of standard-cell area, limit 6%)
+   scan chains              8 complete of 8, lengths 2071 2071 2071 2071 2071 2066 539 441 ok
+   floorplan: 23 figures met, 0 missed
+   x check passed
+   views layout: 0 missed
+   views netlist: 0 missed
+   equivalence: eqcheck exit 0 (0 is a proof)
+   views route: 699 nets, 0 unrouted, 0 router violations
+   largest model slack above the block's: hold +0.96 ps, setup +0.11 ps
+   views timing: 0 missed
+
+The drop check before routing (run 017) came after this commit and is not part of this run's project checks.

@@ -152,7 +152,7 @@ Each row is a run that decided something; its record is the file named in the fi
      - 13,518
    * - :doc:`016_block_release_12`
      - 65e8e9f (frozen)
-     - the block's ``make signoff`` with ``--release`` for release 1.2 in a clean clone beside the locked limits (commit 520b43d); the project's checks and read-back not recorded
+     - the block's ``make signoff`` with ``--release`` for release 1.2 in a clean clone beside the locked limits (commit 520b43d), with the project's checks and read-back on the same build
      - +24.9 (sign-off, func SS)
      - 0
      - +5.2 (sign-off, func FF)

@@ -83,7 +83,7 @@ Timing models
 
 The layout tool's model writer was replaced, because its models of run 009 were optimistic at the ports in two ways that no option changes. Its early clock-to-output arcs carry the late clock insertion of the launching register: for ``coef_data[63]`` at SS its early arc from the clock pin is 450.7 ps, where the block's early path is 412.6 ps (267.3 ps of early insertion and 145.3 ps of register and logic) and its late insertion is 307.7 ps. Its clock-to-output arcs also leave out the timing derates. Written once with the constraints and once with every derate set to 1.0, its two models of the same layout differ on every input and clock pin and on none of the 107 output pins. The late output arcs therefore lack the 5% late derate, which is about 36 ps on the 765.0 ps from the clock pin to ``hrdata[2]`` at SS (the traced path runs from ``u_ahb.data_index[1]`` through eight cells), and the early ones keep 5% that the early derate takes off.
 
-``scripts/model_characterize.tcl`` characterizes the routed block in OpenSTA instead, one session for each mode and corner, with ``views/asv_top.v``, the flow's parasitics and the mode's constraints. The constraints are read with their port commands caught, so that each port's budget clock is known, and each port is then timed from or to its clock's ideal edge with no latency, no driving cell, no load of its own and no clock uncertainty. The session steps every clock pin's transition over 10, 25, 40, 60, 90, 130, 190 and 260 ps, every data input's transition over 4, 8, 15, 30 and 60 ps, and every output's load over 1, 2, 4, 10 and 25 fF. At each point an input's setup constraint is the clock period less its worst setup slack, its hold constraint is the negative of its worst hold slack, an output's late delay is the period less its worst setup slack and its early delay is its worst hold slack, each for a rising and a falling data edge. ``scripts/model_liberty.py`` writes these as Liberty tables. An output has a late and an early rising-edge arc side by side, so that a maximum analysis takes the late one and a minimum analysis the early one. An input pin's capacitance is its port net's total capacitance, and an output pin's is zero, because its tables are indexed by the load outside the block.
+``scripts/model_characterize.tcl`` characterizes the routed block in OpenSTA instead, one session for each mode and corner, each session reading only its own corner's libraries (with several corners loaded in one session, a fast view can take the slow clock-to-output and hide hold misses at the top, as 'signoff help closing', section asap7 at 20,000 cells and more, now warns), with ``views/asv_top.v``, the flow's parasitics and the mode's constraints. The constraints are read with their port commands caught, so that each port's budget clock is known, and each port is then timed from or to its clock's ideal edge with no latency, no driving cell, no load of its own and no clock uncertainty. The constraints' set_driving_cell lines are caught and dropped, so no arc carries the clock port's driver (the same notes warn of about 25 ps on every arc when a model is written from an SDC with a driving cell). The read-back sessions of the block likewise load one corner each. The session steps every clock pin's transition over 10, 25, 40, 60, 90, 130, 190 and 260 ps, every data input's transition over 4, 8, 15, 30 and 60 ps, and every output's load over 1, 2, 4, 10 and 25 fF. At each point an input's setup constraint is the clock period less its worst setup slack, its hold constraint is the negative of its worst hold slack, an output's late delay is the period less its worst setup slack and its early delay is its worst hold slack, each for a rising and a falling data edge. ``scripts/model_liberty.py`` writes these as Liberty tables. An output has a late and an early rising-edge arc side by side, so that a maximum analysis takes the late one and a minimum analysis the early one. An input pin's capacitance is its port net's total capacitance, and an output pin's is zero, because its tables are indexed by the load outside the block.
 
 A port load set after the first timing update drops the port net's parasitics in OpenSTA (the net then reads 0 fF of wire), so the session reads the SPEF again after each change of load. A port that reaches no cell (``htrans[0]``) gets no arc, and the ports held by case analysis (``scan_en``, and ``scan_mode`` in functional mode) get none either.
 

@@ -168,3 +168,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - n/a
      - n/a
+   * - :doc:`018_grade_release_12`
+     - 65e8e9f (frozen)
+     - the grade's ``make signoff GRADE=1500`` with ``--release`` for release 1.2 in a clean clone beside the locked limits (commit 520b43d), with the project's checks and read-back on the same build
+     - +26.2 (sign-off, func SS at 666.6 ps)
+     - 0
+     - +4.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 13,518

@@ -8,17 +8,13 @@ The picture is the routed layout of runs 008 and 009, which are the same layout:
 
 ## Status
 
-The block is **signed off and released as 1.1**. Release 1.1 (run 010) keeps the RTL and the routed layout of release 1.0 and repairs the hand-off: the flow's parasitics now equal the sign-off's extraction, and new timing models of both modes at SS and FF hold the block's port timing. `make signoff SIGNOFF_FLAGS="-j 8 --release"` in a clean clone of commit af37d1d gave SIGNOFF PASS (29 passed, nothing open), with the rebuilt check proving the committed views equal to those that the run built, and the project's checks and the views read-back passed on the same build (the read-back at commit 1d46220, which mends only its own block session). The RTL is frozen, and the outline is a locked goal. signoff/pending is empty.
+Release 1.2 is **signed off**: commit 520b43d, in clean clones beside the locked limits with an empty HOME, gave SIGNOFF PASS with `--release` and nothing open for both configurations, the 1.35 GHz block `asv_top` (run 016, 30 passed) and the 1.5 GHz grade `asv_top_1500` (run 018, 30 passed), the lock check among them. On the same builds the project's checks passed and both sets of hand-off views were read back with nothing missed. The block's synthesized netlist and routed DEF equal release 1.1's (section Release 1.2). The RTL is frozen, the outline is a locked goal, and signoff/pending is empty.
 
-In release 1.0 (run 009), `make signoff` with `--record` in a clean clone of commit 64ff3dc and with `--release` in a clean clone of commit 8860f8d gave SIGNOFF PASS with nothing open. Setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars.
+Release 1.1 (run 010) keeps the RTL and the routed layout of release 1.0 and repairs the hand-off: the flow's parasitics equal the sign-off's extraction, and timing models of both modes at SS and FF hold the block's port timing. In release 1.0 (run 009), `make signoff` with `--record` and with `--release` gave SIGNOFF PASS with nothing open. In every release setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars.
 
-At the head of the project the block still signs off with nothing open: run 013, `make signoff` with `--release` in a clean clone of commit f9249ea made beside the locked limits, gave SIGNOFF PASS (30 passed, the lock check among them), the project's checks and the views read-back passed on the same build, and the routed DEF equals release 1.1's byte for byte.
+Open: nothing of the release bars. What stays open or weak against the project's own targets is listed in the sections Release 1.2 and Release 1.1: chiefly the scheduled offsets at FF, which no tree of this kit can hold at their SS values.
 
-Open for the block: nothing of the release bars. What stays weak is listed in the section Release 1.1. At the head (commit 40ad400) the block's flow rebuilt release 1.1's synthesized netlist and routed DEF byte for byte again, but its whole sign-off has not been run on that commit.
-
-The 1.5 GHz speed grade of the same block, `asv_top_1500`, has its own layout, closed, and passes its whole sign-off in a record run (run 015, section Release 1.2). Release 1.2, which signs off both configurations at one commit, is not done yet. The grade did not change the block's RTL, synthesized netlist or routed DEF.
-
-The figures of this table are the block's. They come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Runs 010 and 013 (commit f9249ea) rebuilt the same DEF again, and run 013's sign-off gave the same figures. Each run is recorded in runs/.
+The figures of this table are the block's. They come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Runs 010, 013 (commit f9249ea) and 016 (commit 520b43d, release 1.2) rebuilt the same DEF again, and the sign-offs of runs 013 and 016 gave the same figures. The grade's figures are in the section Release 1.2. Each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -53,9 +49,11 @@ The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage 
 | capture leg | x 0 to 104 um, y 90 to 170 um |
 | replica leg | x 0 to 255 um, y 0 to 90 um |
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 adds the 1.5 GHz grade `asv_top_1500` beside the 1.35 GHz block: the same RTL, macros, outline, pins, grid, modes, cap_clk, hclk and scan shift, with core_clk at 666.6 ps. The grade has its own constraints (`ASV_GRADE=1500`), configuration (signoff/asv_top_1500.toml with its locked limits), flow settings (`flow/grade_1500.tcl`, `make GRADE=1500`), build folder (build/asv_top_1500), views (views/asv_top_1500) and records. The grade is laid out, closed and passes its whole sign-off in a record run (run 015). The release itself, `make signoff` with `--release` of both configurations at one commit in a clean clone beside the locked limits, has not been run yet. The figures below come from commit 40ad400 and its build.
+Release 1.2 adds the 1.5 GHz grade `asv_top_1500` beside the 1.35 GHz block: the same RTL, macros, outline, pins, grid, modes, cap_clk, hclk and scan shift, with core_clk at 666.6 ps. The grade has its own constraints (`ASV_GRADE=1500`), configuration (signoff/asv_top_1500.toml with its locked limits), flow settings (`flow/grade_1500.tcl`, `make GRADE=1500`), build folder (build/asv_top_1500), views (views/asv_top_1500) and records.
+
+Signed off: commit 520b43d. `make signoff SIGNOFF_FLAGS="-j 8 --release"` (run 016) and `make signoff GRADE=1500 SIGNOFF_FLAGS="-j 8 --release"` (run 018), each in a clean clone beside the locked limits with an empty HOME, gave SIGNOFF PASS with nothing open (30 passed each, lock and record checks included), and the project's checks and `make views-check` passed on the same builds (block: largest model slack above the block's +0.96 ps; grade: +0.62 ps). The block's synthesized netlist and routed DEF did not change: their SHA-256 are 66edbf3d… and 4f652a22…, equal to release 1.1's. The grade's are b1baa56f… and d05e05bb…, equal to its record run 015's. Later commits add the drop check before routing (run 017) and documents; they change no sign-off input.
 
 ![routed asv_top_1500](doc/images/layout_1500.png)
 
@@ -65,16 +63,16 @@ The picture is the grade's routed layout (runs 014 and 015): the floorplan, macr
 |---|---|---|---|---|
 | core_clk period | 740.7 ps | | 666.6 ps | |
 | replay pass, 1,037 cycles | 768.1 ns | bench, run 013 | 691.3 ns | bench, run 015 |
-| setup slack, func SS | +24.9 ps | 013 | +26.2 ps | 015 |
-| hold slack, func FF | +5.2 ps | 013 | +4.2 ps | 015 |
-| power at TT, of which leakage | 211.3 mW, 2.62 mW | 013 | 231.9 mW, 2.70 mW | 015 |
-| SLVT cells | 0% | 009 | 6.15% (5,758) | 015 |
-| synthesized, placed cells | 81,146, 87,995 | 013 | 85,941, 93,622 | 015 |
-| cell area | 12,915 um2 | 013 | 13,518 um2 | 015 |
-| die area | 43,350 um2 | 013 | 43,350 um2 | 015 |
+| setup slack, func SS | +24.9 ps | 016 | +26.2 ps | 018 |
+| hold slack, func FF | +5.2 ps | 016 | +4.2 ps | 018 |
+| power at TT, of which leakage | 211.3 mW, 2.62 mW | 016 | 231.9 mW, 2.70 mW | 018 |
+| SLVT cells | 0% | 016 | 6.15% (5,758) | 018 |
+| synthesized, placed cells | 81,146, 87,995 | 016 | 85,941, 93,622 | 018 |
+| cell area | 12,915 um2 | 016 | 13,518 um2 | 018 |
+| die area | 43,350 um2 | 016 | 43,350 um2 | 018 |
 | static drop VDD, VSS | 2.00%, 2.32% | 009 | 2.18%, 2.53% | 015 |
 | static drop before routing, VDD, VSS | 1.94%, 2.33% | 017 | 2.11%, 2.54% | 017 |
-| hold buffers | 1.01% of cell area | 009 | 1.04% | 015 |
+| hold buffers | 1.01% of cell area | 016 | 1.04% | 018 |
 | core_clk insertion, late with derate at SS | 347.5 ps | 009 | 321.9 ps | 015 |
 
 Power and drop are estimates, since the SRAM views are typical only and the sign-off adds the limits' macro power to the macros' Liberty power.
@@ -90,8 +88,7 @@ What changed and why:
 
 Open or weak:
 
-- Release 1.2 itself. The block's `make signoff --release` on commit 520b43d gave SIGNOFF PASS (30 passed, lock and record included, run 016), but its project checks and read-back are not recorded yet, and the grade's release run on the same commit has not been made.
-- Scheduled offsets are met within 15 ps at SS only. At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst). Hold is repaired against the fast corner's own offsets and passes. `scripts/corner_ratio.py` shows why no tree of this kit can meet the issue's "at SS and FF": every buffer and delay cell of the kit (27 cells in three flavours) is 0.51 to 0.63 times as slow at FF as at SS, so an offset of 80 ps at SS becomes 41 to 50 ps at FF, where meeting 80 within 15 ps would need a ratio of 0.81 (0.75 for 60 ps). The architecture plans and checks the offsets at SS; the FF target stays open, and no layout attempt was made at it.
+- Scheduled offsets are met within 15 ps at SS only. At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst). Hold is repaired against the fast corner's own offsets and passes. `scripts/corner_ratio.py` shows why no tree of this kit can meet the issue's "at SS and FF": every buffer and delay cell of the kit (27 cells in three flavours) takes 0.51 to 0.63 times its SS delay at FF, so an offset of 80 ps at SS becomes 41 to 50 ps at FF, where meeting 80 within 15 ps would need a ratio of 0.81 (0.75 for 60 ps). The architecture plans and checks the offsets at SS; the FF target stays open, and no layout attempt was made at it.
 - The router's timer reads the capture bus's hold 5 ps better than the sign-off's timer, so the ECO stage keeps an 8 ps margin to leave 4.2 ps (tools/README.rst).
 - The SDC views count their port budgets from the clock's edge, without the reference register of the constraints (doc/integration.rst, section What was not read back).
 - The occupancy-limit proof assumes the AHB side's start handshake; the case of a core reset seen during a search is argued from the RTL, not proved.

@@ -19,7 +19,7 @@ The flow rebuilt release 1.1's synthesized netlist (sha256 66edbf3d) and routed 
    SIGNOFF PASS asv_top: 30 passed; not applicable: frozen, antenna, levels, faults
    figures: ... setup_slack_ns=0.024876 hold_slack_ns=0.005242 power_mw=211.28 ...
 
-The figures equal release 1.1's, and the record check passed against runs/signoff.csv.
+The figures equal release 1.1's, and the record check passed against runs/signoff.csv: power 211.3 mW at TT, of which 2.62 mW leakage and 177.0 mW the macros', beside 0 SLVT cells; drop 2.32% on the worse rail (VSS); 87,995 placed cells.
 
 Project checks and read-back, on the same build and commit, in the next session (``make project-checks``, then ``make -j 4 views-check``, both in /work/rel12_block with the empty HOME): the checks that ``make signoff`` runs after the sign-off had been cut by the end of the session that started this run, so they were run again by hand. The cut session had left four empty port tables in the read-back folder, which make then took as built and the model step stopped on ("no reference or port arrival of core_clk"); the folder was removed and the read-back run again. Commit a7a3287 makes the read-back write its table under a temporary name, so that a cut session leaves none.
 

@@ -165,7 +165,7 @@ Release 1.1 review
      - The cap_clk port net carries the eight capture write-clock buffers and the tree's root, 45.6 fF of wire and pins, so a driving cell at the top sees a lumped load and times the capture bus up to 20 ps optimistic at SS.
      - minor
      - The 1.35 GHz block keeps that net while its layout stands, and doc/integration.rst gives the arrival to use at the model's cap_clk pin. In the 1.5 GHz grade each clock port drives one cell near its pin.
-     - doc/integration.rst, section Port timing; the grade's clock report when its trees are built (not yet)
+     - doc/integration.rst, section Port timing; the grade's clock-port check (``make clock-ports GRADE=1500``), which passed in runs 015 and 018: each clock port drives one root buffer 2.3 to 4.9 um from its pin
 
 Review of the 1.5 GHz grade
 ---------------------------
@@ -195,7 +195,7 @@ The plan of the 1.5 GHz grade and its limits were reviewed against the released 
      - Run 009's path classes left out the FFE-to-slicer and prefix stages, the beat counters, the clock-gate enables, recovery and removal, so anything there under +74.1 ps at 740.7 ps would fail at the grade unseen. The planned two-cycle path named the search's operands, but ``occupancy_limit`` is ``occupancy * symbol_count``, and ``symbol_count`` is a register of its own.
      - serious
      - Every endpoint falls in one class, with a class for the rest, and the failing endpoints over the classes must equal the timer's count. The two-cycle path covers both operand registers, ``ser_occupancy`` and ``symbol_count``, with a proof that fails once on an operand that changes.
-     - run 012: 1,160 failing endpoints over the classes, equal to the timer's and the sign-off's count, 363 of them in the class of other endpoints at -42.3 ps; the stop seen to fail on a report with one endpoint taken out. The proof is planned (doc/clocking.rst), not yet run.
+     - run 012: 1,160 failing endpoints over the classes, equal to the timer's and the sign-off's count, 363 of them in the class of other endpoints at -42.3 ps; the stop seen to fail on a report with one endpoint taken out. The proof was planned here and was then run: ``make proof`` and ``make proof-mutant`` in CI (section Review of the grade's closure).
    * - 4
      - Two flat flows side by side in CI need about 16 threads and 40 GB, and a release of both grades is four runs of about two hours, more than one session holds.
      - minor

@@ -507,6 +507,6 @@ Occupancy-limit proof
 
 The plan's first wording, that neither operand changes at the edge after either changed, is false. Both copies are loaded at the same configuration copy and ``symbol_count`` follows one edge later, so the operands change on consecutive edges. The reader's two quiet cycles after each change are what a two-cycle setup path needs, and they cover both changes. Hold stays at the launch edge as on any one-cycle path.
 
-The harness assumes that the core is reset in its first cycle, and that a new start request rises only after the core has shown ``core_idle`` since it last saw the previous request, which ``asv_ahb_regs`` ensures by accepting a start only with its synchronized idle high and its busy flag low. One case lies outside that assumption. When the AHB side sees a core reset during a search, a start written in the next hclk cycle can be accepted on an idle sample taken one hclk cycle before the old request falls. From the RTL, the starved registers could then load within the two cycles only if about 30 core cycles passed within that hclk cycle, which needs hclk more than 14 times slower than core_clk, against 3.75 times at the grade. This case is argued, not proved.
+The harness assumes that the core is reset in its first cycle, and that a new start request rises only after the core has shown ``core_idle`` since it last saw the previous request, which ``asv_ahb_regs`` ensures by accepting a start only with its synchronized idle high and its busy flag low. One case lies outside that assumption. When the AHB side sees a core reset during a search, a start written in the next hclk cycle can be accepted on an idle sample taken one hclk cycle before the old request falls. From the RTL, the starved registers could then load within the two cycles only if about 30 core cycles passed within that hclk cycle, which needs hclk more than 14 times slower than core_clk, against 3.75 times at the grade. This case is argued, not proved. A widened assumption was tried, that a request may also rise while the core's last ``core_idle`` is at most 12 core cycles old (three hclk cycles at the grade), with the core reset free at every cycle. Its base case passed to depth 8, but induction failed on the invariant that no pass runs while the search copies its configuration: the harness leaves the capture writer's answers free, so a search can reach its first pass within those 12 cycles, where a real capture takes about 146 ns. Proving the case needs the capture's latency as an assumption of its own, which was not written.
 
 The proof passes in 30 to 40 s. ``make proof-mutant`` runs it on a copy of the RTL in which ``ser_occupancy`` follows the AHB register in every cycle, and passes only if the proof fails with a counterexample to one of the harness's assertions (``occupancy_held`` at step 3). It was also seen to fail as it must when an invariant is removed (undecided) and when an RTL file is missing (error). Both run in CI.

@@ -200,7 +200,7 @@ The plan of the 1.5 GHz grade and its limits were reviewed against the released 
      - Two flat flows side by side in CI need about 16 threads and 40 GB, and a release of both grades is four runs of about two hours, more than one session holds.
      - minor
      - CI runs both grades within about 45 minutes, and the release is spread over sessions, each landing between runs.
-     - CI runs the grade's function checks after the block's on the same threads (584 s beside 597 s in a local run of .ci/run); the grade's flow was not in CI then, since it had none. Since commit 6157f8c CI runs the grade's flow, early run, ECO stage, routed checks and equivalence after the block's, and the two proofs: a local run of .ci/run in a fresh clone of commit 40ad400 with an empty HOME passed 26 checks in 2,705 s (45 minutes, 9.1 GB at most), and rebuilt the block's routed DEF of release 1.1 and the grade's of run 014 byte for byte. Release 1.2's two release runs were made on one commit (520b43d) in two sessions, the block's (run 016) at the end of one and the grade's (run 018, 90.6 minutes) in the next, each landing between runs.
+     - CI runs the grade's function checks after the block's on the same threads (584 s beside 597 s in a local run of .ci/run); the grade's flow was not in CI then, since it had none. Since commit 6157f8c CI runs the grade's flow, early run, ECO stage, routed checks and equivalence after the block's, and the two proofs: a local run of .ci/run in a fresh clone of commit 40ad400 with an empty HOME passed 26 checks in 2,705 s (45 minutes, 9.1 GB at most), and rebuilt the block's routed DEF of release 1.1 and the grade's of run 014 byte for byte. With the drop check before routing of both configurations beside their routing (106 and 103 s), a local run of .ci/run in a fresh clone of commit 12c7d2b with an empty HOME passed 28 checks in 2,439 s (41 minutes, 9.1 GB at most), with the same two DEFs. Release 1.2's two release runs were made on one commit (520b43d) in two sessions, the block's (run 016) at the end of one and the grade's (run 018, 90.6 minutes) in the next, each landing between runs.
    * - 5
      - The locked pending row ``*`` also admits rows of the 1.35 GHz block, whose regressions could then be listed.
      - minor

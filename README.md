@@ -84,7 +84,7 @@ What changed and why:
 - Repair with SLVT allowed after the tree and at global route, and a scripted ECO stage (`flow/eco.tcl`) on the routed design's own extraction, which closes hold.
 - The static drop is checked before routing (`make drop-check`, in the project checks and CI): the floorplan's grid under the clock-tree stage's cells at the bench workload's register activity, with the macros' power as the sign-off counts it (doc/verification.rst, section Static drop before routing).
 - No RTL change. The 1.35 GHz block was built again at the head, and its synthesized netlist and routed DEF equal release 1.1's (sha256 66edbf3d and 4f652a22).
-- CI runs both configurations' function checks, the proofs, and the grade's flow, early run, routed checks and equivalence after the block's. A local run of .ci/run in a fresh clone of commit 40ad400 with an empty HOME passed 26 checks in 45 minutes and rebuilt both routed DEFs byte for byte.
+- CI runs both configurations' function checks, the proofs, and the grade's flow, early run, drop check, routed checks and equivalence after the block's. A local run of .ci/run in a fresh clone of commit 12c7d2b with an empty HOME passed 28 checks in 41 minutes (2,439 s, 9.1 GB at most) and rebuilt both routed DEFs byte for byte (block 4f652a22…, grade d05e05bb…).
 
 Open or weak:
 

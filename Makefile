@@ -22,7 +22,37 @@ ROUTED_STAGE := 4_eco
 ROUTED_TARGET := eco
 CORE_PERIOD_NS := 0.6666
 endif
-LAYOUT_ENV := $(strip $(GRADE_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
+# ECO=1 selects the phase-wrap ECO of the 1.35 GHz block (asv_top_eco1): the frozen RTL and testbench
+# patched in a copy, the patched RTL's synthesis, and a round on the block's routed database
+ECO ?=
+BLOCK_LAYOUT_DIR := $(BUILD)/layout
+ECO_DIR := $(BUILD)/asv_top_eco1
+ECO_SOURCE := $(ECO_DIR)/source
+ifneq ($(ECO),)
+SYNTH_DIR := $(ECO_DIR)/synth
+LAYOUT_DIR := $(ECO_DIR)/layout
+SIGNOFF_CONFIG := signoff/asv_top_eco1.toml
+ROUTED_STAGE := 4_wrap_repair
+ROUTED_TARGET := wrap-round
+ECO_ENV := ROUTED_STAGE=4_wrap_repair
+endif
+# the project checks read the ECO's routed stages, the block's floorplan and the patched bench
+ifneq ($(ECO),)
+FLOORPLAN_CHECK_DEF := $(LAYOUT_DIR)/5_final.def
+DROP_BEFORE := wrap-round
+DROP_DATABASE := $(LAYOUT_DIR)/4_wrap_repair.odb
+DROP_FLOORPLAN := $(BLOCK_LAYOUT_DIR)/1_floorplan.def
+BENCH_FILES := $(ECO_SOURCE)/tb/files.f
+XCHECK_LOG := $(ECO_DIR)/xcheck/xcheck.log
+else
+FLOORPLAN_CHECK_DEF := $(LAYOUT_DIR)/2_place.def
+DROP_BEFORE := cts
+DROP_DATABASE := $(LAYOUT_DIR)/3_cts.odb
+DROP_FLOORPLAN := $(LAYOUT_DIR)/1_floorplan.def
+BENCH_FILES := tb/files.f
+XCHECK_LOG := $(BUILD)/xcheck/xcheck.log
+endif
+LAYOUT_ENV := $(strip $(GRADE_ENV) $(ECO_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
 LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints $(if $(GRADE_ENV),flow/grade_$(GRADE).tcl)
 
 .PHONY: all cases synth floorplan place cts route eco final picture check-floorplan early equivalence \
@@ -73,11 +103,40 @@ final: $(ROUTED_TARGET)
 	        $(strip $(GRADE_ENV) LAYOUT_DIR=$(LAYOUT_DIR)) $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/5_extract.log 2>&1 && \
 	        python3 scripts/merge_gds.py $(LAYOUT_DIR)' || { tail -20 $(LAYOUT_DIR)/5_final.log $(LAYOUT_DIR)/5_extract.log 2>/dev/null; exit 1; }
 
+# the ECO's sources: release 1.2's RTL and testbench with the patches in eco/ applied
+.PHONY: wrap-source wrap-synth wrap-round wrap-function
+wrap-source:
+	$(STAGE) $(ECO_SOURCE)/.stamp rtl tb eco -- \
+	    sh -c 'rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb && mkdir -p $(ECO_SOURCE) && cp -r rtl tb $(ECO_SOURCE)/ && \
+	        patch -s -d $(ECO_SOURCE) -p1 < eco/rtl.patch && patch -s -d $(ECO_SOURCE) -p1 < eco/tb.patch && \
+	        sed -i "s#^rtl/#$(ECO_SOURCE)/rtl/#" $(ECO_SOURCE)/rtl/files.f && \
+	        sed -i "s#^-f rtl/#-f $(ECO_SOURCE)/rtl/#; s#^tb/#$(ECO_SOURCE)/tb/#" $(ECO_SOURCE)/tb/files.f'
+
+# the patched RTL's synthesis, the reference of the ECO's equivalence
+wrap-synth: wrap-source
+	mkdir -p $(ECO_DIR)/synth
+	$(STAGE) $(ECO_DIR)/synth/.stamp $(ECO_SOURCE)/rtl constraints/func.sdc tools/synth.tcl -- \
+	    sh -c '$(SYNTHESIZE) $(ECO_DIR)/synth $(THREADS) $(ECO_SOURCE)/rtl/files.f > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -30 $(ECO_DIR)/synth/synth.log; exit 1; }'
+	python3 scripts/cell_count.py $(ECO_DIR)/synth/synth.v
+
+# the round on the block's routed database, from its own stamp
+wrap-round: wrap-synth
+	$(MAKE) --no-print-directory final ECO= THREADS=$(THREADS)
+	mkdir -p $(ECO_DIR)/layout
+	$(STAGE) $(ECO_DIR)/layout/4_wrap.stamp $(BLOCK_LAYOUT_DIR)/5_final.stamp flow/wrap_eco.tcl $(LAYOUT_COMMON) -- \
+	    sh -c '$(LAYOUT_ENV) BASE_LAYOUT_DIR=$(BLOCK_LAYOUT_DIR) $(LAYOUT) flow/wrap_eco.tcl > $(ECO_DIR)/layout/4_wrap.log 2>&1 || { tail -30 $(ECO_DIR)/layout/4_wrap.log; exit 1; }'
+	$(STAGE) $(ECO_DIR)/layout/4_wrap_repair.stamp $(ECO_DIR)/layout/4_wrap.stamp flow/wrap_repair.tcl flow/extract.tcl $(LAYOUT_COMMON) -- \
+	    sh -c 'LAYOUT_DIR=$(LAYOUT_DIR) EXTRACT_STAGE=4_wrap $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/4_wrap_extract.log 2>&1 && \
+	        $(LAYOUT_ENV) $(LAYOUT) flow/wrap_repair.tcl > $(LAYOUT_DIR)/4_wrap_repair.log 2>&1' || { tail -20 $(LAYOUT_DIR)/4_wrap_extract.log $(LAYOUT_DIR)/4_wrap_repair.log 2>/dev/null; exit 1; }
+
+wrap-function: wrap-source
+	signoff run signoff/asv_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/asv_top_eco1_function
+
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
 check-floorplan:
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/2_place.def
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_DEF)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def
@@ -231,7 +290,7 @@ cell-mix:
 	python3 scripts/cell_mix.py $(LAYOUT_DIR)/5_final.def
 
 x-check:
-	python3 scripts/x_check.py
+	python3 scripts/x_check.py --files $(BENCH_FILES) --log $(XCHECK_LOG)
 
 x-check-1500:
 	python3 scripts/x_check.py --period-ns 0.6666 --log $(BUILD)/asv_top_1500/xcheck/xcheck.log
@@ -272,17 +331,17 @@ LIMITS_FILE := $(SIGNOFF_CONFIG:.toml=.limits.toml)
 # supply of the typical corner, the sign-off's power corner (nominal voltage of the kit's typical Liberty)
 DROP_SUPPLY := 0.7
 .PHONY: drop-check
-drop-check: cts
+drop-check: $(DROP_BEFORE)
 	rm -rf $(DROP_DIR)
 	mkdir -p $(DROP_DIR)
-	$(SIMULATE) -f tb/files.f --top asv_tb --seed 1 --timescale 1ns/1ps +test=workload +period_ns=$(CORE_PERIOD_NS) \
+	$(SIMULATE) -f $(BENCH_FILES) --top asv_tb --seed 1 --timescale 1ns/1ps +test=workload +period_ns=$(CORE_PERIOD_NS) \
 	    -vcd $(DROP_DIR)/workload.vcd > $(DROP_DIR)/workload.log 2>&1 || { tail -20 $(DROP_DIR)/workload.log; exit 1; }
 	grep -q '^BENCH PASS' $(DROP_DIR)/workload.log
 	python3 scripts/register_activity.py $(DROP_DIR)/workload.vcd $(DROP_DIR)/activity.tsv
 	rm -f $(DROP_DIR)/workload.vcd
-	python3 scripts/bump_sources.py $(LAYOUT_DIR)/1_floorplan.def --vsrc VDD --volts $(DROP_SUPPLY) > $(DROP_DIR)/VDD.vsrc
-	python3 scripts/bump_sources.py $(LAYOUT_DIR)/1_floorplan.def --vsrc VSS > $(DROP_DIR)/VSS.vsrc
-	$(strip $(GRADE_ENV) DROP_DIR=$(DROP_DIR) DROP_STAGE=$(LAYOUT_DIR)/3_cts.odb ACTIVITY=$(DROP_DIR)/activity.tsv) \
+	python3 scripts/bump_sources.py $(DROP_FLOORPLAN) --vsrc VDD --volts $(DROP_SUPPLY) > $(DROP_DIR)/VDD.vsrc
+	python3 scripts/bump_sources.py $(DROP_FLOORPLAN) --vsrc VSS > $(DROP_DIR)/VSS.vsrc
+	$(strip $(GRADE_ENV) DROP_DIR=$(DROP_DIR) DROP_STAGE=$(DROP_DATABASE) ACTIVITY=$(DROP_DIR)/activity.tsv) \
 	    MACRO_MW="$$(python3 scripts/drop_check.py --limits $(LIMITS_FILE) --macro-mw)" \
 	    $(LAYOUT) scripts/drop_check.tcl > $(DROP_DIR)/drop.log 2>&1 || { tail -20 $(DROP_DIR)/drop.log; exit 1; }
 	python3 scripts/drop_check.py --limits $(LIMITS_FILE) --supply $(DROP_SUPPLY) --macros 20 $(DROP_DIR)

@@ -1,0 +1,30 @@
+include = ["signoff/asv_top_eco1.limits.toml", "signoff/asv_block.toml"]
+design = "designs/asv_top_eco1.json"
+patience = 3
+
+# the patched RTL's synthesis and the ECO's routed design (make ECO=1 final)
+[files]
+synth = "build/asv_top_eco1/synth/synth.v"
+def = "build/asv_top_eco1/layout/5_final.def"
+gds = "build/asv_top_eco1/layout/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.axis_wrap"]
+reason = "WRAP is a search setting like the axis bounds: written only while the core is idle, and taken by the core on the synchronized start request"
+
+# the block's routed database as make rebuilds it; the change keeps its ports, pins, outline,
+# placement and clock tree
+[frozen]
+start = "build/layout/5_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ahb.axis_wrap$_DFFE_PP_", "u_search.phase_wrap$_DFFE_PP_"]
+reason = "the change adds two flops, WRAP in the hclk domain (u_ahb.axis_wrap) and its copy taken into the core at START (u_search.phase_wrap), each a new sink on a register leaf of its own clock; it removes no start cell"

@@ -165,7 +165,7 @@ A transfer is taken in a cycle with hsel, hready and htrans[1] high. IDLE and BU
 - the address is not in the register map,
 - it writes a read-only register or the trial-log window,
 - it writes a configuration register while STATUS.BUSY is 1,
-- it writes CTRL with START or MEASURE set and STATUS.BUSY is 1, STATUS.CORE_IDLE is 0, the end of the previous run has not yet been seen, STATUS.CORE_RESET is 1, both START and MEASURE are set, or an axis has min above max or its start outside min to max,
+- it writes CTRL with START or MEASURE set and STATUS.BUSY is 1, STATUS.CORE_IDLE is 0, the end of the previous run has not yet been seen, STATUS.CORE_RESET is 1, both START and MEASURE are set, or an axis has min above max or its start outside min to max (the phase axis only while WRAP is clear),
 - it reads the trial-log window while STATUS.CORE_RESET is 1, or the core reset asserts while the read waits.
 
 A write of CTRL takes one wait state, in which the slave decides on its data. If it is refused, the two ERROR cycles follow the wait state. BUSY reads 1 to every transfer after the OKAY of an accepted START or MEASURE. A read of the trial-log window waits (hreadyout low) until the core returns the word, and a trial-log read while CORE_RESET is 1 ends with ERROR after one wait state. Every other transfer is zero-wait.
@@ -189,8 +189,8 @@ Addresses are byte offsets. Taps, bounds and starts are 6-bit two's complement e
    * - 0x000
      - ID
      - RO
-     - 31:16 0x4153, 15:8 0x56, 7:4 version 1, 3:0 REPLICAS
-     - 0x4153561R
+     - 31:16 0x4153, 15:8 0x56, 7:4 version (1 in release 1.2, 2 in release 1.3), 3:0 REPLICAS
+     - 0x4153561R, 0x4153562R
    * - 0x004
      - CTRL
      - WO
@@ -259,7 +259,7 @@ Addresses are byte offsets. Taps, bounds and starts are 6-bit two's complement e
    * - 0x040 + 4a
      - AXIS a
      - RW
-     - 5:0 min, 13:8 max, 21:16 start, 26:24 step exponent (over 5 counts as 5)
+     - 5:0 min, 13:8 max, 21:16 start, 26:24 step exponent (over 5 counts as 5), 31 WRAP (AXIS 0 in release 1.3)
      - see below
    * - 0x2000 to 0x3FFF
      - LOG
@@ -267,7 +267,9 @@ Addresses are byte offsets. Taps, bounds and starts are 6-bit two's complement e
      - word w (bits 32w+31 to 32w) of slot s at 0x2000 + 16s + 4w
      - unknown
 
-Axis a is 0 for the phase, 1 to 4 for c0 to c3 and 5 for h1. The phase axis resets to min 0, max 63, start 32, step exponent 4. The tap axes reset to min -32, max 31, start 0, step exponent 3. Weights 2v and 2v+1 apply to bins 0 and 7 of level v. Configuration registers are LEVEL, OCCUPANCY, SWEEP, TIMEOUT, WEIGHT_LOW, WEIGHT_HIGH and the AXIS registers.
+Axis a is 0 for the phase, 1 to 4 for c0 to c3 and 5 for h1. The phase axis resets to min 0, max 63, start 32, step exponent 4 and WRAP 0. The tap axes reset to min -32, max 31, start 0, step exponent 3. Weights 2v and 2v+1 apply to bins 0 and 7 of level v. Configuration registers are LEVEL, OCCUPANCY, SWEEP, TIMEOUT, WEIGHT_LOW, WEIGHT_HIGH and the AXIS registers. Bits of an AXIS register outside its fields read 0.
+
+WRAP exists in release 1.3 only, on AXIS 0, and makes the phase axis circular (:doc:`spec`, section Phase wrap). It is held in byte lane 3 with the step exponent. Bit 31 of AXIS 1 to 5, and of AXIS 0 in release 1.2, reads 0 and ignores writes.
 
 STATUS.RESULT gives how the last search or measure ended.
 
@@ -309,7 +311,7 @@ Where requests meet
      - outcome
    * - START while BUSY
      - ERROR, the running search goes on
-   * - configuration write while BUSY
+   * - configuration write while BUSY, WRAP included
      - ERROR, the copy that the core holds is unchanged
    * - START after hresetn alone while the core still ends the old search
      - ERROR until STATUS.CORE_IDLE is 1, so the old search's result never ends the new one
@@ -336,8 +338,8 @@ Each reset must be held low for at least 40 ns while all three clocks run. That 
    * - reset
      - effect of that reset alone
    * - core_rst_n
-     - The core domain resets on one edge, two core cycles after the pin falls, and leaves reset two cycles after it rises. A running search or measure ends with RESULT 6. coef_valid falls. The capture in progress is cancelled and both banks are free. LOG_COUNT and the result registers keep their last values in the hclk domain, and the trial-log contents are kept. While STATUS.CORE_RESET is 1, START, MEASURE and trial-log reads get ERROR, and a trial-log read that waits ends with ERROR. CORE_RESET falls within 8 hclk cycles after core_rst_n rises.
+     - The core domain resets on one edge, two core cycles after the pin falls, and leaves reset two cycles after it rises. A running search or measure ends with RESULT 6. coef_valid falls. The capture in progress is cancelled and both banks are free. LOG_COUNT, the result registers and the configuration registers (WRAP included) keep their last values in the hclk domain, and the trial-log contents are kept. While STATUS.CORE_RESET is 1, START, MEASURE and trial-log reads get ERROR, and a trial-log read that waits ends with ERROR. CORE_RESET falls within 8 hclk cycles after core_rst_n rises.
    * - cap_rst_n
      - The capture domain resets on one edge, two cap_clk cycles after the pin falls. A capture in progress is dropped. A search or measure that is running when the core sees the capture reset ends with RESULT 5, also when it is only replaying stored captures. cap_valid is ignored during the reset, and a capture can be armed again once STATUS.CAP_RESET is 0. START is taken while CAP_RESET is 1, and the search then ends with RESULT 5.
    * - hresetn
-     - The hclk domain enters reset at the third hclk edge after hresetn falls and leaves it at the first edge after hresetn rises, so a transfer in the cycle after the release is taken. A low shorter than two hclk cycles may be ignored. hreadyout is high and hresp low during the reset. STATUS.BUSY and RESULT reset to 0, while CORE_IDLE, CORE_RESET and CAP_RESET always show the synchronized levels. The core sees the reset and ends a running search or measure without a settings word. STATUS.CORE_IDLE is 0 until it has done so, and START and MEASURE get ERROR until then.
+     - The hclk domain enters reset at the third hclk edge after hresetn falls and leaves it at the first edge after hresetn rises, so a transfer in the cycle after the release is taken. A low shorter than two hclk cycles may be ignored. hreadyout is high and hresp low during the reset. The configuration registers, WRAP included, return to their reset values. STATUS.BUSY and RESULT reset to 0, while CORE_IDLE, CORE_RESET and CAP_RESET always show the synchronized levels. The core sees the reset and ends a running search or measure without a settings word. STATUS.CORE_IDLE is 0 until it has done so, and START and MEASURE get ERROR until then.

@@ -5,6 +5,8 @@ Arnica-ASV is the adaptation supervisor of one 112G PAM4 receiver macro. It find
 
 The block is one flat level, ``asv_top``, in ASAP7. ``REPLICAS`` is 4.
 
+Release 1.2 is the signed-off block at 1.35 GHz and its 1.5 GHz grade. Release 1.3 adds the phase wrap (section Phase wrap) to the 1.35 GHz block as a functional ECO, configuration ``asv_top_eco1``, and reads version 2 in ID where release 1.2 reads version 1. The 1.5 GHz grade keeps release 1.2's function.
+
 Units
 -----
 
@@ -89,7 +91,7 @@ The trial record holds the setting, the cost and, for each level, min(65,535, H[
 Search
 ------
 
-A setting is the phase p (6 bits, unsigned) and the taps c0 to c3 and h1 (6 bits, signed). Each axis has a programmed minimum, maximum, start value and start step S = 2^s (s from the AXIS register, at most 5). Candidates are computed in 7 bits before the bounds check, so c + S never wraps into range, and a candidate outside the axis bounds is skipped (not costed and not logged). A skipped candidate takes no phase request, capture or replica, and it cannot win: a step compares the centre only with the candidates that were costed.
+A setting is the phase p (6 bits, unsigned) and the taps c0 to c3 and h1 (6 bits, signed). Each axis has a programmed minimum, maximum, start value and start step S = 2^s (s from the AXIS register, at most 5). Unless the phase axis wraps (section Phase wrap), candidates are computed in 7 bits before the bounds check, so c + S never wraps into range, and a candidate outside the axis bounds is skipped (not costed and not logged). A skipped candidate takes no phase request, capture or replica, and it cannot win: a step compares the centre only with the candidates that were costed.
 
 An axis step follows the parallel hierarchical one-dimensional search ("pesquisa paralela hierárquica a uma dimensão") of the Portuguese text on motion-estimation search algorithms, chapter "Algoritmos para estimação de movimento", section 3.3.1, on one axis at a time with the estimated SER as the cost: it compares the centre c with c - S and c + S, moves to the strictly cheapest, keeps the centre on a tie, takes c - S when c - S and c + S tie below the centre, and halves S. The axis ends after the step with S = 1.
 
@@ -108,6 +110,15 @@ A measure costs the start setting (the start values of all axes) over SWEEP's me
 The search controller waits for three things: a capture's done, the settings port's ready, and the writer's return to idle before each arm (see Crossings). Each wait is limited by TIMEOUT (16 core cycles a unit). The settings wait runs from the request for a word until the DSP takes it, so it includes the time that an older word, left on the port by an ended search, still waits. A capture wait that runs out, for done or for the writer's return to idle, ends the search with RESULT 2, and a settings wait with RESULT 3.
 
 A stop (ABORT, hresetn, a capture reset, or a wait that runs out) ends a search or measure in the core cycle after the core sees it. It puts no word on the port after that cycle, but a word that is already valid, even the setting word, stays until the DSP takes it. It cancels an arm in progress. A pass in progress runs to its end without writing its remaining records, and STATUS.CORE_IDLE rises only after it. When stops coincide, RESULT takes the first of 5 (capture reset), 4 (abort), 2 and 3. A search or measure that a stop ends with RESULT 2 to 5 leaves the centre of the axis in progress and its cost in the result registers. Until a pass has costed the start setting, that cost reads 2^28 - 1, and while the centre pass on the tap capture runs, the cost from the phase axis stands.
+
+Phase wrap
+----------
+
+In release 1.3, AXIS 0's WRAP bit makes the phase axis circular, since the 64 codes of a phase interpolator commonly span one unit interval and code 63 lies next to code 0. With WRAP set, the phase candidates c - S and c + S are taken modulo 64 and are never out of bounds. The phase axis's min and max are not used, and START and MEASURE do not check them or the phase start, so min above max is accepted. The tap axes keep their bounds and checks.
+
+At S = 32 with WRAP set, c - S and c + S are the same code. Only c - S is costed, with one phase request, one capture and one record, and the step compares the centre with that candidate alone. Every other rule of the phase axis stands. A tie below the centre between c - S and c + S takes c - S, also where c - S is the higher code (centre 63 at S = 16 takes 47 over 15), and the centre holds on a tie. The axis ends after the step with S = 1, a phase pass costs one candidate on replica 0, and the winning phase's capture is kept for the tap axes if a bank holds it. Trial records, the result registers and the setting word carry the phase as the code 0 to 63. A measure works as before, and its start check follows WRAP as START's does.
+
+WRAP is a configuration bit. It is written only while STATUS.BUSY is 0 and crosses into the core with the rest of the held configuration at START or MEASURE. With WRAP clear the block behaves exactly as release 1.2, apart from ID.
 
 Pipeline and fill
 -----------------

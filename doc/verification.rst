@@ -69,8 +69,8 @@ Case files
      - contents
    * - 0 to 9
      - 0x41535643, kind (0 START, 1 MEASURE), seed, replicas, RESULT, setting bits 31:0, setting bits 35:32, cost, records, passes
-   * - 10 to 17
-     - numbers of register writes, settings words, records, trace entries and equal pairs, expected PASS_CYCLES (15:0) and fill (23:16), tap passes, phase passes
+   * - 10 to 18
+     - numbers of register writes, settings words, records, trace entries and equal pairs, expected PASS_CYCLES (15:0) and fill (23:16), tap passes, phase passes, and the rotation of the bench's PHY (0 in every case of release 1.2)
    * - from 32
      - register writes (address, data), settings words (low, high), records (four words, bits 31:0 first), trace entries (records written, setting low, setting high, cost), equal pairs (two record indices)
 
@@ -179,6 +179,105 @@ Coverage
 --------
 
 All runs together reach 100% of the RTL's 798 lines and 333 branches in the sign-off's coverage check (function run of 24 December 2026). One exclusion stands in the sign-off configuration: the SER cost's saturation, which no legal input reaches because the weighted tail sum is at most 255 x 128 x 8,189 = 267,288,960, below 2^28.
+
+Phase-wrap ECO (release 1.3)
+----------------------------
+
+Release 1.3 (configuration ``asv_top_eco1``) is checked by release 1.2's testbench with ``eco/tb.patch`` applied, on release 1.2's RTL with ``eco/rtl.patch`` applied. ``make wrap-source`` builds both copies in the ECO's build folder, and ``make wrap-function`` runs the ECO's function checks on them. The patched testbench expects version 2 in ID and runs every case of release 1.2 with WRAP clear, so release 1.2's ten runs pass unchanged on the patched RTL. It adds two runs, ``wrap`` and ``wrap_resets``, which bring the count to twelve, the sign-off's limit. The testbench patch was written from the specification's section Phase wrap and the interface, not from the RTL patch.
+
+The model gains WRAP as ``Config.wrap`` (AXIS 0 bit 31). With it set, the phase candidates are taken modulo 64, the phase bounds are not used, and at S = 32 one candidate is costed. ``Config.start_accepted`` gives the start check of START and MEASURE, and the generator stops on a case that it would refuse. ``python3 model/make_cases.py`` writes release 1.2's cases to ``tests/cases``, byte for byte as before, and the release 1.3 cases to ``tests/cases_eco1``. ``--check`` covers both folders. It failed as it must on a copy of the folders with one file's words edited and another file removed (both named as out of date).
+
+To put the channel's best code next to the wrap, the bench's PHY samples code p at the channel's phase (p + rotation) mod 64, with the rotation from word 18 of the case file. Every release 1.2 case has 0 there. The channel itself stays as above and is not circular. Its step from phase 63 to phase 0 falls at code 64 - rotation, away from the cases' optima.
+
+Every case of ``tests/cases_eco1`` has WRAP set and phase bounds that would stop or refuse the search if they were used. Each file's comment lines give the records that change without WRAP, or that START would refuse it, and the outcome under a tie taken by the lower code and under c + S costed as well at S = 32, where they differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - case
+     - rotation
+     - purpose
+   * - wrap_up
+     - 40
+     - start 50 at S = 16 with bounds 50 to 50, where c + S wraps to 2 and wins, and the search ends on the best code 0 after crossing the wrap twice more
+   * - wrap_down
+     - 40
+     - start 14 at S = 16 with min 20 above max 10 and tap sweeps, where c - S wraps to 62 and wins, and the search ends on code 0
+   * - wrap_start0, wrap_start63
+     - 56, 25
+     - starts 0 (bounds 1 to 63) and 63 (bounds 0 to 62) at S = 16, where c - S = 48 and c + S = 15 win across the wrap
+   * - wrap_half
+     - 56
+     - start 16 at S = 32 with bounds 0 to 20, which takes one phase request, capture and record for 48, then the step at S = 16 from 48
+   * - wrap_tie
+     - 19
+     - centre 63 at S = 16 starves levels 0 and 3 while 47 and 15 both cost 0 (bins too wide for a tail), so c - S = 47 must win where a comparator by value takes 15
+   * - wrap_tiny
+     - 39
+     - start 63 at S = 2, min 40 above max 30, for the start handshake's reset sweep
+   * - wrap_timeout
+     - 40
+     - wrap_up's search, whose third capture, the wrapped c + S = 2, never arrives (RESULT 2)
+   * - wrap_measure
+     - 40
+     - measure over two captures at phase 63 with min 50 above max 5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - checks
+   * - wrap
+     - AXIS 0 reads WRAP back after a write of all ones (0x873F3F3F), and AXIS 1 to 5 read 0x073F3F3F. Byte lane 3 alone sets and clears WRAP, byte lane 2 with bit 31 low leaves it set, and AXIS 1's lane 3 leaves bit 31 at 0. With WRAP clear, START and MEASURE are refused on phase min above max and START on a phase start above max. With WRAP set, START is still refused on c0 min above max. The cases wrap_up, tiny (WRAP clear behind WRAP set), wrap_down, wrap_start0, wrap_start63, wrap_half, wrap_tie and wrap_measure (after MEASURE refused with WRAP cleared) match the model, and each wrapped winning request and final phase is also checked by itself. wrap_half must send 16, 48, 32 and 0 and log 48 then 32, and wrap_tie must send 47, 15 and then 39. AXIS 0 writes while BUSY, by word and by lane 3, are refused and leave WRAP set under wrap_up and clear under tiny, whose results match. ABORT in the capture and halfway through the pass of wrap_up's wrapped c + S = 2 give RESULT 4 and a result and log of the search so far, and wrap_timeout gives RESULT 2 after three requests.
+   * - wrap_resets
+     - hresetn alone returns AXIS 0 to 0x04203F00 from wrap_up's configuration. core_rst_n alone in mid-search of wrap_down gives RESULT 6, keeps AXIS 0 with WRAP, and a START then taken once CORE_RESET has fallen runs wrap_down to its end. The start handshake's core reset sweep of test=core_reset runs once on wrap_tiny configured a single time (30 positions at 740.7 ps), each reset giving RESULT 6 with AXIS 0 kept, and a last START without a new configuration must still wrap.
+
+Two findings of the review of the ECO's plan (:doc:`design_review`) are answered here. The tie of c - S = 47 and c + S = 15 below the centre 63 (finding 3), which a comparator by value passes in every case of release 1.2, is wrap_tie. The resets with WRAP set (finding 5) are the three of ``wrap_resets``, since no case of release 1.2 holds a reset with WRAP set. The other cases are the plan's list of tests, and cover S = 32, min above max, WRAP written while busy, ABORT and a capture timeout, for which the review found no failing case.
+
+Results
+~~~~~~~
+
+The testbench patch was run in the simulator (the command form of ``tools/xcheck.sh``, with each run's ``+test=NAME`` and ``+period_ns=0.7407``) on release 1.2's RTL and on the patched RTL. On release 1.2's RTL all twelve runs fail: each on ID (0x41535614 where version 2 is expected), ``wrap`` also on AXIS 0's read-back, on wrap_up's words, records and result, and at last on wrap_up's missing third request, and ``wrap_resets`` on AXIS 0's WRAP and on the refused START of wrap_down. On the patched RTL all twelve pass, at 740.7 ps and also at 666.6 ps, although the ECO changes the 1.35 GHz block alone and its configuration runs the bench at 740.7 ps only.
+
+Each new check was seen to fail on a copy of the patched RTL with one fault, while release 1.2's ten runs passed on every copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 44
+
+   * - fault
+     - run that fails
+     - first failure
+   * - WRAP cleared by the core reset instead of hresetn
+     - wrap_resets
+     - AXIS 0 after hresetn alone reads 0x84203F00
+   * - WRAP cleared by the core reset as well
+     - wrap_resets
+     - AXIS 0 after core_rst_n alone reads 0x040E0A14
+   * - a tie below the centre taken by the lower code
+     - wrap
+     - wrap_tie's fourth word asks for 7, not 39
+   * - c + S costed as well at S = 32
+     - wrap
+     - wrap_half's third word asks for 48 again, not 32
+   * - WRAP written by a refused write while BUSY
+     - wrap
+     - AXIS 0 reads 0x04323232 after the refused writes
+   * - WRAP taken from bit 31 of any byte lane
+     - wrap
+     - a write of lane 2 alone clears WRAP
+   * - the phase bounds checked with WRAP set
+     - wrap, wrap_resets
+     - START refused
+   * - the core's copy of WRAP held at 0
+     - wrap, wrap_resets
+     - wrap_up's second word is a setting word
+
+``signoff run signoff/asv_top_eco1.toml --only lock,design,bench,coverage,mutants`` (run 019) passes the bench with twelve runs, in 11.7 s of simulation together. Coverage reaches 100% of the patched RTL's 804 lines and 336 branches, with the exclusion of the SER cost's saturation as in release 1.2. The mutants pass both bars with 27 of 30 caught in the general draw (26 needed) and 19 of 20 in the control draw (14 needed), one more proved equivalent. The draws are release 1.2's, plus mutant 110, the reset value of the AHB side's WRAP, which ``wrap_resets`` catches. The four survivors are release 1.2's 8, 15, 17 (now line 437 of ``asv_search.sv``) and 103, whose arguments in section Surviving mutants hold for the patched RTL, because the patch does not touch the logic of any of them. ``tb/formal/prove_survivors.py`` run on the patched RTL proves 8 and 103 again.
+
+The fault copies stand in for mutants of the patch's own logic, since one mutant of the draw falls there. A second draw (``--seed 2``, mutants alone) also passes both bars, with 26 of 30 and 16 of 20 caught. One of its mutants lies in the patch, the kept borrow of a wrapped c - S, and is caught. Its eight survivors lie in release 1.2's logic and were not analysed further. Not covered by the new runs: a capture reset, hresetn in mid-search and the random reset run with WRAP set, and gate-level simulation of the patched netlist, which the sign-off's gatesim check runs with the layout.
 
 Checks of the layout
 --------------------

@@ -9,6 +9,7 @@ TAIL_MAX = 65535
 
 PHASE, C0, C1, C2, C3, H1 = range(6)
 TAP_AXES = (C0, C1, C2, C3, H1)
+PHASES = 64
 
 WORD_SETTING = 1
 WORD_PHASE = 2
@@ -56,9 +57,19 @@ class Config:
         self.axis_max = [63, 31, 31, 31, 31, 31]
         self.axis_start = [32, 0, 0, 0, 0, 0]
         self.axis_step = [4, 3, 3, 3, 3, 3]
+        self.wrap = False
 
     def start_setting(self):
         return tuple(self.axis_start)
+
+    # START and MEASURE are refused on min above max or a start outside min to max, except on a wrapped phase axis
+    def start_accepted(self):
+        for axis in range(6):
+            if axis == PHASE and self.wrap:
+                continue
+            if not self.axis_min[axis] <= self.axis_start[axis] <= self.axis_max[axis]:
+                return False
+        return True
 
     def registers(self):
         regs = {
@@ -76,6 +87,7 @@ class Config:
                 | to_field(self.axis_start[axis]) << 16
                 | (self.axis_step[axis] & 0x7) << 24
             )
+        regs[0x040] |= int(self.wrap) << 31
         return regs
 
 
@@ -143,7 +155,7 @@ class Capture:
 
 class Search:
     def __init__(self, config, replicas, seed, stale_state=False, fail_request=None, speculate_past_bounds=False,
-                 centre_pass_when_kept=True):
+                 centre_pass_when_kept=True, rotation=0, tie_by_value=False, both_at_half=False):
         assert 2 <= replicas <= 5
         self.config = config
         self.replicas = replicas
@@ -152,6 +164,9 @@ class Search:
         self.fail_request = fail_request
         self.speculate_past_bounds = speculate_past_bounds
         self.centre_pass_when_kept = centre_pass_when_kept
+        self.rotation = rotation
+        self.tie_by_value = tie_by_value
+        self.both_at_half = both_at_half
         self.words = []
         self.records = []
         self.passes = 0
@@ -176,7 +191,8 @@ class Search:
         self.words.append(coef_word(WORD_PHASE, phase))
         if self.fail_request is not None and index == self.fail_request:
             raise CaptureTimeout()
-        capture = Capture(phase, index, asv_phy.capture(self.seed, phase, index))
+        # the bench's PHY samples code p at the channel's phase p + rotation
+        capture = Capture(phase, index, asv_phy.capture(self.seed, (phase + self.rotation) % PHASES, index))
         self.banks = (self.banks + [capture])[-2:]
         return capture
 
@@ -216,6 +232,8 @@ class Search:
     # axes
 
     def in_bounds(self, axis, value):
+        if axis == PHASE and self.config.wrap:
+            return True
         return self.config.axis_min[axis] <= value <= self.config.axis_max[axis]
 
     @staticmethod
@@ -237,16 +255,31 @@ class Search:
         self.note_best(tuple(setting), centre_cost)
         step = 1 << min(5, self.config.axis_step[PHASE])
         while True:
+            minus = centre - step
+            plus = centre + step
+            if self.config.wrap:
+                minus %= PHASES
+                plus %= PHASES
+            # at S = 32 a wrapped c - S and c + S are one phase, which is costed once
+            candidates = [minus, plus]
+            if minus == plus and not self.both_at_half:
+                candidates = [minus]
             costs = {}
-            for candidate in (centre - step, centre + step):
+            for candidate in candidates:
                 if self.in_bounds(PHASE, candidate):
                     setting[PHASE] = candidate
                     capture = self.take_capture(candidate)
                     costs[candidate] = self.run_pass(capture, [tuple(setting)])[0]
-            move = self.choose(centre_cost, costs.get(centre - step), costs.get(centre + step))
+            minus_cost = costs.get(minus)
+            plus_cost = costs.get(plus)
+            # a tie taken by the lower code, a wrong design that a wrapped case must catch
+            if self.tie_by_value and minus > plus:
+                move = -self.choose(centre_cost, plus_cost, minus_cost)
+            else:
+                move = self.choose(centre_cost, minus_cost, plus_cost)
             self.decisions.append((PHASE, step, centre, move))
             if move:
-                centre += move * step
+                centre = minus if move < 0 else plus
                 centre_cost = costs[centre]
             setting[PHASE] = centre
             self.note_best(tuple(setting), centre_cost)

@@ -25,7 +25,8 @@ def libraries():
 
 
 def rtl_files():
-    with open("rtl/files.f") as listing:
+    # an ECO compares against its patched copy of the RTL
+    with open(os.environ.get("RTL_FILE_LIST", "rtl/files.f")) as listing:
         return [line.strip() for line in listing if line.strip() and not line.startswith("#")]
 
 

@@ -44,6 +44,7 @@ DROP_DATABASE := $(LAYOUT_DIR)/4_wrap_repair.odb
 DROP_FLOORPLAN := $(BLOCK_LAYOUT_DIR)/1_floorplan.def
 BENCH_FILES := $(ECO_SOURCE)/tb/files.f
 XCHECK_LOG := $(ECO_DIR)/xcheck/xcheck.log
+RTL_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
 else
 FLOORPLAN_CHECK_DEF := $(LAYOUT_DIR)/2_place.def
 DROP_BEFORE := cts
@@ -51,6 +52,7 @@ DROP_DATABASE := $(LAYOUT_DIR)/3_cts.odb
 DROP_FLOORPLAN := $(LAYOUT_DIR)/1_floorplan.def
 BENCH_FILES := tb/files.f
 XCHECK_LOG := $(BUILD)/xcheck/xcheck.log
+RTL_FILE_LIST := rtl/files.f
 endif
 LAYOUT_ENV := $(strip $(GRADE_ENV) $(ECO_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
 LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints $(if $(GRADE_ENV),flow/grade_$(GRADE).tcl)
@@ -144,7 +146,7 @@ early: place
 # the last netlist that the flow wrote, against the RTL
 EQUIVALENCE_NETLIST ?= $(LAYOUT_DIR)/2_place.v
 equivalence:
-	python3 $(EQUIVALENCE_JOB) $(SYNTH_DIR) $(dir $(SYNTH_DIR))equivalence $(EQUIVALENCE_NETLIST)
+	RTL_FILE_LIST=$(RTL_FILE_LIST) python3 $(EQUIVALENCE_JOB) $(SYNTH_DIR) $(dir $(SYNTH_DIR))equivalence $(EQUIVALENCE_NETLIST)
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -201,7 +203,7 @@ views-check: $(READBACK_BLOCK)
 	status=0; \
 	python3 scripts/views_layout.py $(LAYOUT_DIR)/views/asv_top.lef $(LAYOUT_DIR)/5_final.gds $(EMPTY_MACROS) || status=1; \
 	python3 scripts/views_netlist.py $(LAYOUT_DIR) || status=1; \
-	python3 $(EQUIVALENCE_JOB) $(SYNTH_DIR) $(READBACK_DIR)/equivalence $(LAYOUT_DIR)/views/asv_top.v || status=1; \
+	RTL_FILE_LIST=$(RTL_FILE_LIST) python3 $(EQUIVALENCE_JOB) $(SYNTH_DIR) $(READBACK_DIR)/equivalence $(LAYOUT_DIR)/views/asv_top.v || status=1; \
 	READBACK_DIR=$(READBACK_DIR) BLOCK_LEF=$(LAYOUT_DIR)/views/asv_top.lef $(LAYOUT) scripts/views_route.tcl \
 	    > $(READBACK_DIR)/route.log 2>&1 || status=1; \
 	grep '^views route' $(READBACK_DIR)/route.log || { tail -5 $(READBACK_DIR)/route.log; status=1; }; \

@@ -105,7 +105,9 @@ proc endpoints {inst} {
                     continue
                 }
                 set next [$load getInst]
-                if {[is_register $next]} {
+                if {[is_register $next] && [[$load getMTerm] getName] eq "SI"} {
+                    dict set ends "[$next getName]/SI" 1
+                } elseif {[is_register $next]} {
                     dict set ends [$next getName] 1
                 } else {
                     lappend stack $next
@@ -116,13 +118,14 @@ proc endpoints {inst} {
     return [dict keys $ends]
 }
 
-# kept ends are glob patterns of names without the escapes of the netlist
+# Kept ends are glob patterns of names without the escapes of the netlist. A scan input is
+# always kept, so that no chain runs through the patch.
 proc reaches_kept {ends kept_patterns} {
     set kept 0
     set other 0
     foreach end $ends {
         set end [string map {\\ {}} $end]
-        set match 0
+        set match [string match */SI $end]
         foreach pattern $kept_patterns {
             if {[string match $pattern $end]} {
                 set match 1

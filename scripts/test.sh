@@ -9,13 +9,15 @@ cd "$(dirname "$0")/.."
 flow_threads=8
 side_jobs=4
 routed_jobs=8
+eco_threads=8
 
 logs=build/ci/logs
 rm -rf "$logs"
 mkdir -p "$logs"
-order="cases grade-design proof proof-mutant function function-1500 synthesis placement floorplan early routing drop router-markers final
-       routed equivalence grade-synthesis grade-placement grade-floorplan grade-early grade-routing grade-drop grade-router-markers
-       grade-eco grade-eco-markers grade-final grade-routed grade-equivalence"
+order="cases grade-design proof proof-mutant function function-1500 eco-function synthesis placement floorplan early routing drop
+       router-markers final routed equivalence grade-synthesis grade-placement grade-floorplan grade-early grade-routing grade-drop
+       grade-router-markers grade-eco grade-eco-markers grade-final grade-routed grade-equivalence eco-synthesis eco-round
+       eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence"
 
 run() {
     local name=$1
@@ -84,6 +86,40 @@ layout_checks() {
     wait
 }
 
+# The phase-wrap ECO's round starts from the block's routed database as soon as that is written,
+# beside the grade's flow, and its routed checks include the frozen check against that database.
+eco_layout_checks() {
+    while [ ! -e build/ci/block_flow_done ]; do
+        sleep 10
+    done
+    if [ ! -e build/layout/5_final.def ]; then
+        not_run "the block's flow stopped" eco-synthesis eco-round eco-round-markers eco-repair-markers eco-final eco-early \
+            eco-routed eco-equivalence
+        return
+    fi
+    local make_eco="make ECO=1 THREADS=$eco_threads"
+    local layout=build/asv_top_eco1/layout
+    if ! run eco-synthesis $make_eco wrap-synth; then
+        not_run "synthesis failed" eco-round eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence
+        return
+    fi
+    if ! run eco-round $make_eco wrap-round; then
+        not_run "the round failed" eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence
+        return
+    fi
+    run eco-round-markers python3 scripts/route_markers.py $layout/4_wrap_route_summary.rpt
+    run eco-repair-markers python3 scripts/route_markers.py $layout/4_wrap_repair_route_summary.rpt
+    if ! run eco-final $make_eco final; then
+        not_run "the final stage failed" eco-early eco-routed eco-equivalence
+        return
+    fi
+    run eco-early signoff run signoff/asv_top_eco1.toml --early $layout/5_final.def -j $side_jobs --out build/ci/eco_early &
+    run eco-routed signoff run signoff/asv_top_eco1.toml --only placement,macros,grid,routing,slack,frozen -j $routed_jobs \
+        --out build/ci/eco_routed &
+    run eco-equivalence $make_eco equivalence EQUIVALENCE_NETLIST=$layout/5_final.v &
+    wait
+}
+
 # the 1.5 GHz grade's flow, from its own synthesis to its own routed checks
 grade_layout_checks() {
     while [ ! -e build/ci/block_flow_done ]; do
@@ -131,6 +167,8 @@ grade_layout_checks() {
 }
 
 begin=$(date +%s)
+# the ECO's patched sources, which its function checks and its round both read
+make --no-print-directory wrap-source > "$logs/eco-source.log" 2>&1 || echo "the ECO's patches did not apply" >> "$logs/eco-source.log"
 run cases python3 model/make_cases.py --check &
 run grade-design python3 scripts/check_grade_design.py &
 # the occupancy limit's proof, then its mutant
@@ -138,17 +176,20 @@ run grade-design python3 scripts/check_grade_design.py &
     run proof make proof
     run proof-mutant make proof-mutant
 } &
-# the two grades' function checks one after the other, so that they share the side threads
+# the function checks of both grades and of the ECO one after the other, so that they share the side threads
 {
     run function signoff run signoff/asv_top.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
         --out build/ci/function
     run function-1500 signoff run signoff/asv_top_1500.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
         --out build/ci/function_1500
+    run eco-function signoff run signoff/asv_top_eco1.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
+        --out build/ci/eco_function
 } &
 # The grade's layout follows the block's, so that two flows never share the cores.
 rm -f build/ci/block_flow_done
 layout_checks &
 grade_layout_checks &
+eco_layout_checks &
 wait
 
 passed=0

@@ -28,3 +28,28 @@ start = "build/layout/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_ahb.axis_wrap$_DFFE_PP_", "u_search.phase_wrap$_DFFE_PP_"]
 reason = "the change adds two flops, WRAP in the hclk domain (u_ahb.axis_wrap) and its copy taken into the core at START (u_search.phase_wrap), each a new sink on a register leaf of its own clock; it removes no start cell"
+
+# The patch is 47 cells (2 flops and 45 gates) as flow/wrap_eco.tcl makes it, and its repair may
+# add at most as many again. A start cell changes only its threshold flavour, at most one for each
+# gate of the patch, and none moves or is removed. The router also rewires neighbouring nets:
+# the first measured round rerouted 119 nets, 101 of them with changed pins, so the goal allows
+# twice that count.
+[[goal]]
+figure = "cells_added"
+max = 94
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 45
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 238

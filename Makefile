@@ -137,6 +137,13 @@ wrap-function: wrap-source
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
+# the ECO's layout, and its region with the added cells marked (marks need the viewer's session)
+.PHONY: wrap-picture
+wrap-picture:
+	LAYOUT_DIR=$(ECO_DIR)/layout QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+	LAYOUT_DIR=$(ECO_DIR)/layout BASE_DEF=$(BLOCK_LAYOUT_DIR)/5_final.def QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui scripts/eco_picture.tcl
+
 check-floorplan:
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_DEF)
 

@@ -30,3 +30,18 @@ asv_top_1500,setup_slack_ns,0.026163
 asv_top_1500,synth_cells,85941
 asv_top_1500,timed_endpoints,56970
 asv_top_1500,wire_length_um,534521
+asv_top_eco1,bench_fill_cycles,13
+asv_top_eco1,bench_pass_cycles,1037
+asv_top_eco1,cell_area_um2,12920
+asv_top_eco1,core_area_um2,42391.7
+asv_top_eco1,die_area_um2,43350
+asv_top_eco1,excepted_endpoints,1748
+asv_top_eco1,exceptions,32
+asv_top_eco1,hold_slack_ns,0.005242
+asv_top_eco1,max_delays_ns,8.36
+asv_top_eco1,period_ns,0.7407
+asv_top_eco1,power_mw,211.285
+asv_top_eco1,setup_slack_ns,0.024799
+asv_top_eco1,synth_cells,81125
+asv_top_eco1,timed_endpoints,56978
+asv_top_eco1,wire_length_um,505225

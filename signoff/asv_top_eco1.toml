@@ -53,3 +53,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 238
+
+# the ECO's hand-off views, committed beside the flow that builds them (make ECO=1 views)
+[[rebuilt]]
+committed = "views/asv_top_eco1/asv_top.lef"
+built = "build/asv_top_eco1/layout/views/asv_top.lef"
+
+[[rebuilt]]
+committed = "views/asv_top_eco1/asv_top_*.lib"
+built = "build/asv_top_eco1/layout/views/asv_top_*.lib"
+
+[[rebuilt]]
+committed = "views/asv_top_eco1/asv_top_*.sdc"
+built = "build/asv_top_eco1/layout/views/asv_top_*.sdc"

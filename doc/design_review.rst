@@ -248,3 +248,70 @@ The starting table and the plan of means (run 012) left five points open, which 
      - serious
      - SBY proves by k-induction that each operand holds for two edges and that the starved registers load in neither of the two cycles after a change. The case of a core reset seen during a search is argued, not proved.
      - ``make proof`` and ``make proof-mutant`` in CI: the proof passes in 30 to 40 s and fails at step 3 on a copy of the RTL whose ``ser_occupancy`` follows the AHB register (doc/clocking.rst, section Occupancy-limit proof)
+
+Review of the phase-wrap ECO plan
+---------------------------------
+
+The plan of release 1.3, the phase wrap made as a functional ECO on the routed 1.35 GHz block (configuration ``asv_top_eco1``), was reviewed against the requirements, the specification, the interface and the sign-off's notes on frozen layouts and ECOs before any work on it. No failing case was found for S = 32, min above max, WRAP written while busy, an abort, a capture timeout or scan shift. The plan was fixed as below, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The ECO's round starts from the block's routed database late in CI, and detailed routing, antenna rounds, equivalence, the early run and the patched RTL's function checks come on top, so CI would grow well past its plan of 45 minutes.
+     - serious
+     - CI runs the ECO's round straight from the block's routed database while the grade's flow runs, and its time is measured.
+     - CI_TIME_ROW
+   * - 2
+     - Repair after the patch upsizes a start cell, legalization moves it at 62 to 70% utilization, and the frozen placement fails, since its exceptions list only added flops and removed cells. Antenna diodes meet the same case.
+     - serious
+     - Every start cell stays locked and a round in which one moves fails. Repair works on the patch's own cells first, with the block's cells set untouchable, then swaps only the threshold flavour of block cells, and pads hold only where it is missed.
+     - runs 020 and 021: the frozen check passes with placement kept, cells_moved 0 and cells_resized 0; the repair resized three of the patch's own cells (``u_search.phase_wrap`` to SDFHx2 LVT, one inverter to x2, one AND4 to LVT). The kit has no antenna rules, so no diode was added
+   * - 3
+     - Centre 63, S = 16, WRAP set: c - S is 47 and c + S is 15, tied below the centre. The specification takes c - S, while a comparator that breaks ties by value takes 15.
+     - minor
+     - The specification says c - S. A wrapped case with equal costs at 47 and 15 was added.
+     - bench case ``wrap_tie`` (test=wrap), which fails on a copy of the RTL that takes the lower code (run 019)
+   * - 4
+     - At the far end of the long leg the nearest core_clk leaf can be the trial-log macros' early leaf, 60 ps off nominal, and the router can move clock trunks and shift the scheduled groups.
+     - minor
+     - Each new flop hangs on the leaf of a sibling register of its own clock, and the round stops if that leaf clocks a macro. The clock report is read again on the ECO's layout.
+     - run 020: ``u_search.phase_wrap`` on ``u_search.measure``'s leaf and ``u_ahb.axis_wrap`` on ``u_ahb.axis_step[0]``'s, both register leaves; the clock report of the ECO's layout has no miss (table in run 020)
+   * - 5
+     - Every release 1.2 case runs with WRAP clear and no planned case holds a reset, so a patch that clears the hclk WRAP flop on the core reset, or keeps it through hresetn, passes.
+     - minor
+     - Cases with WRAP set: after hresetn alone AXIS 0 bit 31 reads 0, after core_rst_n alone a START with phase min above max is accepted once CORE_RESET falls and the search wraps, and the start handshake's reset sweep runs once with WRAP set.
+     - bench run test=wrap_resets, which fails on copies of the RTL whose WRAP is cleared by the core reset (run 019)
+   * - 6
+     - The router also moves neighbouring wires and clock trunks, so a goal on nets_rerouted derived from the patch's size can fail.
+     - minor
+     - cells_added, cells_removed and cells_resized are bounded from the patch, cells_moved is held at 0, and nets_rerouted is bounded from the first measured round.
+     - signoff/asv_top_eco1.toml: the first measured round rerouted 119 nets for the 47 cells of the patch, and the goal allows 238 (run 020)
+
+Two points from the review of release 1.2 were taken up with the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 7
+     - The offsets row's FF part answered a wording of release 1.2's work order, not the specification, whose offset targets are at SS and whose hold is checked at FF.
+     - minor
+     - The README gives the specification's target as met at SS, and keeps the FF offsets as information with the delay ratio of the kit's buffer cells that explains them.
+     - README, sections Release 1.3 and Release 1.2; ``scripts/corner_ratio.py``
+   * - 8
+     - The records of runs 016 and 018 named machine paths for their clones.
+     - minor
+     - Run records name a clone by its role from run 019 on, and the two records were rewritten so.
+     - runs 016, 018 and later

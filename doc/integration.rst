@@ -28,6 +28,31 @@ asv_top is handed over as one flat hard block with the views below. ``make views
      - ``views/asv_top_func.sdc``, ``views/asv_top_shift.sdc``
      - As sourced by the flow, with the skew schedule built into the tree.
 
+Release 1.3
+-----------
+
+Release 1.3 is the block of release 1.2 with the phase wrap (:doc:`spec`, section Phase wrap), made as a functional ECO on the routed database (configuration ``asv_top_eco1``, build folder ``build/asv_top_eco1``, ``make ECO=1``). Its views are built by ``make ECO=1 views`` and committed under ``views/asv_top_eco1``. The views of release 1.2 stay under ``views/`` for the block and ``views/asv_top_1500`` for the 1.5 GHz grade, which keeps release 1.2's function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 against release 1.2
+   * - pins, pin shapes, pin order for the DSP, outline
+     - unchanged (the sign-off's frozen check; the floorplan check's pin table, 697 pins, 0 moved)
+   * - abstract ``asv_top.lef``
+     - unchanged, byte for byte, since the change adds no shape in the bands beside the notch
+   * - written constraints
+     - unchanged, byte for byte
+   * - register map
+     - AXIS 0 bit 31 is WRAP, and ID reads version 2 (:doc:`interface`)
+   * - netlist
+     - 47 cells added (two scan flops, ``u_ahb.axis_wrap`` on hclk and ``u_search.phase_wrap`` on core_clk, and 45 gates), none removed or moved. hclk's scan chain (``scan_in[7]`` to ``scan_out[7]``) and core_clk chain 3 are each one flop longer
+   * - timing models
+     - rebuilt on the ECO's layout (run 021). At SS the ``hrdata`` outputs are 2.6 to 141 ps later: bits 31 and 5 pass through the patch's read-back gates (141.0 and 128.2 ps), and the other bits carry the patch's extra load on the ``data_index`` register outputs. ``hwdata[31]`` gains up to 50.9 ps of setup to WRAP. Every other arc moves by less than 5.3 ps. The read-back passes with 0 missed (largest model slack above the block's +0.96 ps on hold, +0.11 ps on setup)
+   * - clock arrivals
+     - core_clk and cap_clk as in release 1.2 (mean of the unscheduled sinks 316.7 and 215.2 ps at SS). hclk's mean arrival is 0.9 ps later (122.0 against 121.1 ps), since its leaf carries one more flop
+
 Extraction
 ----------
 

@@ -1,7 +1,7 @@
 016: the 1.35 GHz block's release run for release 1.2
 =====================================================
 
-Release 1.2 is one commit that both configurations sign off with ``--release``. This is the block's run, on commit 520b43d, in a clean clone at /work/rel12_block beside the locked limits (so the lock check ran), with its build folder under /var/cache and an empty HOME: ``make signoff SIGNOFF_FLAGS="-j 8 --release"``, started in the session that made the grade.
+Release 1.2 is one commit that both configurations sign off with ``--release``. This is the block's run, on commit 520b43d, in a clean release clone placed beside the checkout's locked limits (so the lock check ran), with its build folder linked to the machine's cache and an empty HOME: ``make signoff SIGNOFF_FLAGS="-j 8 --release"``, started in the session that made the grade.
 
 The flow rebuilt release 1.1's synthesized netlist (sha256 66edbf3d) and routed DEF (4f652a22) byte for byte, although the flow scripts now take the grade's settings. The sign-off:
 
@@ -21,7 +21,7 @@ The flow rebuilt release 1.1's synthesized netlist (sha256 66edbf3d) and routed 
 
 The figures equal release 1.1's, and the record check passed against runs/signoff.csv: power 211.3 mW at TT, of which 2.62 mW leakage and 177.0 mW the macros', beside 0 SLVT cells; drop 2.32% on the worse rail (VSS); 87,995 placed cells.
 
-Project checks and read-back, on the same build and commit, in the next session (``make project-checks``, then ``make -j 4 views-check``, both in /work/rel12_block with the empty HOME): the checks that ``make signoff`` runs after the sign-off had been cut by the end of the session that started this run, so they were run again by hand. The cut session had left four empty port tables in the read-back folder, which make then took as built and the model step stopped on ("no reference or port arrival of core_clk"); the folder was removed and the read-back run again. Commit a7a3287 makes the read-back write its table under a temporary name, so that a cut session leaves none.
+Project checks and read-back, on the same build and commit, in the next session (``make project-checks``, then ``make -j 4 views-check``, both in the release clone with the empty HOME): the checks that ``make signoff`` runs after the sign-off had been cut by the end of the session that started this run, so they were run again by hand. The cut session had left four empty port tables in the read-back folder, which make then took as built and the model step stopped on ("no reference or port arrival of core_clk"); the folder was removed and the read-back run again. Commit a7a3287 makes the read-back write its table under a temporary name, so that a cut session leaves none.
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 018: the 1.5 GHz grade's release run for release 1.2
 ====================================================
 
-The grade's half of release 1.2, on the same commit as the block's run 016 (520b43d): a clean clone at /work/rel12_grade beside the locked limits (so the lock check ran), its build folder under /var/cache and an empty HOME, ``make signoff GRADE=1500 SIGNOFF_FLAGS="-j 8 --release"``. The whole target took 90.6 minutes (11.7 GB at most): the flow from synthesis to the final stage 16 minutes, the views and the steps before the sign-off about 28, the sign-off about 37, and the project checks and the read-back on the same build 10.
+The grade's half of release 1.2, on the same commit as the block's run 016 (520b43d): a clean release clone placed beside the checkout's locked limits (so the lock check ran), its build folder linked to the machine's cache and an empty HOME, ``make signoff GRADE=1500 SIGNOFF_FLAGS="-j 8 --release"``. The whole target took 90.6 minutes (11.7 GB at most): the flow from synthesis to the final stage 16 minutes, the views and the steps before the sign-off about 28, the sign-off about 37, and the project checks and the read-back on the same build 10.
 
 The flow rebuilt run 015's synthesized netlist (sha256 b1baa56f) and routed DEF (d05e05bb) byte for byte. The sign-off:
 

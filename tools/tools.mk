@@ -8,3 +8,4 @@ SIMULATE = poppy sim
 EQUIVALENCE = eqcheck
 EQUIVALENCE_JOB = tools/equivalence.py
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+REPAIR_HOOK = tools/repair_hook.tcl

@@ -127,9 +127,9 @@ wrap-round: wrap-synth
 	mkdir -p $(ECO_DIR)/layout
 	$(STAGE) $(ECO_DIR)/layout/4_wrap.stamp $(BLOCK_LAYOUT_DIR)/5_final.stamp flow/wrap_eco.tcl $(LAYOUT_COMMON) -- \
 	    sh -c '$(LAYOUT_ENV) BASE_LAYOUT_DIR=$(BLOCK_LAYOUT_DIR) $(LAYOUT) flow/wrap_eco.tcl > $(ECO_DIR)/layout/4_wrap.log 2>&1 || { tail -30 $(ECO_DIR)/layout/4_wrap.log; exit 1; }'
-	$(STAGE) $(ECO_DIR)/layout/4_wrap_repair.stamp $(ECO_DIR)/layout/4_wrap.stamp flow/wrap_repair.tcl flow/extract.tcl $(LAYOUT_COMMON) -- \
+	$(STAGE) $(ECO_DIR)/layout/4_wrap_repair.stamp $(ECO_DIR)/layout/4_wrap.stamp flow/wrap_repair.tcl flow/extract.tcl $(REPAIR_HOOK) $(LAYOUT_COMMON) -- \
 	    sh -c 'LAYOUT_DIR=$(LAYOUT_DIR) EXTRACT_STAGE=4_wrap $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/4_wrap_extract.log 2>&1 && \
-	        $(LAYOUT_ENV) $(LAYOUT) flow/wrap_repair.tcl > $(LAYOUT_DIR)/4_wrap_repair.log 2>&1' || { tail -20 $(LAYOUT_DIR)/4_wrap_extract.log $(LAYOUT_DIR)/4_wrap_repair.log 2>/dev/null; exit 1; }
+	        $(LAYOUT_ENV) REPAIR_HOOK=$(REPAIR_HOOK) $(LAYOUT) flow/wrap_repair.tcl > $(LAYOUT_DIR)/4_wrap_repair.log 2>&1' || { tail -20 $(LAYOUT_DIR)/4_wrap_extract.log $(LAYOUT_DIR)/4_wrap_repair.log 2>/dev/null; exit 1; }
 
 wrap-function: wrap-source
 	signoff run signoff/asv_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/asv_top_eco1_function

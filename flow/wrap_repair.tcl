@@ -2,6 +2,7 @@ set layout_dir $::env(LAYOUT_DIR)
 set stage_input $layout_dir/4_wrap.odb
 source flow/setup.tcl
 source $::env(LAYOUT_HOOK)
+source $::env(REPAIR_HOOK)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -62,7 +63,7 @@ foreach inst $start_cells {
     $inst setDoNotTouch 1
 }
 repair_design
-repair_timing -setup -setup_margin $wrap_setup_margin -skip_cell_moves -skip_last_gasp -skip_remap \
+repair_timing -setup -setup_margin $wrap_setup_margin {*}$repair_no_moves -skip_last_gasp {*}$repair_no_rebuild \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 foreach inst $start_cells {
     $inst setDoNotTouch 0
@@ -70,7 +71,7 @@ foreach inst $start_cells {
 
 # then the block's cells by threshold flavour alone, which keeps their footprint and wiring
 repair_timing -setup -setup_margin $wrap_setup_margin -sequence vt_swap -match_cell_footprint -skip_last_gasp
-repair_timing -hold -hold_margin $wrap_hold_margin -hold_missed_only -match_cell_footprint -skip_last_gasp -skip_cell_moves
+repair_timing -hold -hold_margin $wrap_hold_margin {*}$hold_missed_only -match_cell_footprint -skip_last_gasp {*}$repair_no_moves
 report_worst_slack -max > $layout_dir/4_wrap_repair_estimate.rpt
 report_worst_slack -min >> $layout_dir/4_wrap_repair_estimate.rpt
 

@@ -252,6 +252,11 @@ The script then traces each hold buffer through buffers alone in the final DEF, 
 
 Every figure in this table is an estimate. The counts at the macros rest on the hold times of the macros' typical-only timing views, which carry a 10% derate, and on the latency at their clock pins, which also comes from the abstract views. The other 1,649 buffers were inserted on paths timed with the standard-cell views, but the trace stops at logic, so some of them may sit on paths that a macro launches. The total and its share of the area are estimates for that reason.
 
+Phase-wrap ECO
+--------------
+
+The phase-wrap ECO of release 1.3 adds two flops to the routed block and no clock cell. ``u_search.phase_wrap`` hangs on the core_clk leaf of ``u_search.measure`` and ``u_ahb.axis_wrap`` on the hclk leaf of ``u_ahb.axis_step[0]``. Both leaves clock registers only, and the ECO's round stops if a chosen leaf clocks a macro, so neither flop sits on the trial-log macros' early leaf or any other scheduled group. The clock report of the ECO's layout has no miss. Against release 1.2's layout, measured again with the same script, the core_clk and cap_clk means and the capture groups are unchanged, the trial-log group is 0.4 ps later (256.0 ps for 256.7 planned), and hclk's mean is 0.9 ps later with one more sink on its leaf (runs/020_eco_round.rst).
+
 1.5 GHz grade
 -------------
 

@@ -277,7 +277,7 @@ Each new check was seen to fail on a copy of the patched RTL with one fault, whi
 
 ``signoff run signoff/asv_top_eco1.toml --only lock,design,bench,coverage,mutants`` (run 019) passes the bench with twelve runs, in 11.7 s of simulation together. Coverage reaches 100% of the patched RTL's 804 lines and 336 branches, with the exclusion of the SER cost's saturation as in release 1.2. The mutants pass both bars with 27 of 30 caught in the general draw (26 needed) and 19 of 20 in the control draw (14 needed), one more proved equivalent. The draws are release 1.2's, plus mutant 110, the reset value of the AHB side's WRAP, which ``wrap_resets`` catches. The four survivors are release 1.2's 8, 15, 17 (now line 437 of ``asv_search.sv``) and 103, whose arguments in section Surviving mutants hold for the patched RTL, because the patch does not touch the logic of any of them. ``tb/formal/prove_survivors.py`` run on the patched RTL proves 8 and 103 again.
 
-The fault copies stand in for mutants of the patch's own logic, since one mutant of the draw falls there. A second draw (``--seed 2``, mutants alone) also passes both bars, with 26 of 30 and 16 of 20 caught. One of its mutants lies in the patch, the kept borrow of a wrapped c - S, and is caught. Its eight survivors lie in release 1.2's logic and were not analysed further. Not covered by the new runs: a capture reset, hresetn in mid-search and the random reset run with WRAP set, and gate-level simulation of the patched netlist, which the sign-off's gatesim check runs with the layout.
+The fault copies stand in for mutants of the patch's own logic, since one mutant of the draw falls there. A second draw (``--seed 2``, mutants alone) also passes both bars, with 26 of 30 and 16 of 20 caught. One of its mutants lies in the patch, the kept borrow of a wrapped c - S, and is caught. Its eight survivors lie in release 1.2's logic and were not analysed further. Not covered by the new runs: a capture reset, hresetn in mid-search and the random reset run with WRAP set. The sign-off's gatesim check runs all twelve runs, ``wrap`` and ``wrap_resets`` among them, on the patched RTL's synthesized netlist and on the ECO's routed netlist, each from four start states (run 021).
 
 Checks of the layout
 --------------------

@@ -177,3 +177,30 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 13,518
+   * - :doc:`019_eco_bench`
+     - 65e8e9f with ``eco/rtl.patch``
+     - the phase-wrap ECO's testbench patch and cases: fails on release 1.2's RTL, passes on the patched RTL; function sign-off of ``asv_top_eco1``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`020_eco_round`
+     - 65e8e9f with ``eco/rtl.patch``
+     - the ECO's round on the block's routed database, five rounds to the layout of record, with the project's checks
+     - +24.80 (final stage's extraction; first round -96.21)
+     - 0 (first round -3,905)
+     - +5.18
+     - none
+     - 0 router
+     - 12,920
+   * - :doc:`021_eco_record`
+     - 65e8e9f with ``eco/rtl.patch``
+     - the ECO's whole sign-off with ``--record``, SIGNOFF PASS; views and read-back
+     - +24.8 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,920

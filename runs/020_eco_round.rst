@@ -65,3 +65,61 @@ Rounds
    * - 5
      - a scan input is always a kept end
      - the layout of record, below
+
+The layout of record
+--------------------
+
+Round 5 took 13.8 minutes with eight threads from the block's routed database: the patch stage under a minute, the extraction of the patched layout about 5 minutes, the repair stage 2, and the final stage with its extraction and GDS 6. The repair resized three of the patch's own cells (``u_search.phase_wrap`` to SDFHx2 in LVT, ``eco_wrap_11`` to INVx2, ``eco_wrap_42`` to AND4x1 in LVT) and touched no cell of the block, and the router left 0 markers in both stages. The final stage's extraction gave setup +24.80 ps at SS and hold +5.18 ps at FF in the router's timer.
+
+``make ECO=1 project-checks`` on it::
+
+    chain  clock     length inversions  result
+        3  core_clk    2072       2072  PASS
+        7  hclk         442        442  PASS
+    13403 scan flops, 13403 on chains
+    scan shift passed on build/asv_top_eco1/layout/5_final.v
+    clock report: 0 misses
+    hold buffers 1678, area 130.1 um2 (1.01% of standard-cell area, limit 6%)
+    scan chains              8 complete of 8, lengths 2071 2071 2071 2072 2071 2066 539 442 ok
+    pin table                697 placed, 697 listed, 0 missing 0 extra 0 moved 0 layer 0 order  ok
+    floorplan: 23 figures met, 0 missed
+    VDD: worst drop 13.60 mV, 1.94% of 0.7 V over 191640 pins, limit 3% ok
+    VSS: worst drop 16.33 mV, 2.33% of 0.7 V over 191640 pins, limit 3% ok
+    x check passed
+
+The clock report of release 1.2's routed DEF was made again with the same script in the same session, so the two columns compare like with like (func mode, SS, mean of early and late arrival, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - ECO
+   * - core_clk, mean of the unscheduled sinks (to the DSP owner)
+     - 316.7
+     - 316.7
+   * - cap_clk, mean of the unscheduled sinks (to the DSP owner)
+     - 215.2
+     - 215.2
+   * - hclk, mean of the unscheduled sinks
+     - 121.1
+     - 122.0
+   * - core_clk insertion, latest late arrival with the derate
+     - 345.1
+     - 345.1
+   * - skew of the unscheduled sinks, core_clk, cap_clk, hclk
+     - 12.2, 16.5, 4.8
+     - 12.2, 16.5, 5.0
+   * - capture read, achieved for planned (error)
+     - 243.1 for 236.7 (+6.3)
+     - 243.1 for 236.7 (+6.3)
+   * - capture write, achieved for planned (error)
+     - 145.3 for 135.2 (+10.2)
+     - 145.3 for 135.2 (+10.2)
+   * - trial log, achieved for planned (error)
+     - 255.6 for 256.7 (-1.1)
+     - 256.0 for 256.7 (-0.8)
+
+The trial-log leaf moved by 0.4 ps where the router rewired beside it, and hclk's mean by 0.9 ps with the added flop on its leaf. Every scheduled group stays within 15 ps of its plan at SS, and the mean insertion delays given to the DSP owner are unchanged.
+
+What was not done: no attempt was made at a metal-only change, since the block carries no spare cells. The patch was not tried at the 1.5 GHz grade, which keeps release 1.2's function.

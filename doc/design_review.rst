@@ -267,7 +267,7 @@ The plan of release 1.3, the phase wrap made as a functional ECO on the routed 1
      - The ECO's round starts from the block's routed database late in CI, and detailed routing, antenna rounds, equivalence, the early run and the patched RTL's function checks come on top, so CI would grow well past its plan of 45 minutes.
      - serious
      - CI runs the ECO's round straight from the block's routed database while the grade's flow runs, and its time is measured.
-     - CI_TIME_ROW
+     - run 022: a local .ci/run in a fresh clone of commit 787ec4a with an empty HOME passed 37 checks in 2,978 s (50 minutes), the ECO's round, repair and final stage taking 553 and 496 s beside the grade's flow
    * - 2
      - Repair after the patch upsizes a start cell, legalization moves it at 62 to 70% utilization, and the frozen placement fails, since its exceptions list only added flops and removed cells. Antenna diodes meet the same case.
      - serious
@@ -309,7 +309,7 @@ Two points from the review of release 1.2 were taken up with the ECO.
      - The offsets row's FF part answered a wording of release 1.2's work order, not the specification, whose offset targets are at SS and whose hold is checked at FF.
      - minor
      - The README gives the specification's target as met at SS, and keeps the FF offsets as information with the delay ratio of the kit's buffer cells that explains them.
-     - README, sections Release 1.3 and Release 1.2; ``scripts/corner_ratio.py``
+     - README, section Release 1.2 (open or weak); ``scripts/corner_ratio.py``
    * - 8
      - The records of runs 016 and 018 named machine paths for their clones.
      - minor

@@ -204,3 +204,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,920
+   * - :doc:`022_release_13`
+     - 65e8e9f with ``eco/rtl.patch``
+     - release 1.3: ``make signoff ECO=1`` with ``--release`` in a clean clone beside the locked limits (commit 9336f7e), building the block's base and the ECO, with the project's checks and read-back on the same build; local CI
+     - +24.8 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 12,920

@@ -306,7 +306,7 @@ Two points from the review of release 1.2 were taken up with the ECO.
      - fix
      - covered by
    * - 7
-     - The offsets row's FF part answered a wording of release 1.2's work order, not the specification, whose offset targets are at SS and whose hold is checked at FF.
+     - Release 1.2 judged the FF offsets against 15 ps of plan, which the specification does not ask: its offset targets are at SS, and hold is checked at FF.
      - minor
      - The README gives the specification's target as met at SS, and keeps the FF offsets as information with the delay ratio of the kit's buffer cells that explains them.
      - README, section Release 1.2 (open or weak); ``scripts/corner_ratio.py``

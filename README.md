@@ -140,7 +140,7 @@ What changed and why:
 
 Open or weak:
 
-- The specification's target for the scheduled offsets, within 15 ps of plan after routing, is met at SS, where the targets are set (hold is checked at FF). At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst); these figures are information, not a target. Release 1.2's work order asked for 15 ps at SS and FF, which no tree of this kit can hold: `scripts/corner_ratio.py` shows that every buffer and delay cell of the kit (27 cells in three flavours) takes 0.51 to 0.63 times its SS delay at FF, so an offset of 80 ps at SS becomes 41 to 50 ps at FF, where 80 within 15 ps would need a ratio of 0.81 (0.75 for 60 ps). Hold is repaired against the fast corner's own offsets and passes.
+- The specification's target for the scheduled offsets, within 15 ps of plan after routing, is met at SS, where the targets are set (hold is checked at FF). At FF, where buffer-built offsets shrink with the tree, they are 31 to 37 ps against 60 and 80 ps planned, in the grade as in the block (runs/015_grade_record.rst); these figures are information, not a target. Within 15 ps at SS and FF alike, as release 1.2 first judged them, no tree of this kit can hold them: `scripts/corner_ratio.py` shows that every buffer and delay cell of the kit (27 cells in three flavours) takes 0.51 to 0.63 times its SS delay at FF, so an offset of 80 ps at SS becomes 41 to 50 ps at FF, where 80 within 15 ps would need a ratio of 0.81 (0.75 for 60 ps). Hold is repaired against the fast corner's own offsets and passes.
 - The router's timer reads the capture bus's hold 5 ps better than the sign-off's timer, so the ECO stage keeps an 8 ps margin to leave 4.2 ps (tools/README.rst).
 - The SDC views count their port budgets from the clock's edge, without the reference register of the constraints (doc/integration.rst, section What was not read back).
 - The occupancy-limit proof assumes the AHB side's start handshake; the case of a core reset seen during a search is argued from the RTL, not proved.

@@ -95,9 +95,9 @@ EXTRACT := openroad -exit -no_splash -threads $(THREADS)
 
 # the grade's routed design is repaired on its own extracted wires before the final stage
 eco: route
-	$(STAGE) $(LAYOUT_DIR)/4_eco.stamp $(LAYOUT_DIR)/4_route.stamp flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) -- \
+	$(STAGE) $(LAYOUT_DIR)/4_eco.stamp $(LAYOUT_DIR)/4_route.stamp flow/eco.tcl flow/extract.tcl $(REPAIR_HOOK) $(LAYOUT_COMMON) -- \
 	    sh -c '$(strip $(GRADE_ENV) LAYOUT_DIR=$(LAYOUT_DIR)) EXTRACT_STAGE=4_route $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/4_extract.log 2>&1 && \
-	        $(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(LAYOUT_DIR)/4_eco.log 2>&1' || { tail -20 $(LAYOUT_DIR)/4_extract.log $(LAYOUT_DIR)/4_eco.log 2>/dev/null; exit 1; }
+	        $(LAYOUT_ENV) REPAIR_HOOK=$(REPAIR_HOOK) $(LAYOUT) flow/eco.tcl > $(LAYOUT_DIR)/4_eco.log 2>&1' || { tail -20 $(LAYOUT_DIR)/4_extract.log $(LAYOUT_DIR)/4_eco.log 2>/dev/null; exit 1; }
 
 final: $(ROUTED_TARGET)
 	$(STAGE) $(LAYOUT_DIR)/5_final.stamp $(LAYOUT_DIR)/$(ROUTED_STAGE).stamp flow/final.tcl flow/extract.tcl scripts/merge_gds.py $(LAYOUT_COMMON) -- \

@@ -2,6 +2,7 @@ set layout_dir $::env(LAYOUT_DIR)
 set stage_input $layout_dir/4_route.odb
 source flow/setup.tcl
 source $::env(LAYOUT_HOOK)
+source $::env(REPAIR_HOOK)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires, new cells placed among the locked ones
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_no_moves
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # a cell that changed width is free to move

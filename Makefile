@@ -36,6 +36,20 @@ ROUTED_STAGE := 4_wrap_repair
 ROUTED_TARGET := wrap-round
 ECO_ENV := ROUTED_STAGE=4_wrap_repair
 endif
+# REV=B selects revision B of the 1.35 GHz block (asv_top_b): the ECO's patched RTL and its
+# synthesis, laid out again by the block's flow with the spare stage after global placement
+REV ?=
+REV_DIR := $(BUILD)/asv_top_b
+REV_SOURCE := $(REV_DIR)/source
+ifeq ($(REV),B)
+SYNTH_DIR := $(ECO_DIR)/synth
+LAYOUT_DIR := $(REV_DIR)/layout
+SIGNOFF_CONFIG := signoff/asv_top_b.toml
+REV_ENV := SPARE_STAGE=flow/spares.tcl SPARE_AVOID=flow/spare_avoid.tsv
+SPARE_INPUTS := flow/spares.tcl flow/spare_avoid.tsv
+SPARE_OPTION := --spares $(LAYOUT_DIR)/2_spares.tsv
+SCAN_WORK := --work $(LAYOUT_DIR)/scan_shift
+endif
 # the project checks read the ECO's routed stages, the block's floorplan and the patched bench
 ifneq ($(ECO),)
 FLOORPLAN_CHECK_DEF := $(LAYOUT_DIR)/5_final.def
@@ -44,6 +58,14 @@ DROP_DATABASE := $(LAYOUT_DIR)/4_wrap_repair.odb
 DROP_FLOORPLAN := $(BLOCK_LAYOUT_DIR)/1_floorplan.def
 BENCH_FILES := $(ECO_SOURCE)/tb/files.f
 XCHECK_LOG := $(ECO_DIR)/xcheck/xcheck.log
+RTL_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
+else ifeq ($(REV),B)
+FLOORPLAN_CHECK_DEF := $(LAYOUT_DIR)/2_place.def
+DROP_BEFORE := cts
+DROP_DATABASE := $(LAYOUT_DIR)/3_cts.odb
+DROP_FLOORPLAN := $(LAYOUT_DIR)/1_floorplan.def
+BENCH_FILES := $(REV_SOURCE)/tb/files.f
+XCHECK_LOG := $(REV_DIR)/xcheck/xcheck.log
 RTL_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
 else
 FLOORPLAN_CHECK_DEF := $(LAYOUT_DIR)/2_place.def
@@ -54,7 +76,7 @@ BENCH_FILES := tb/files.f
 XCHECK_LOG := $(BUILD)/xcheck/xcheck.log
 RTL_FILE_LIST := rtl/files.f
 endif
-LAYOUT_ENV := $(strip $(GRADE_ENV) $(ECO_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
+LAYOUT_ENV := $(strip $(GRADE_ENV) $(ECO_ENV) $(REV_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
 LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints $(if $(GRADE_ENV),flow/grade_$(GRADE).tcl)
 
 .PHONY: all cases synth floorplan place cts route eco final picture check-floorplan early equivalence \
@@ -66,7 +88,14 @@ all: final
 cases:
 	python3 model/make_cases.py
 
-synth:
+ifeq ($(REV),B)
+SYNTH_TARGET := wrap-synth
+else
+SYNTH_TARGET := synth-rtl
+endif
+synth: $(SYNTH_TARGET)
+
+synth-rtl:
 	mkdir -p $(SYNTH_DIR)
 	$(STAGE) $(SYNTH_DIR)/.stamp rtl constraints/func.sdc tools/synth.tcl -- \
 	    sh -c '$(strip $(GRADE_ENV) $(SYNTHESIZE)) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }'
@@ -78,7 +107,7 @@ floorplan: synth
 	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1 || { tail -30 $(LAYOUT_DIR)/1_floorplan.log; exit 1; }'
 
 place: floorplan
-	$(STAGE) $(LAYOUT_DIR)/2_place.stamp $(LAYOUT_DIR)/1_floorplan.stamp flow/place.tcl flow/scan_insert.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) -- \
+	$(STAGE) $(LAYOUT_DIR)/2_place.stamp $(LAYOUT_DIR)/1_floorplan.stamp flow/place.tcl flow/scan_insert.tcl flow/scan_stitch.tcl $(SPARE_INPUTS) $(LAYOUT_COMMON) -- \
 	    sh -c '$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(LAYOUT_DIR)/2_place.log 2>&1 || { tail -30 $(LAYOUT_DIR)/2_place.log; exit 1; }'
 
 cts: place
@@ -134,10 +163,44 @@ wrap-round: wrap-synth
 wrap-function: wrap-source
 	signoff run signoff/asv_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/asv_top_eco1_function
 
+# revision B's sources: the ECO's patched RTL as it is, and its patched testbench with
+# revision B's own cases applied on top
+.PHONY: revision-source revision-function
+revision-source: wrap-source
+	$(STAGE) $(REV_SOURCE)/.stamp $(ECO_SOURCE)/tb revision_b/tb.patch -- \
+	    sh -c 'rm -rf $(REV_SOURCE) && mkdir -p $(REV_SOURCE) && cp -r $(ECO_SOURCE)/tb $(REV_SOURCE)/ && \
+	        patch -s -d $(REV_SOURCE) -p1 < revision_b/tb.patch && \
+	        sed -i "s#^$(ECO_SOURCE)/tb/#$(REV_SOURCE)/tb/#" $(REV_SOURCE)/tb/files.f'
+
+revision-function: revision-source
+	signoff run signoff/asv_top_b.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/asv_top_b_function
+
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
 # the ECO's layout, and its region with the added cells marked (marks need the viewer's session)
+# congestion map of a clock-tree-stage layout, with the spare stage's avoid boxes and a picture;
+# the viewer session returns 0 even on an error, so the picture is checked afterwards
+CONGESTION_LAYOUT ?= $(BLOCK_LAYOUT_DIR)
+CONGESTION_TABLE ?= $(CONGESTION_LAYOUT)/3_cts_congestion.tsv
+CONGESTION_AVOID ?= flow/spare_avoid.tsv
+CONGESTION_PNG ?= doc/images/congestion_12.png
+.PHONY: congestion-map
+congestion-map:
+	LAYOUT_DIR=$(CONGESTION_LAYOUT) CONGESTION_TABLE=$(CONGESTION_TABLE) THREADS=$(THREADS) \
+	    openroad -exit -no_splash scripts/congestion_map.tcl
+	python3 scripts/congestion_map.py $(CONGESTION_TABLE) $(CONGESTION_AVOID)
+	rm -f $(CONGESTION_PNG)
+	LAYOUT_DIR=$(CONGESTION_LAYOUT) CONGESTION_TABLE=$(CONGESTION_TABLE) SPARE_AVOID=$(CONGESTION_AVOID) \
+	    CONGESTION_PNG=$(CONGESTION_PNG) QT_QPA_PLATFORM=offscreen timeout 600 \
+	    openroad -no_splash -gui scripts/congestion_picture.tcl
+	test -s $(CONGESTION_PNG)
+
+# revision B's layout with its spares marked, and the control region closer
+.PHONY: spare-picture
+spare-picture:
+	LAYOUT_DIR=$(REV_DIR)/layout QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/spare_picture.tcl
+
 .PHONY: wrap-picture
 wrap-picture:
 	LAYOUT_DIR=$(ECO_DIR)/layout QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
@@ -145,7 +208,7 @@ wrap-picture:
 	    openroad -no_splash -gui scripts/eco_picture.tcl
 
 check-floorplan:
-	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_DEF) $(SPARE_OPTION)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def
@@ -227,11 +290,11 @@ views-check: $(READBACK_BLOCK)
 # the project's own checks of what the sign-off command does not measure
 SCAN_NETLIST ?= $(LAYOUT_DIR)/5_final.v
 scan:
-	python3 scripts/scan_shift.py $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SPARE_OPTION) $(SCAN_WORK)
 
 CLOCK_STAGE ?= 5_final
 clock-report:
-	LAYOUT="$(LAYOUT)" $(LAYOUT_ENV) python3 scripts/clock_report.py --stage $(CLOCK_STAGE)
+	LAYOUT="$(LAYOUT)" $(LAYOUT_ENV) python3 scripts/clock_report.py --stage $(CLOCK_STAGE) $(SPARE_OPTION)
 
 # The router's own timer put the worst setup slack of run 008 0.75 ps below the sign-off's figure,
 # so these sessions run in OpenROAD, whose timer is the one that the sign-off uses.
@@ -296,7 +359,15 @@ skew-study:
 	python3 scripts/skew_study.py $(LAYOUT_DIR)/skew_study_flow.tsv $(LAYOUT_DIR)/skew_study_signoff.tsv $(SIGNOFF_DIR)/timing/func
 
 cell-mix:
-	python3 scripts/cell_mix.py $(LAYOUT_DIR)/5_final.def
+	python3 scripts/cell_mix.py $(LAYOUT_DIR)/5_final.def $(SPARE_OPTION)
+
+# revision B's spares against the spare stage's lists, and the same check on four bad copies
+.PHONY: spare-check spare-check-faults
+spare-check:
+	python3 scripts/spare_check.py $(LAYOUT_DIR)
+
+spare-check-faults:
+	python3 scripts/spare_check_faults.py $(REV_DIR)/spare_faults --layout-dir $(LAYOUT_DIR)
 
 x-check:
 	python3 scripts/x_check.py --files $(BENCH_FILES) --log $(XCHECK_LOG)
@@ -355,7 +426,8 @@ drop-check: $(DROP_BEFORE)
 	    $(LAYOUT) scripts/drop_check.tcl > $(DROP_DIR)/drop.log 2>&1 || { tail -20 $(DROP_DIR)/drop.log; exit 1; }
 	python3 scripts/drop_check.py --limits $(LIMITS_FILE) --supply $(DROP_SUPPLY) --macros 20 $(DROP_DIR)
 
-PROJECT_CHECKS := scan clock-report cell-mix check-floorplan drop-check $(if $(GRADE_ENV),x-check-$(GRADE) clock-ports,x-check)
+PROJECT_CHECKS := scan clock-report cell-mix check-floorplan drop-check $(if $(GRADE_ENV),x-check-$(GRADE) clock-ports,x-check) \
+                  $(if $(filter B,$(REV)),spare-check)
 project-checks: final
 	status=0; \
 	for target in $(PROJECT_CHECKS); do \

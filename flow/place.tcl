@@ -10,6 +10,9 @@ source flow/scan_insert.tcl
 
 # global placement, then chains by location
 global_placement -timing_driven -density 0.68
+if {[info exists ::env(SPARE_STAGE)]} {
+    source $::env(SPARE_STAGE)
+}
 source flow/scan_stitch.tcl
 
 # a buffer on every port, so the block's logic sees its own drive and load at each pin

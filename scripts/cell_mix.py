@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import spare_check
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -154,7 +156,20 @@ def trace_hold_buffers(def_file, masters, hold_names):
     return reached, launched
 
 
-def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT):
+# the spare stage's list, checked against the layout, so that its cells are counted apart
+def read_spares(spares_file, masters):
+    try:
+        spares = spare_check.read_list(spares_file)
+    except spare_check.CheckError as error:
+        raise CellMixError(str(error))
+    for name, spare in spares.items():
+        if masters.get(name) != spare.master:
+            found = masters.get(name, "no such cell")
+            raise CellMixError(f"{name} is listed as {spare.master}, the layout has {found}")
+    return spares
+
+
+def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT, spares_file=None):
     if not os.path.isfile(def_file):
         raise CellMixError(f"missing file {def_file}")
     sizes = macro_sizes()
@@ -165,7 +180,9 @@ def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT):
     hold_count = 0
     masters = {}
     hold_names = []
-    for name, master in components(def_file):
+    placed = components(def_file)
+    spares = read_spares(spares_file, dict(placed)) if spares_file else {}
+    for name, master in placed:
         masters[name] = master
         if master.startswith("fake") or PHYSICAL.match(master):
             continue
@@ -175,7 +192,7 @@ def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT):
         area += sizes[master]
         if master.endswith("_SL"):
             slvt += 1
-        if name.startswith("hold"):
+        if name.startswith("hold") and name not in spares:
             if not BUFFER.match(master):
                 raise CellMixError(f"{name} is named as a hold buffer but is a {master}")
             hold_count += 1
@@ -195,7 +212,14 @@ def measure(def_file, slvt_limit=SLVT_LIMIT, hold_limit=HOLD_LIMIT):
             "pins": len(pins),
         }
     at_macros = [name for name in hold_names if reached[name] or name in launched]
+    spare_buffers = [name for name, spare in spares.items() if BUFFER.match(spare.master)]
     return {
+        "spares": len(spares),
+        "spare_groups": len({spare.group for spare in spares.values()}),
+        "spare_area": sum(sizes[spare.master] for spare in spares.values()),
+        "spare_share": 100.0 * sum(sizes[spare.master] for spare in spares.values()) / area,
+        "spare_buffers": len(spare_buffers),
+        "spare_buffer_area": sum(sizes[spares[name].master] for name in spare_buffers),
         "def_file": str(def_file),
         "cells": cells,
         "area": area,
@@ -219,9 +243,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT)
     parser.add_argument("--hold-limit", type=float, default=HOLD_LIMIT)
+    parser.add_argument("--spares", help="the spare stage's list, whose cells are counted apart")
     arguments = parser.parse_args()
     try:
-        mix = measure(arguments.def_file, arguments.slvt_limit, arguments.hold_limit)
+        mix = measure(arguments.def_file, arguments.slvt_limit, arguments.hold_limit, arguments.spares)
     except CellMixError as error:
         sys.exit(f"cell_mix: {error}")
     print(f"standard cells {mix['cells']}, area {mix['area']:.1f} um2")
@@ -233,6 +258,11 @@ def main():
               f"{row['pins']} pins delayed")
     print(f"hold buffers before macro inputs {mix['hold_macro_inputs']}, after macro outputs "
           f"{mix['hold_macro_outputs']}, either {mix['hold_at_macros']} ({mix['hold_at_macros_area']:.1f} um2)")
+    if arguments.spares:
+        print(f"spare cells {mix['spares']} in {mix['spare_groups']} groups, area {mix['spare_area']:.1f} um2 "
+              f"({mix['spare_share']:.2f}% of standard-cell area)")
+        print(f"spare buffers and delay cells {mix['spare_buffers']}, area {mix['spare_buffer_area']:.1f} um2, "
+              "counted as spares, never as hold buffers")
     print("every figure is an estimate, because hold repair and the threshold-voltage choice rest on "
           "the abstract SRAM views")
     failed = mix["slvt_share"] > mix["slvt_limit"] or mix["hold_share"] > mix["hold_limit"]

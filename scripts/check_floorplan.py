@@ -117,7 +117,24 @@ def check_outline(block, settings, report, dbu):
     return notch
 
 
-def check_utilization(block, settings, report, dbu, notch):
+# the spare stage's list: name and master of each spare, whose cells count towards the legs like any other
+def read_spares(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t")[:4] != ["name", "group", "kind", "master"]:
+        raise ValueError(f"{path}: no header line")
+    spares = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 8 or not fields[0].startswith("spare_"):
+            raise ValueError(f"{path}: unparsed line: {line}")
+        spares[fields[0]] = fields[3]
+    if not spares:
+        raise ValueError(f"{path}: no spare listed")
+    return spares
+
+
+def check_utilization(block, settings, report, dbu, notch, spares=None):
     replica_width = number(settings, "replica_width")
     replica_height = number(settings, "replica_height")
     capture_width = number(settings, "capture_width")
@@ -128,6 +145,8 @@ def check_utilization(block, settings, report, dbu, notch):
         "replica leg": (0.0, 0.0, replica_width, replica_height),
     }
     used = {name: 0.0 for name in legs}
+    spare_used = {name: 0.0 for name in legs}
+    spare_found = 0
     unplaced = 0
     in_notch = []
     for inst in block.getInsts():
@@ -140,19 +159,27 @@ def check_utilization(block, settings, report, dbu, notch):
         box = instance_box(inst, dbu)
         for name, rect in legs.items():
             used[name] += overlap(box, rect)
+        if spares and spares.get(inst.getName()) == master.getName():
+            spare_found += 1
+            for name, rect in legs.items():
+                spare_used[name] += overlap(box, rect)
         if overlap(box, notch) > 0.0:
             in_notch.append(inst.getName())
     report.figure("placed instances", f"{unplaced} unplaced", unplaced == 0)
     report.figure("notch keep-out", f"{len(in_notch)} instances in the notch {' '.join(in_notch[:3])}",
                   not in_notch)
+    if spares:
+        report.figure("spare cells", f"{spare_found} of {len(spares)} listed placed as listed, "
+                      f"{sum(spare_used.values()):.1f} um2 counted as cells", spare_found == len(spares))
     total_area = sum(overlap(rect, rect) for rect in legs.values())
-    figures = [("whole L", sum(used.values()), total_area)]
-    figures += [(name, used[name], overlap(legs[name], legs[name])) for name in legs]
-    for name, area, leg_area in figures:
+    figures = [("whole L", sum(used.values()), sum(spare_used.values()), total_area)]
+    figures += [(name, used[name], spare_used[name], overlap(legs[name], legs[name])) for name in legs]
+    for name, area, spare_area, leg_area in figures:
         share = area / leg_area
+        spare_text = f", spares {100 * spare_area / leg_area:.2f} %" if spares else ""
         report.figure(f"utilization {name}",
                       f"{100 * share:5.1f} % ({area:8.1f} of {leg_area:8.1f} um2), "
-                      f"at most {100 * placed_limit:g} once placed",
+                      f"at most {100 * placed_limit:g} once placed{spare_text}",
                       unplaced == 0 and share <= placed_limit)
 
 
@@ -445,7 +472,15 @@ def main():
     parser.add_argument("layout", help="placed DEF or OpenROAD .odb")
     parser.add_argument("--settings", default=os.path.join(here, "..", "flow", "floorplan_settings.tcl"))
     parser.add_argument("--pin-table", default=os.path.join(here, "..", "doc", "dsp_pins.rst"))
+    parser.add_argument("--spares", help="the spare stage's list, whose cells are reported apart")
     arguments = parser.parse_args()
+    spares = None
+    if arguments.spares:
+        try:
+            spares = read_spares(arguments.spares)
+        except (OSError, ValueError) as error:
+            print(f"floorplan: {error}")
+            sys.exit(1)
 
     settings = read_settings(os.path.abspath(arguments.settings))
     # the block lives only as long as its design and tech objects
@@ -454,7 +489,7 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     report = Report()
     notch = check_outline(block, settings, report, dbu)
-    check_utilization(block, settings, report, dbu, notch)
+    check_utilization(block, settings, report, dbu, notch, spares)
     check_pins(block, settings, report, dbu, notch)
     check_pin_table(block, settings, report, dbu, os.path.abspath(arguments.pin_table))
     check_macros(block, settings, report, dbu)

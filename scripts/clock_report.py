@@ -11,6 +11,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 import cell_mix
+import spare_check
 
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ("slow", "fast")
@@ -215,6 +216,28 @@ def check_plans(sessions):
             for plan in plans if abs(plan.offset) > OFFSET_LIMIT]
 
 
+# Spare flops are clocked and balanced like any register, so each must be one unscheduled
+# register sink of the clock that the spare stage chose.
+def spare_sinks(session, flops):
+    where = f"{session.mode} {session.corner}"
+    found = {}
+    for sink in session.sinks:
+        instance = sink.name.rsplit("/", 1)[0]
+        if instance in flops:
+            found.setdefault(instance, []).append(sink)
+    misses = []
+    clocks = {}
+    for name, clock in sorted(flops.items()):
+        sinks = found.get(name, [])
+        if len(sinks) != 1 or (sinks[0].kind, sinks[0].group, sinks[0].clock) != ("register", "-", clock):
+            seen = ", ".join(f"a {sink.kind} sink of {sink.clock} in group {sink.group}" for sink in sinks)
+            misses.append(f"{where}: spare flop {name} is {seen or 'not a clock sink'}, "
+                          f"expected one unscheduled register sink of {clock}")
+            continue
+        clocks.setdefault(clock, []).append(sinks[0].latency)
+    return clocks, misses
+
+
 def table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -268,7 +291,7 @@ def summary_tables(sessions, summaries):
     return lines
 
 
-def write_report(path, stage, sessions, summaries, mix, misses):
+def write_report(path, stage, sessions, summaries, mix, misses, spares=None):
     estimate = sessions[0].parasitics == "placement estimate"
     title = f"Clock report of {stage}"
     lines = [title, "=" * len(title), "", ".. written by scripts/clock_report.py", ""]
@@ -297,6 +320,8 @@ def write_report(path, stage, sessions, summaries, mix, misses):
         "",
     ]
     lines += summary_tables(sessions, summaries)
+    if spares is not None:
+        lines += spare_table(sessions, summaries, spares)
     for session, (clocks, groups) in zip(sessions, summaries):
         limited = session.corner == LIMIT_CORNER
         heading = f"{session.corner.capitalize()} corner, {session.mode} mode"
@@ -339,10 +364,32 @@ def write_report(path, stage, sessions, summaries, mix, misses):
         rows.append([f"hold buffers before {group} pins", f"{row['count']} buffers, {row['area']:.1f} um2, "
                      f"{row['pins']} pins", "", ""])
     rows.append(["hold buffers after macro outputs", f"{mix['hold_macro_outputs']} buffers", "", ""])
+    if spares is not None:
+        rows.append(["spare cells, counted apart", f"{mix['spares']} cells in {mix['spare_groups']} groups, "
+                     f"{mix['spare_area']:.1f} um2, {mix['spare_share']:.2f}%", "", ""])
+        rows.append(["spare buffers and delay cells, never hold buffers", f"{mix['spare_buffers']} cells, "
+                     f"{mix['spare_buffer_area']:.1f} um2", "", ""])
     lines += table("Cell mix (estimate)", ["figure", "measured", "limit", "within limit"], rows)
     lines += ["Misses", "------", ""]
     lines += [f"- {miss}" for miss in misses] if misses else ["Every target is met."]
     path.write_text("\n".join(lines) + "\n")
+
+
+def spare_table(sessions, summaries, spares):
+    lines = ["The unscheduled sinks include the spare flops, which are clocked from the ungated net of their "
+             "clock and balanced with the registers. Their latencies are counted in every figure above.", ""]
+    for mode in MODES:
+        clocks, _ = find_session(sessions, summaries, mode, LIMIT_CORNER)
+        latencies = next(found for session, found in zip(sessions, spares)
+                         if session.mode == mode and session.corner == LIMIT_CORNER)
+        rows = []
+        for clock in sorted(latencies):
+            values = latencies[clock]
+            rows.append([clock, len(values), f"{min(values):.1f}", f"{statistics.fmean(values):.1f}",
+                         f"{max(values):.1f}", f"{clocks[clock]['free_mean']:.1f}"])
+        lines += table(f"Spare flops among the unscheduled sinks in ps, {mode} mode, SS",
+                       ["clock", "spare flops", "min", "mean", "max", "mean, unscheduled"], rows)
+    return lines
 
 
 def main():
@@ -351,6 +398,7 @@ def main():
     parser.add_argument("--layout-dir", default=os.environ.get("LAYOUT_DIR", "build/layout"))
     parser.add_argument("--schedule", help="skew schedule to take the plan from, flow/skew_schedule.tcl by default")
     parser.add_argument("--output", help="report file, clock_report.rst in the layout folder by default")
+    parser.add_argument("--spares", help="the spare stage's list, whose flops are counted among the unscheduled sinks")
     arguments = parser.parse_args()
     router = os.environ.get("LAYOUT", "").strip()
     if not router:
@@ -370,8 +418,19 @@ def main():
         misses = check_plans(sessions)
         for session, (clocks, groups) in zip(sessions, summaries):
             misses += check(session, clocks, groups)
-        mix = cell_mix.measure(def_file)
-    except (ReportError, cell_mix.CellMixError) as error:
+        spares = None
+        if arguments.spares:
+            flops = {spare.name: spare.clock for spare in spare_check.read_list(arguments.spares).values()
+                     if spare.kind == "flop"}
+            if not flops:
+                raise ReportError(f"{arguments.spares} lists no spare flop")
+            spares = []
+            for session in sessions:
+                latencies, spare_misses = spare_sinks(session, flops)
+                spares.append(latencies)
+                misses += spare_misses
+        mix = cell_mix.measure(def_file, spares_file=arguments.spares)
+    except (ReportError, cell_mix.CellMixError, spare_check.CheckError) as error:
         sys.exit(f"clock report: {error}")
 
     if mix["hold_share"] > mix["hold_limit"]:
@@ -380,7 +439,7 @@ def main():
     if mix["slvt_share"] > mix["slvt_limit"]:
         misses.append(f"SLVT cells {mix['slvt_share']:.2f}%, limit {mix['slvt_limit']:g}%")
     try:
-        write_report(output, arguments.stage, sessions, summaries, mix, misses)
+        write_report(output, arguments.stage, sessions, summaries, mix, misses, spares)
     except ReportError as error:
         output.unlink(missing_ok=True)
         sys.exit(f"clock report: {error}")
@@ -394,6 +453,11 @@ def main():
             print(f"{session.mode} {session.corner} {row['plan'].group}: latency {row['latency']:.1f} ps, "
                   f"planned {row['planned_latency']:.1f} ps (offset {row['achieved']:.1f} ps, planned "
                   f"{row['plan'].offset:g} ps), error {row['error']:+.1f} ps")
+    if spares is not None:
+        for session, latencies in zip(sessions, spares):
+            print(f"{session.mode} {session.corner} spare flops among the unscheduled sinks: " + ", ".join(
+                f"{clock} {len(values)} ({min(values):.1f} to {max(values):.1f} ps)"
+                for clock, values in sorted(latencies.items())))
     for miss in misses:
         print("MISS " + miss)
     print(f"clock report: {len(misses)} misses, written to {output}")

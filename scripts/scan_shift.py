@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+import spare_check
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 CELL_MODELS = os.path.join(PLATFORM, "verilog", "stdcell")
@@ -527,6 +529,7 @@ def main():
     parser.add_argument("--work", default=None, help="folder for the bench, models and log")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trace-only", action="store_true")
+    parser.add_argument("--spares", help="the spare stage's list, whose flops are counted by chain")
     args = parser.parse_args()
 
     stem = os.path.splitext(os.path.basename(args.netlist))[0]
@@ -547,6 +550,18 @@ def main():
             print(f"scan shift: the netlist has no port {port}")
             return 1
     scan_flops = sorted(name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell))
+    spare_flops = {}
+    if args.spares:
+        try:
+            spare_flops = {spare.name: spare.clock for spare in spare_check.read_list(args.spares).values()
+                           if spare.kind == "flop"}
+        except spare_check.CheckError as error:
+            print(f"scan shift: {error}")
+            return 1
+        missing = [name for name in spare_flops if name not in netlist.instances]
+        if missing or not spare_flops:
+            print(f"scan shift: {len(missing)} of {len(spare_flops)} listed spare flops are not in the netlist")
+            return 1
 
     # chains from the netlist
     roots = {}
@@ -584,6 +599,9 @@ def main():
             chain["problems"].append(f"ends on a synchronizer's first stage ({flops[-1]})")
         chain["last"] = flops[-1] if flops else None
 
+    for name, clock in sorted(spare_flops.items()):
+        if name in owner and CHAIN_CLOCKS[owner[name]] != clock:
+            problems.append(f"spare flop {name} of {clock} is on chain {owner[name]} of {CHAIN_CLOCKS[owner[name]]}")
     unchained = [name for name in scan_flops if name not in owner]
     if unchained:
         problems.append(f"{len(unchained)} of {len(scan_flops)} scan flops are on no chain, "
@@ -645,17 +663,21 @@ def main():
             problems.append("the simulation timed out")
 
     # table
-    print(f"{'chain':>5}  {'clock':<9} {'length':>6} {'inversions':>10}  result")
+    spare_column = f" {'spares':>6}" if spare_flops else ""
+    print(f"{'chain':>5}  {'clock':<9} {'length':>6}{spare_column} {'inversions':>10}  result")
     for number, chain in enumerate(chains):
         result = results.get(number, "not run" if args.trace_only or not traced else "FAIL")
         if chain["problems"]:
             result = "FAIL"
-        print(f"{number:>5}  {chain['clock']:<9} {chain['length']:>6} {chain['inversions']:>10}  {result}")
+        spares = f" {sum(1 for name in spare_flops if owner.get(name) == number):>6}" if spare_flops else ""
+        print(f"{number:>5}  {chain['clock']:<9} {chain['length']:>6}{spares} {chain['inversions']:>10}  {result}")
         problems.extend(f"chain {number}: {problem}" for problem in chain["problems"])
         if result == "FAIL" and not chain["problems"]:
             problems.append(f"chain {number}: shift failed")
     total = sum(chain["length"] for chain in chains)
     print(f"{len(scan_flops)} scan flops, {total} on chains")
+    if spare_flops:
+        print(f"{len(spare_flops)} spare flops, {sum(1 for name in spare_flops if name in owner)} on chains")
 
     if problems:
         for problem in problems:

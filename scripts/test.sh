@@ -17,7 +17,9 @@ mkdir -p "$logs"
 order="cases grade-design proof proof-mutant function function-1500 eco-function synthesis placement floorplan early routing drop
        router-markers final routed equivalence grade-synthesis grade-placement grade-floorplan grade-early grade-routing grade-drop
        grade-router-markers grade-eco grade-eco-markers grade-final grade-routed grade-equivalence eco-synthesis eco-round
-       eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence"
+       eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence revision-function
+       revision-placement revision-floorplan revision-early revision-routing revision-router-markers revision-final
+       revision-routed revision-spares revision-spare-faults revision-equivalence"
 
 run() {
     local name=$1
@@ -125,6 +127,12 @@ grade_layout_checks() {
     while [ ! -e build/ci/block_flow_done ]; do
         sleep 10
     done
+    grade_flow
+    touch build/ci/grade_flow_done
+    wait
+}
+
+grade_flow() {
     local make_grade="make GRADE=1500 THREADS=$flow_threads"
     local layout=build/asv_top_1500/layout
     if ! run grade-synthesis $make_grade synth; then
@@ -163,12 +171,50 @@ grade_layout_checks() {
     run grade-routed signoff run signoff/asv_top_1500.toml --only placement,macros,grid,routing,slack -j $routed_jobs \
         --out build/ci/grade_routed &
     run grade-equivalence make GRADE=1500 equivalence EQUIVALENCE_NETLIST=$layout/5_final.v &
+}
+
+# revision B's flow follows the grade's, from the patched RTL's synthesis that the ECO also reads,
+# with the spare check on its routed design
+revision_layout_checks() {
+    while [ ! -e build/ci/grade_flow_done ]; do
+        sleep 10
+    done
+    local make_revision="make REV=B THREADS=$flow_threads"
+    local layout=build/asv_top_b/layout
+    if ! run revision-placement $make_revision place; then
+        not_run "placement failed" revision-floorplan revision-early revision-routing revision-router-markers \
+            revision-final revision-routed revision-spares revision-spare-faults revision-equivalence
+        return
+    fi
+
+    run revision-floorplan python3 scripts/check_floorplan.py $layout/2_place.def --spares $layout/2_spares.tsv &
+    run revision-early signoff run signoff/asv_top_b.toml --early $layout/2_place.def -j $side_jobs \
+        --out build/ci/revision_early &
+
+    if ! run revision-routing $make_revision route; then
+        not_run "routing failed" revision-router-markers revision-final revision-routed revision-spares \
+            revision-spare-faults revision-equivalence
+        wait
+        return
+    fi
+    run revision-router-markers python3 scripts/route_markers.py $layout/4_route_summary.rpt
+    if ! run revision-final $make_revision final; then
+        not_run "the final stage failed" revision-routed revision-spares revision-spare-faults revision-equivalence
+        wait
+        return
+    fi
+    run revision-routed signoff run signoff/asv_top_b.toml --only placement,macros,grid,routing,slack -j $routed_jobs \
+        --out build/ci/revision_routed &
+    run revision-spares $make_revision spare-check
+    run revision-spare-faults $make_revision spare-check-faults
+    run revision-equivalence $make_revision equivalence EQUIVALENCE_NETLIST=$layout/5_final.v &
     wait
 }
 
 begin=$(date +%s)
 # the ECO's patched sources, which its function checks and its round both read
 make --no-print-directory wrap-source > "$logs/eco-source.log" 2>&1 || echo "the ECO's patches did not apply" >> "$logs/eco-source.log"
+make --no-print-directory revision-source > "$logs/revision-source.log" 2>&1 || echo "revision B's test patch did not apply" >> "$logs/revision-source.log"
 run cases python3 model/make_cases.py --check &
 run grade-design python3 scripts/check_grade_design.py &
 # the occupancy limit's proof, then its mutant
@@ -184,12 +230,15 @@ run grade-design python3 scripts/check_grade_design.py &
         --out build/ci/function_1500
     run eco-function signoff run signoff/asv_top_eco1.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
         --out build/ci/eco_function
+    run revision-function signoff run signoff/asv_top_b.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
+        --out build/ci/revision_function
 } &
 # The grade's layout follows the block's, so that two flows never share the cores.
-rm -f build/ci/block_flow_done
+rm -f build/ci/block_flow_done build/ci/grade_flow_done
 layout_checks &
 grade_layout_checks &
 eco_layout_checks &
+revision_layout_checks &
 wait
 
 passed=0

@@ -45,7 +45,10 @@ ifeq ($(REV),B)
 SYNTH_DIR := $(ECO_DIR)/synth
 LAYOUT_DIR := $(REV_DIR)/layout
 SIGNOFF_CONFIG := signoff/asv_top_b.toml
-REV_ENV := SPARE_STAGE=flow/spares.tcl SPARE_AVOID=flow/spare_avoid.tsv
+ROUTED_STAGE := 4_eco
+ROUTED_TARGET := eco
+REV_ENV := SPARE_STAGE=flow/spares.tcl SPARE_AVOID=flow/spare_avoid.tsv GRADE_SETTINGS=flow/revision_b.tcl ROUTED_STAGE=4_eco
+REV_SETTINGS := flow/revision_b.tcl
 SPARE_INPUTS := flow/spares.tcl flow/spare_avoid.tsv
 SPARE_OPTION := --spares $(LAYOUT_DIR)/2_spares.tsv
 SCAN_WORK := --work $(LAYOUT_DIR)/scan_shift
@@ -77,7 +80,7 @@ XCHECK_LOG := $(BUILD)/xcheck/xcheck.log
 RTL_FILE_LIST := rtl/files.f
 endif
 LAYOUT_ENV := $(strip $(GRADE_ENV) $(ECO_ENV) $(REV_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
-LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints $(if $(GRADE_ENV),flow/grade_$(GRADE).tcl)
+LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints $(if $(GRADE_ENV),flow/grade_$(GRADE).tcl) $(REV_SETTINGS)
 
 .PHONY: all cases synth floorplan place cts route eco final picture check-floorplan early equivalence \
         function function-1500 test signoff views scan clock-report clock-ports skew-study cell-mix x-check x-check-1500 project-checks clean
@@ -171,6 +174,11 @@ revision-source: wrap-source
 	    sh -c 'rm -rf $(REV_SOURCE) && mkdir -p $(REV_SOURCE) && cp -r $(ECO_SOURCE)/tb $(REV_SOURCE)/ && \
 	        patch -s -d $(REV_SOURCE) -p1 < revision_b/tb.patch && \
 	        sed -i "s#^$(ECO_SOURCE)/tb/#$(REV_SOURCE)/tb/#" $(REV_SOURCE)/tb/files.f'
+
+# revision B's fault copies: each patch of revision_b/faults in a copy of the patched RTL must fail the runs named for it
+.PHONY: revision-faults
+revision-faults: revision-source
+	SIMULATE="$(SIMULATE)" sh revision_b/faults/run_faults.sh $(REV_DIR)/faults $(ECO_SOURCE)/rtl $(REV_SOURCE)/tb/files.f
 
 revision-function: revision-source
 	signoff run signoff/asv_top_b.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/asv_top_b_function

@@ -18,8 +18,8 @@ order="cases grade-design proof proof-mutant function function-1500 eco-function
        router-markers final routed equivalence grade-synthesis grade-placement grade-floorplan grade-early grade-routing grade-drop
        grade-router-markers grade-eco grade-eco-markers grade-final grade-routed grade-equivalence eco-synthesis eco-round
        eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence revision-function
-       revision-placement revision-floorplan revision-early revision-routing revision-router-markers revision-final
-       revision-routed revision-spares revision-spare-faults revision-equivalence"
+       revision-placement revision-floorplan revision-early revision-routing revision-router-markers revision-eco
+       revision-eco-markers revision-final revision-routed revision-spares revision-spare-faults revision-equivalence"
 
 run() {
     local name=$1
@@ -183,7 +183,8 @@ revision_layout_checks() {
     local layout=build/asv_top_b/layout
     if ! run revision-placement $make_revision place; then
         not_run "placement failed" revision-floorplan revision-early revision-routing revision-router-markers \
-            revision-final revision-routed revision-spares revision-spare-faults revision-equivalence
+            revision-eco revision-eco-markers revision-final revision-routed revision-spares revision-spare-faults \
+            revision-equivalence
         return
     fi
 
@@ -192,12 +193,19 @@ revision_layout_checks() {
         --out build/ci/revision_early &
 
     if ! run revision-routing $make_revision route; then
-        not_run "routing failed" revision-router-markers revision-final revision-routed revision-spares \
-            revision-spare-faults revision-equivalence
+        not_run "routing failed" revision-router-markers revision-eco revision-eco-markers revision-final \
+            revision-routed revision-spares revision-spare-faults revision-equivalence
         wait
         return
     fi
     run revision-router-markers python3 scripts/route_markers.py $layout/4_route_summary.rpt
+    if ! run revision-eco $make_revision eco; then
+        not_run "the routed repair failed" revision-eco-markers revision-final revision-routed revision-spares \
+            revision-spare-faults revision-equivalence
+        wait
+        return
+    fi
+    run revision-eco-markers python3 scripts/route_markers.py $layout/4_eco_route_summary.rpt
     if ! run revision-final $make_revision final; then
         not_run "the final stage failed" revision-routed revision-spares revision-spare-faults revision-equivalence
         wait

@@ -258,6 +258,8 @@ views: final
 	                $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$${view#*_}_nldm_220122.lib.gz $(LAYOUT_DIR)/5_final.def \
 	                asv_top_$$view $(LAYOUT_DIR)/views/asv_top_$$view.lib || { grep -v "^Warning" $(LAYOUT_DIR)/model_$$view.log | tail -5; exit 1; }; \
 	        done'
+	$(if $(SPARE_OPTION),{ echo '# written by the spare stage (flow/spares.tcl) and copied by make views'; \
+	    cat $(LAYOUT_DIR)/2_spares.tsv; } > $(LAYOUT_DIR)/views/spares.tsv)
 
 # the hand-off views read back as an integrator would, from any build folder; the
 # block sessions can run side by side with -j 4

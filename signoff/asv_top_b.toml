@@ -34,3 +34,8 @@ built = "build/asv_top_b/layout/views/asv_top_*.lib"
 [[rebuilt]]
 committed = "views/asv_top_b/asv_top_*.sdc"
 built = "build/asv_top_b/layout/views/asv_top_*.sdc"
+
+# the spares as the spare stage placed them, which the spare check holds to the final layout
+[[rebuilt]]
+committed = "views/asv_top_b/spares.tsv"
+built = "build/asv_top_b/layout/views/spares.tsv"

@@ -257,6 +257,47 @@ Phase-wrap ECO
 
 The phase-wrap ECO of release 1.3 adds two flops to the routed block and no clock cell. ``u_search.phase_wrap`` hangs on the core_clk leaf of ``u_search.measure`` and ``u_ahb.axis_wrap`` on the hclk leaf of ``u_ahb.axis_step[0]``. Both leaves clock registers only, and the ECO's round stops if a chosen leaf clocks a macro, so neither flop sits on the trial-log macros' early leaf or any other scheduled group. The clock report of the ECO's layout has no miss. Against release 1.2's layout, measured again with the same script, the core_clk and cap_clk means and the capture groups are unchanged, the trial-log group is 0.4 ps later (256.0 ps for 256.7 planned), and hclk's mean is 0.9 ps later with one more sink on its leaf (runs/020_eco_round.rst).
 
+Revision B
+----------
+
+Revision B's spare flops are clocked from the ungated net of their neighbourhood's clock before the trees are built, so the tree builder balances them as unscheduled sinks: 185 on core_clk, 16 on hclk and 4 on cap_clk (:doc:`floorplan`, section Spare groups). None is behind a clock gate or on a leaf of a scheduled group, which the spare check holds. The clock report of revision B's routed layout has no miss, and its spare flops arrive within the spread of the other unscheduled sinks (run 024).
+
+.. list-table:: func mode at SS, ps
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (asv_top)
+     - revision B (asv_top_b)
+   * - core_clk unscheduled sinks
+     - 12,445
+     - 12,631, of which 185 spare flops
+   * - core_clk mean latency, latest, latest late
+     - 316.6, 322.7, 345.1
+     - 326.2, 333.7, 356.0
+   * - core_clk skew of the unscheduled sinks
+     - 12.2
+     - 20.7
+   * - spare flops, core_clk
+     -
+     - 312.9 to 333.2
+   * - cap_clk mean latency, skew
+     - 213.2, 16.5
+     - 214.7, 12.5
+   * - hclk mean latency, skew
+     - 121.1, 4.8
+     - 121.7, 5.0
+   * - capture read offset (planned -80)
+     - -73.7
+     - -81.0
+   * - capture write offset (planned -80)
+     - -69.8
+     - -74.0
+   * - trial-log offset (planned -60)
+     - -61.1
+     - -59.6
+
+core_clk's tree is 9.6 ps later on average than release 1.2's, and the latest late arrival keeps 24.0 ps to the 380 ps limit. The spares are not the main cause. The same flow on the patched RTL's synthesis without the spare stage, to the tree stage only (a trial outside the release, run 024), put the core_clk mean at 351.8 ps after the tree stage against 334.6 ps for release 1.2, and revision B's first layout put it at 355.0 ps. A fresh placement gives a different tree, and revision B's second layout, with the congested regions avoided, read 337.3 ps at that stage.
+
 1.5 GHz grade
 -------------
 

@@ -315,3 +315,65 @@ Two points from the review of release 1.2 were taken up with the ECO.
      - minor
      - Run records name a clone by its role from run 019 on, and the two records were rewritten so.
      - runs 016, 018 and later
+
+Review of the revision B plan
+-----------------------------
+
+The plan of release 1.4, revision B of the 1.35 GHz block laid out again with spare cells (configuration ``asv_top_b``), was reviewed against the requirements, the whole plan, the floorplan and clocking documents with their measured figures, and the sign-off's notes on frozen layouts, ECOs and spares, before any work on it. The group's area, the count, the pitch, the coverage distance, the area share and the utilization were computed again. No failing case was found in the utilization against the 70% placed limit, the SLVT share, the hold-buffer count, the tie cells' loads, or the leakage and drop of tied spares. The plan was fixed as below, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Spare flops are scan flops, and the scripts find flops by type. Inserted before stitching with a tied clock pin, a spare stops the stitcher; inserted after it, the scan shift check finds scan flops on no chain and off the scan-enable tree, and the clock report stops at a tied clock pin.
+     - serious
+     - The spare stage runs after global placement and before stitching, names every spare with the prefix ``spare_`` and writes their list. Each spare flop is clocked from the ungated net of its neighbourhood's clock before the trees and stitched into a chain of that domain, with only D tied.
+     - run 024: the scan shift check passes on all 8 chains with the 205 spare flops in them, and the clock report counts them among the unscheduled sinks with no miss
+   * - 2
+     - Global route runs only after the trees, so a region without free tracks is not known when the spares are placed, and a grid point that moves out of a region wider than about 10 um leaves cells further than about 10 um from a spare.
+     - serious
+     - The congested regions come from release 1.2's global route of the same floorplan (``make congestion-map``). The spare check's bound is derived from the geometry, and every moved or dropped point is listed with its distance.
+     - run 024: the spare check's distance table and point list on revision B's final DEF. The largest distance is 41.5 um over the L and 24.0 um over the control region, within bounds of 47.7 and 30.4 um
+   * - 3
+     - New cases in eco/tb.patch would change the ECO's signed-off inputs, and a case that failed on the patched RTL would lock revision B out.
+     - serious
+     - The cases go into revision B's own test patch, ``revision_b/tb.patch``, applied after eco/tb.patch. Both ECO patches are locked as at release 1.3.
+     - run 023: revision B's bench with the three cases passes, each case fails on a fault copy written for it, and the lock check passes on the ECO's configuration
+   * - 4
+     - A spare flop connected later to the nearest leaf can land on the trial-log macros' early leaf, 60 ps early at SS, or behind a clock gate.
+     - serious
+     - Spare flops are clocked in the base from the ungated net, so the tree builder balances them as unscheduled sinks.
+     - run 024: the spare check holds every spare flop to an ungated leaf without a scheduled sink and is seen to fail on a flop moved behind a clock gate; the clock report's spare flops lie within the unscheduled spread
+   * - 5
+     - The group was counted as 14 cells, not 15, and the L's rows as 20,100 um2, not 21,600.
+     - minor
+     - The figures are derived again from revision B's own synthesis and geometry (:doc:`floorplan`, section Spare groups).
+     - run 024: the spare check counts 205 groups of 15 cells, 263.0 um2, 2.00% of the standard-cell area
+   * - 6
+     - The X check simulates the RTL, which has no spares, and revision B's size comes from its own synthesis, not from the ECO's netlist.
+     - minor
+     - The netlist simulation of the sign-off and the spare check cover the spares.
+     - run 025: the sign-off's gatesim check on revision B's synthesized and routed netlists
+
+One point from the review of release 1.3 was taken up with revision B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 7
+     - The grade's ECO stage (``flow/eco.tcl``) passes one of the router's own repair options outside tools/.
+     - minor
+     - The stage takes it from the tools' repair hook, as the phase-wrap ECO's repair stage does.
+     - run 026: CI rebuilds the grade's routed DEF byte for byte at the release commit

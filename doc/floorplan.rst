@@ -256,6 +256,127 @@ points in the ``[power]`` sources form of the sign-off configuration
 (``sources.VDD = [["M9", x, y], ...]``). For the drop, each two-clock macro draws 3 mW and each
 single-port macro 4 mW.
 
+Spare groups (revision B)
+-------------------------
+
+Revision B (``make REV=B``, :doc:`integration`, section Revision B) places groups of spare cells so that a later change of a few gates can be made in the metal layers alone. ``flow/spares.tcl`` runs inside the placement stage, after global placement and before the scan chains are stitched, and only for revision B, so the block's and the grade's layouts do not change. It finds every object by query and writes ``2_spares.tsv`` (each spare's master, place and group) and ``2_spare_points.tsv`` (each grid point with its group and distance).
+
+.. list-table:: One group, left to right in one row, all LVT
+   :header-rows: 1
+
+   * - cell
+     - master
+     - count
+     - inputs tied to
+   * - tie-low, tie-high
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - none
+   * - scan flop
+     - SDFHx1
+     - 1
+     - D to tie-low; clock, scan enable and scan input as any flop
+   * - NAND2
+     - NAND2xp33
+     - 2
+     - tie-high
+   * - NOR2, inverter, AOI22, OAI22, XOR2, x2 buffer, hold delay cell
+     - NOR2xp33, INVxp33, AOI22xp33, OAI22xp33, XOR2xp5, BUFx2, HB1xp67
+     - 2, 2, 1, 1, 1, 2, 1
+     - tie-low
+
+A group is 15 cells and 4.752 um of row, 1.283 um2. Every input of a combinational spare is tied to its own group's tie cell, outputs stay open, and the combinational spares, the ties and the tie nets are dont_touch. The spare flop is left free of dont_touch, since the tree builder stops at a dont_touch flop. Its clock pin joins the ungated net of the clock that most registers within 10 um use (the nearest register's clock where none is that close), before the trees are built, so the tree builder balances it as an unscheduled sink. The stitcher then puts it into a chain of that domain like any flop. Spares are placed fixed, and no later stage moves, sizes or removes them (the spare check, :doc:`verification`, section Spare check).
+
+Grid and count
+~~~~~~~~~~~~~~
+
+The L grid has a pitch of 14 um from (8.08, 8.08) um, and reaches half a pitch beyond the core's edges so that every cell has the four points around it. The control grid over the far-end region (the search controller, SER estimator, trial log and AHB slave, with the settings port along its top) adds the points of the half pitch, 7 um, that the L grid does not hold, a quarter pitch beyond the region. A point takes the nearest row with room for a whole group where that lies within 2.5 um. The others, in macros, macro keep-outs, channels narrower than a group or the congested regions below, are then taken in order of distance: a point moves to the nearest row with room, unless a group already stands no further from it than that room, in which case it is dropped and served by that group.
+
+.. list-table:: Figures of revision B (run 024)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesis of the patched RTL
+     - 81,145 cells, 11,099.7 um2 of standard cells
+   * - standard-cell rows of the L, outside macros and keep-outs
+     - 21,605.9 um2, of which 2,536.6 um2 in the far-end region
+   * - count from row area alone (14 um pitch over the rows, 7 um over the far end)
+     - 110 + 39 = 149 groups, 191 um2, 1.45% of the final standard-cell area
+   * - L grid points
+     - 173: 101 in place, 38 moved, 34 dropped
+   * - control grid points
+     - 113: 59 in place, 7 moved, 47 dropped
+   * - groups
+     - 205 (139 and 66), 3,075 cells, 263.0 um2
+   * - share of the final standard-cell area
+     - 2.00% of 13,169.2 um2
+   * - spare flops by clock
+     - core_clk 185, hclk 16, cap_clk 4
+   * - utilization after placement, spares counted
+     - L 65.1% (release 1.2: 64.2%), capture leg 63.5% (63.0%), replica leg 65.7% (64.7%); spares 0.84 points of the L
+
+The count from row area is the plan's estimate, about 140 groups and 1.4%. The built count is higher because a point over a macro or a channel too narrow for a group gets a group of its own in the nearest row with room, unless one already stands as close. The 7 um channels between facing macros leave 4.84 um of row, and the taps at both ends of each row piece leave 4.62 um, less than a group. The utilization stays below the 70% placed limit in both legs.
+
+Coverage
+~~~~~~~~
+
+The spare check measures, for each kind of spare, the largest distance from a standard cell to the nearest spare of that kind. Half of the cells lie within 5.3 um of every kind over the L and within 2.9 um over the control region. The largest distances are 41.5 um over the L, at the top of the capture leg between the upper macros, and 24.0 um over the control region, in the channel between the trial-log columns. In both places the channels are too narrow for a group and the nearest rows with room lie beyond the macros or the congested regions. The bound is derived from the geometry as the larger of pitch/sqrt(2) and the largest distance from a cell to its nearest grid point, plus the largest distance from a grid point to its group, plus the largest offset of a kind's cell from its group's centre: 47.7 um over the L and 30.4 um over the control region.
+
+Congested regions
+~~~~~~~~~~~~~~~~~
+
+A metal-only change needs free tracks beside its spares, so the spare stage moves every grid
+point that falls in a region without free tracks to the nearest row that has room. The regions
+come from release 1.2, which has the same outline, pins and macros as revision B, and are kept
+in ``flow/spare_avoid.tsv``. ``make congestion-map`` repeats the route stage's global route of
+release 1.2's clock-tree stage (``build/layout/3_cts.def``) in OpenROAD, with signals on M2 to
+M7, clocks on M4 to M7 and a quarter of every layer kept for detailed routing. It writes the
+usage and capacity of every 0.57 um gcell by direction, the boxes, and
+``doc/images/congestion_12.png``, which shows usage over capacity from 50% with the boxes
+outlined. In the table and the picture, blocked tracks and the kept quarter count as used.
+
+A gcell in the standard-cell rows is full when its horizontal layers (M2, M4, M6) or its
+vertical layers (M3, M5, M7) together keep at most two free tracks, of the 25 to 27 that global
+routing may use in an open gcell. Full gcells within five gcells of each other form a cluster.
+Clusters of fewer than ten gcells are scattered hot spots and are left out, and each remaining
+cluster's bounding box is grown by two gcells (1.14 um). Of 66,181 gcells in rows, 215 are full
+and four boxes remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - box (um)
+     - full gcells
+     - full layers
+     - place
+   * - x 43.32 to 74.67, y 90.06 to 101.46
+     - 51
+     - horizontal
+     - bottom strip of the capture leg, below pairs 1 and 2
+   * - x 37.05 to 62.13, y 130.53 to 137.37
+     - 38
+     - horizontal
+     - gap between the capture macro rows, columns 1 and 2
+   * - x 64.98 to 83.79, y 130.53 to 135.66
+     - 26
+     - horizontal
+     - gap between the capture macro rows, columns 2 and 3
+   * - x 222.30 to 229.14, y 20.52 to 38.19
+     - 35
+     - vertical
+     - channel between the trial-log columns
+
+In the capture leg the replay reader's read data (the per-pair read registers and the 8 to 1
+selection) carries about half of the horizontal wire in these boxes, and it crosses the capture
+data bus, which runs from its pins on the notch edge to the capture registers and carries a
+quarter to a third. The bottom strip is full only between x 43 and 75, where a gcell keeps 8
+free horizontal tracks on average, and its last 20 um toward the replica leg (x 85 to 104) keep
+about 15. In the trial-log channel the vertical tracks between the two facing pin columns carry
+the trial-log read data and the search and trial-log logic. OpenROAD's router ends this route
+with no overflow, while the route stage's own router reported 12 gcell edges over capacity (6
+after repair, all over capture macros), so the boxes rest on the threshold and not on overflow.
+
 Checks
 ------
 

@@ -53,6 +53,33 @@ Release 1.3 is the block of release 1.2 with the phase wrap (:doc:`spec`, sectio
    * - clock arrivals
      - core_clk and cap_clk as in release 1.2 (mean of the unscheduled sinks 316.7 and 215.2 ps at SS). hclk's mean arrival is 0.9 ps later (122.0 against 121.1 ps), since its leaf carries one more flop
 
+Revision B
+----------
+
+Revision B (release 1.4, configuration ``asv_top_b``, build folder ``build/asv_top_b``, ``make REV=B``) has release 1.3's function and register map, and is laid out again from the synthesis of the patched RTL with the block's floorplan, pins, macros, grid, regions, clock structure and skew schedule, and groups of spare cells over the rows (:doc:`floorplan`, section Spare groups). Its views are built by ``make REV=B views`` and committed under ``views/asv_top_b``, with the spare list as placed (``spares.tsv``: name, group, kind, master, place in database units, orientation and the clock of each spare flop). The views of releases 1.2 and 1.3 stay where they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision B against release 1.2
+   * - pins, pin shapes, pin order for the DSP, outline
+     - unchanged (the abstract's size and pins byte for byte; the floorplan check's pin table, 697 pins, 0 moved)
+   * - abstract ``asv_top.lef``
+     - equal to release 1.2's up to its obstructions. The 1 um bands inside the notch edges show the drawn shapes of a new placement, 3,568 rectangles against 2,573, among them 12 spare groups in the top row of the replica leg under the notch edge, where grid points half a pitch inside the notch moved
+   * - written constraints
+     - unchanged, byte for byte
+   * - register map
+     - release 1.3's (:doc:`interface`), ID version 2
+   * - netlist
+     - a fresh synthesis of the patched RTL and a new layout: 91,406 placed standard cells against 87,995, 3,075 of them spares. Chains 0 to 5 (core_clk) hold 2,097 to 2,102 flops, chain 6 (cap_clk) 543 and chain 7 (hclk) 458, the spare flops included
+   * - timing models
+     - rebuilt on revision B's layout. Every arc moves with the new placement: at SS the largest table changes are on ``hwrite`` (setup, up to 120.6 ps), ``hrdata`` (-89.7 to +74.4 ps), ``scan_out`` (-85.9 to +51.9 ps), ``hwdata`` (-78.1 to +65.1 ps), ``cap_data`` (-60.4 to +44.6 ps) and ``coef_data`` (-28.1 to +59.3 ps), from ``scripts/model_compare.py`` over all table points. The read-back holds the models to the block's own port timing (run 025)
+   * - clock arrivals at SS (mean of the unscheduled sinks)
+     - core_clk 326.2 ps against 316.6, cap_clk 214.7 against 213.2, hclk 121.7 against 121.1. At FF core_clk 183.0, cap_clk 108.7 and hclk 67.6 ps
+
+A later change that fits the spares is made in the metal layers alone. Each group holds one scan flop, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, two x2 buffers, a hold delay cell and its two ties. A change lifts a spare's input from its tie and wires it, and takes its open output to the new loads. A spare flop already has its clock from an ungated leaf of its neighbourhood's clock and sits in a scan chain of that domain, so only its D is rewired and its QN gains the new loads beside its chain link. Such a change leaves the base layers, the clock tree and the chains as they are, and is planned and reviewed in the next release with the sign-off's frozen check keeping the base layers.
+
 Extraction
 ----------
 

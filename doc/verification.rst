@@ -279,6 +279,54 @@ Each new check was seen to fail on a copy of the patched RTL with one fault, whi
 
 The fault copies stand in for mutants of the patch's own logic, since one mutant of the draw falls there. A second draw (``--seed 2``, mutants alone) also passes both bars, with 26 of 30 and 16 of 20 caught. One of its mutants lies in the patch, the kept borrow of a wrapped c - S, and is caught. Its eight survivors lie in release 1.2's logic and were not analysed further. Not covered by the new runs: a capture reset, hresetn in mid-search and the random reset run with WRAP set. The sign-off's gatesim check runs all twelve runs, ``wrap`` and ``wrap_resets`` among them, on the patched RTL's synthesized netlist and on the ECO's routed netlist, each from four start states (run 021).
 
+Revision B (release 1.4)
+------------------------
+
+Revision B (configuration ``asv_top_b``) has the function of release 1.3 and is checked on the same patched RTL. Its testbench is the ECO's with ``revision_b/tb.patch`` applied after ``eco/tb.patch``, so the inputs that the ECO signed off stay as they were. ``make revision-source`` builds the patched testbench in revision B's build folder, and ``make revision-function`` runs revision B's function checks on it. The patch adds the three cases with WRAP set that the ECO's testbench lacks (finding 3 of the review of the revision B plan in :doc:`design_review`): a capture reset in a wrapped phase step, hresetn in mid-search with WRAP set, and the random reset run with WRAP set. They were written from the specification's sections Search and Phase wrap and from the reset table of :doc:`interface`, not from the RTL. They extend the runs ``wrap_resets`` and ``resets``, so the count stays at twelve.
+
+One case is new. ``unwrapped_up`` in ``tests/cases_b`` is a search with WRAP clear from phase 50 at S = 16, with the phase axis at its reset values but for the start. Its first step skips c + S = 66, which a WRAP left set would cost as code 2, and it ends on phase 40. Its comment lines give the 10 records that change with WRAP set. ``python3 model/make_cases.py`` writes it beside the other two folders, which stay byte for byte as before, and ``--check`` covers all three folders. It failed as it must on a copy of the new folder with one word edited and one file removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - added checks
+   * - wrap_resets
+     - A capture reset in wrap_up's wrapped step, once in the capture of c + S = 2 and once in its pass, must give RESULT 5, no word after the three phase requests, the result and log of the search so far, and every configuration register kept. A START without a new configuration must then run wrap_up to its end across the wrap. hresetn falls 20 core cycles after the request of 2, while the pass of c - S = 34 runs. In the first cycle after it AXIS 0 must read 0x04203F00, or in a second search take a byte write that sets WRAP. Every result and configuration register must read its reset value, STATUS must read 0, and START and MEASURE must get ERROR while that pass ends. The cut search may send no settings word and no word once the core has seen the reset. The next search writes AXIS 0 by byte lanes 0 to 2 alone, so unwrapped_up must run with WRAP at its reset value and send 26 as its third request, and wrap_up must wrap with the WRAP written in the first cycle.
+   * - resets
+     - After release 1.2's ten rounds, eight more on wrap_tiny and wrap_up with WRAP set, with random DSP stalls and PHY disturbances as before. The first three take each reset alone and the others random sets, all at 40 ns, from 0 to 3,000 core cycles after the request of c - S, so that most fall in the wrapped step. Every configuration register must then read the case's value, or its reset value after hresetn, and a full search of wrap_start63 or wrap_start0 must match the model.
+
+Each new case was seen to fail on a copy of the patched RTL with one fault, while the ECO's twelve runs passed on every copy. The other ten runs of revision B's testbench passed on every copy too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 44
+
+   * - fault
+     - runs that fail
+     - first failure
+   * - WRAP cleared by the capture reset
+     - wrap_resets, resets
+     - AXIS 0 after the capture reset reads 0x04323232, not 0x84323232
+   * - WRAP reset by hresetn only while the core is idle or in reset
+     - wrap_resets, resets
+     - AXIS 0 read in the first cycle after hresetn gives 0x84203F00
+   * - WRAP reset by the synchronized copy of hresetn alone
+     - wrap_resets
+     - a write of WRAP in the first cycle after hresetn is lost, and AXIS 0 reads 0x04203F00
+
+The faults are kept as patches of the patched RTL in ``revision_b/faults``. ``make revision-faults`` applies each to its own copy and runs the runs named for it, after checking that those runs pass on the patched RTL itself. The script failed as it must on a fault patch that changes nothing (not caught), on a patch that does not apply, on a simulator command that gives no verdict, and from a folder without the case files. Four more copies were used to see the other new checks fail: a core that ignores hresetn (words after the reset), the result registers kept through hresetn (RESULT_SETTING after the reset), a capture reset reported as RESULT 4, and START taken while CORE_IDLE is 0. Before this patch the result registers kept through hresetn were caught only through unknown read data at power-up in the four-state simulator. The new random rounds also fail on the ECO's copies with WRAP cleared by the core reset, the start check blind to WRAP and the core's copy of WRAP held at 0.
+
+``signoff run signoff/asv_top_b.toml --only lock,design,bench,coverage,mutants -j 4`` passes the bench with twelve runs, in 1,219 us of simulated time against the ECO's 1,045 us. Coverage reaches 100% of the patched RTL's 804 lines and 336 branches, with the exclusion of the SER cost's saturation as before. The mutants pass both bars with 27 of 30 caught in the general draw (26 needed) and 19 of 20 in the control draw (14 needed), one more proved equivalent. The draws are the ECO's, mutant 110 is caught by ``wrap_resets`` as before, and the four survivors are 8, 15, 17 and 103, whose arguments in section Surviving mutants hold because the patch changes only the testbench.
+
+Not covered here: the netlist simulation of revision B's netlists, which is the sign-off's gatesim check, and the 1.5 GHz grade's period. The random rounds fall at random cycles, so not every reset alone meets the wrapped candidate itself. In the sign-off's run two of the eight rounds fell before the request of c + S. After hresetn the testbench allows a word up to four hclk and four core cycles after the fall, so a core that stopped a few cycles late would pass. The two simulators draw the random rounds differently, so their printed positions differ.
+
+Spare check
+~~~~~~~~~~~
+
+``make REV=B spare-check`` (``scripts/spare_check.py``) reads the spare stage's two lists, the final DEF and the final netlist and fails on a group count or kind that differs from the stage's, a group without its 15 cells or with another master, a spare moved, resized or turned, a tied input on no net or on another group's tie, a loaded output of a combinational spare, a spare flop whose clock reaches its port through a clock gate or whose leaf net holds a scheduled macro pin, a spare flop on no chain, on a chain of another clock or with more than its chain link on its output, a netlist and DEF that disagree on a spare pin, and a largest distance from a standard cell to the nearest spare of a kind above its bound. It also fails on a missing file, an unparsed line or a missing section. ``make REV=B spare-check-faults`` makes five bad copies of the final layout and passes only if the check fails on each and names the fault: an input disconnected, an input tied to another group's net, a spare moved by one site (54 nm), a group deleted from the DEF, and a spare flop moved onto a clock gate's output. The cell mix, the clock report, the scan shift check and the floorplan check read the spare list with ``--spares``: spare buffers and delay cells are counted apart from hold buffers, spare flops are listed among the unscheduled sinks, chain lengths count the spare flops, and the spares count as cells in the leg utilizations. Each of those options was seen to fail on a bad list.
+
 Checks of the layout
 --------------------
 

@@ -94,3 +94,10 @@ The clock tree without spares
 -----------------------------
 
 core_clk's mean latency after the tree stage was 355.0 ps in layout 1 against release 1.2's 334.6 ps, with 11 levels against 8. A trial outside the release, ``make REV=B cts THREADS=8 LAYOUT_DIR=build/scratch_nospare/layout REV_ENV= SPARE_INPUTS= SPARE_OPTION=``, ran the same flow on the same synthesis without the spare stage and read 351.8 ps with 9 levels, so most of the rise comes with the fresh placement and not with the 186 spare flops. Layouts 2 and 3 read 337.3 ps with 7 levels at that stage.
+
+Congestion at global route
+--------------------------
+
+``make congestion-map CONGESTION_LAYOUT=build/asv_top_b/layout CONGESTION_AVOID=build/asv_top_b/layout/3_cts_avoid.tsv CONGESTION_PNG=doc/images/congestion_b.png`` repeated the global route of layout 3's clock-tree stage with the threshold of release 1.2's map (at most two free tracks on one direction's layers). It finds the four regions of release 1.2 again, the bottom strip of the capture leg now split in two boxes, and one more: x 246.24 to 254.79, y 42.18 to 65.55, the strip between the right trial-log column and the AHB pins, where the vertical tracks are full. Eight spare groups (129, 132, 137, 140, 170, 171, 172 and 174) stand in its rows, most of them moved there from points over the trial-log macros, so a change that uses them has few vertical tracks beside them. OpenROAD's global route of the map ended without overflow. The route stage's own global route reported 12 congested gcells (``4_congestion.rpt``, each one track over), and detailed routing left no marker.
+
+.. image:: ../doc/images/congestion_b.png

@@ -271,19 +271,19 @@ Revision B's spare flops are clocked from the ungated net of their neighbourhood
    * - core_clk unscheduled sinks
      - 12,445
      - 12,631, of which 185 spare flops
-   * - core_clk mean latency, latest, latest late
-     - 316.6, 322.7, 345.1
-     - 326.2, 333.7, 356.0
+   * - core_clk mean of the unscheduled sinks, latest, latest late
+     - 316.7, 322.7, 345.1
+     - 326.4, 333.7, 356.0
    * - core_clk skew of the unscheduled sinks
      - 12.2
      - 20.7
    * - spare flops, core_clk
      -
      - 312.9 to 333.2
-   * - cap_clk mean latency, skew
-     - 213.2, 16.5
-     - 214.7, 12.5
-   * - hclk mean latency, skew
+   * - cap_clk mean of the unscheduled sinks, skew
+     - 215.2, 16.5
+     - 216.8, 12.5
+   * - hclk mean of the unscheduled sinks, skew
      - 121.1, 4.8
      - 121.7, 5.0
    * - capture read offset (planned -80)
@@ -296,7 +296,7 @@ Revision B's spare flops are clocked from the ungated net of their neighbourhood
      - -61.1
      - -59.6
 
-core_clk's tree is 9.6 ps later on average than release 1.2's, and the latest late arrival keeps 24.0 ps to the 380 ps limit. The spares are not the main cause. The same flow on the patched RTL's synthesis without the spare stage, to the tree stage only (a trial outside the release, run 024), put the core_clk mean at 351.8 ps after the tree stage against 334.6 ps for release 1.2, and revision B's first layout put it at 355.0 ps. A fresh placement gives a different tree, and revision B's second layout, with the congested regions avoided, read 337.3 ps at that stage.
+core_clk's tree is 9.7 ps later on average than release 1.2's, and the latest late arrival keeps 24.0 ps to the 380 ps limit. The spares are not the main cause. The same flow on the patched RTL's synthesis without the spare stage, to the tree stage only (a trial outside the release, run 024), put the core_clk mean at 351.8 ps after the tree stage against 334.6 ps for release 1.2, and revision B's first layout put it at 355.0 ps. A fresh placement gives a different tree, and revision B's second layout, with the congested regions avoided, read 337.3 ps at that stage.
 
 1.5 GHz grade
 -------------

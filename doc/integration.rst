@@ -76,7 +76,7 @@ Revision B (release 1.4, configuration ``asv_top_b``, build folder ``build/asv_t
    * - timing models
      - rebuilt on revision B's layout. Every arc moves with the new placement: at SS the largest table changes are on ``hwrite`` (setup, up to 120.6 ps), ``hrdata`` (-89.7 to +74.4 ps), ``scan_out`` (-85.9 to +51.9 ps), ``hwdata`` (-78.1 to +65.1 ps), ``cap_data`` (-60.4 to +44.6 ps) and ``coef_data`` (-28.1 to +59.3 ps), from ``scripts/model_compare.py`` over all table points. The read-back holds the models to the block's own port timing (run 025)
    * - clock arrivals at SS (mean of the unscheduled sinks)
-     - core_clk 326.2 ps against 316.6, cap_clk 214.7 against 213.2, hclk 121.7 against 121.1. At FF core_clk 183.0, cap_clk 108.7 and hclk 67.6 ps
+     - core_clk 326.4 ps against 316.7, cap_clk 216.8 against 215.2, hclk 121.7 against 121.1 (the clock report's mean of the unscheduled sinks, spare flops included). At FF core_clk 183.1, cap_clk 109.7 and hclk 67.6 ps
 
 A later change that fits the spares is made in the metal layers alone. Each group holds one scan flop, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, two x2 buffers, a hold delay cell and its two ties. A change lifts a spare's input from its tie and wires it, and takes its open output to the new loads. A spare flop already has its clock from an ungated leaf of its neighbourhood's clock and sits in a scan chain of that domain, so only its D is rewired and its QN gains the new loads beside its chain link. Such a change leaves the base layers, the clock tree and the chains as they are, and is planned and reviewed in the next release with the sign-off's frozen check keeping the base layers.
 

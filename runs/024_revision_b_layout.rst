@@ -86,7 +86,7 @@ Project checks on layout 3
    * - floorplan (``make REV=B check-floorplan``, 2_place.def)
      - 24 figures met: L 65.1%, capture leg 63.5%, replica leg 65.7% with spares counted (0.84 points of the L), pin table 697 pins with 0 moved, 8 chains
    * - clock report (``make REV=B clock-report``)
-     - 0 misses. core_clk 12,631 unscheduled sinks (185 spare flops), mean 326.2 ps, latest 333.7 ps, latest late 356.0 ps, skew 20.7 ps; cap_clk skew 12.5 ps, hclk 5.0 ps; scheduled groups -1.0, +6.0 and +0.4 ps from plan at SS; spare flops at 312.9 to 333.2 ps (core_clk), 213.0 to 218.2 (cap_clk), 120.5 to 123.7 (hclk)
+     - 0 misses. core_clk 12,631 unscheduled sinks (185 spare flops), mean 326.4 ps, latest 333.7 ps, latest late 356.0 ps, skew 20.7 ps; cap_clk skew 12.5 ps, hclk 5.0 ps; scheduled groups -1.0, +6.0 and +0.4 ps from plan at SS; spare flops at 312.9 to 333.2 ps (core_clk), 213.0 to 218.2 (cap_clk), 120.5 to 123.7 (hclk)
 
 The scan shift, drop and X checks ran in the record run (run 025).
 

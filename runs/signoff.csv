@@ -30,6 +30,21 @@ asv_top_1500,setup_slack_ns,0.026163
 asv_top_1500,synth_cells,85941
 asv_top_1500,timed_endpoints,56970
 asv_top_1500,wire_length_um,534521
+asv_top_b,bench_fill_cycles,13
+asv_top_b,bench_pass_cycles,1037
+asv_top_b,cell_area_um2,13169.2
+asv_top_b,core_area_um2,42391.7
+asv_top_b,die_area_um2,43350
+asv_top_b,excepted_endpoints,1748
+asv_top_b,exceptions,32
+asv_top_b,hold_slack_ns,0.005813
+asv_top_b,max_delays_ns,8.36
+asv_top_b,period_ns,0.7407
+asv_top_b,power_mw,211.639
+asv_top_b,setup_slack_ns,0.026197
+asv_top_b,synth_cells,81125
+asv_top_b,timed_endpoints,57388
+asv_top_b,wire_length_um,519950
 asv_top_eco1,bench_fill_cycles,13
 asv_top_eco1,bench_pass_cycles,1037
 asv_top_eco1,cell_area_um2,12920

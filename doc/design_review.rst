@@ -344,7 +344,7 @@ The plan of release 1.4, revision B of the 1.35 GHz block laid out again with sp
      - New cases in eco/tb.patch would change the ECO's signed-off inputs, and a case that failed on the patched RTL would lock revision B out.
      - serious
      - The cases go into revision B's own test patch, ``revision_b/tb.patch``, applied after eco/tb.patch. Both ECO patches are locked as at release 1.3.
-     - run 023: revision B's bench with the three cases passes, each case fails on a fault copy written for it, and the lock check passes on the ECO's configuration
+     - run 023: revision B's bench with the three cases passes and each case fails on a fault copy written for it; run 025: ``signoff run --only lock`` passes on all four configurations beside the locked folder, the ECO's among them
    * - 4
      - A spare flop connected later to the nearest leaf can land on the trial-log macros' early leaf, 60 ps early at SS, or behind a clock gate.
      - serious
@@ -376,4 +376,4 @@ One point from the review of release 1.3 was taken up with revision B.
      - The grade's ECO stage (``flow/eco.tcl``) passes one of the router's own repair options outside tools/.
      - minor
      - The stage takes it from the tools' repair hook, as the phase-wrap ECO's repair stage does.
-     - run 026: CI rebuilds the grade's routed DEF byte for byte at the release commit
+     - run 026: a local CI run rebuilt the grade's routed DEF byte for byte (d05e05bb…) with the changed stage

@@ -298,7 +298,7 @@ The L grid has a pitch of 14 um from (8.08, 8.08) um, and reaches half a pitch b
    * - figure
      - value
    * - synthesis of the patched RTL
-     - 81,145 cells, 11,099.7 um2 of standard cells
+     - 81,125 cells (the sign-off's size figure), 11,099.7 um2 of standard cells
    * - standard-cell rows of the L, outside macros and keep-outs
      - 21,605.9 um2, of which 2,536.6 um2 in the far-end region
    * - count from row area alone (14 um pitch over the rows, 7 um over the far end)
@@ -411,6 +411,9 @@ another interpreter.
    * - scan
      - 8 ``scan_in`` and 8 ``scan_out`` ports, and once stitched, 8 chains from each
        ``scan_in`` to its own ``scan_out``
+   * - spares (revision B, ``--spares``)
+     - every spare of the spare stage's list placed as listed, and counted as cells in the
+       utilization
 
 Pictures
 --------

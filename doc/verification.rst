@@ -349,7 +349,7 @@ asv_top is one flat level, so the flat timing across a hierarchy that the requir
      - over 6% of standard-cell area or over 25% of cells
    * - floorplan and scan targets
      - ``scripts/check_floorplan.py DEF``
-     - any of its 23 figures (:doc:`Floorplan <floorplan>`, section Checks)
+     - any of its 23 figures, or 24 with revision B's spare list, whose spares must all be placed as listed (:doc:`Floorplan <floorplan>`, section Checks)
    * - no control output unknown after reset
      - ``scripts/x_check.py``
      - an unknown hreadyout, hresp, coef_valid, coef_data while valid, or hrdata on a read

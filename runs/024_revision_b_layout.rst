@@ -1,7 +1,7 @@
 024: revision B laid out with spare cells
 =========================================
 
-Revision B (configuration ``asv_top_b``, ``make REV=B final``) lays the 1.35 GHz block out again from the synthesis of the patched RTL, the same netlist that the ECO's equivalence reads (``build/asv_top_eco1/synth/synth.v``, 81,145 cells), with the block's floorplan, pins, macros, grid, regions, clock structure, skew schedule and flow settings. The one new step is the spare stage (``flow/spares.tcl``) between global placement and scan stitching (:doc:`../doc/floorplan`, section Spare groups). Three layouts were made at 8 threads.
+Revision B (configuration ``asv_top_b``, ``make REV=B final``) lays the 1.35 GHz block out again from the synthesis of the patched RTL, the same netlist that the ECO's equivalence reads (``build/asv_top_eco1/synth/synth.v``, 81,125 cells by the sign-off's count), with the block's floorplan, pins, macros, grid, regions, clock structure, skew schedule and flow settings. The one new step is the spare stage (``flow/spares.tcl``) between global placement and scan stitching (:doc:`../doc/floorplan`, section Spare groups). Three layouts were made at 8 threads.
 
 .. list-table::
    :header-rows: 1

@@ -213,3 +213,30 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 12,920
+   * - :doc:`023_revision_b_bench`
+     - 65e8e9f with ``eco/rtl.patch``
+     - revision B's test patch: bench, coverage, mutants and three fault copies
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`024_revision_b_layout`
+     - 65e8e9f with ``eco/rtl.patch``
+     - revision B's three layouts with the spare stage, the ECO stage on the routed database, spare check and project checks
+     - +26.2 (final report, func SS)
+     - 0
+     - +5.35 (final report, func FF)
+     - none
+     - 0 router
+     - 13,169
+   * - :doc:`025_revision_b_record`
+     - 65e8e9f with ``eco/rtl.patch``
+     - revision B's whole sign-off with ``--record``, SIGNOFF PASS; project checks and read-back
+     - +26.2 (sign-off, func SS)
+     - 0
+     - +5.8 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 13,169

@@ -356,6 +356,9 @@ asv_top is one flat level, so the flat timing across a hierarchy that the requir
    * - router markers left
      - ``scripts/route_markers.py``
      - a marker that signoff/pending does not list, or an unreadable count
+   * - revision B's spares
+     - ``scripts/spare_check.py LAYOUT_DIR`` (``make REV=B spare-check``)
+     - a spare that differs from the spare stage's list at the end, an untied or foreign-tied input, a loaded output, a spare flop gated, scheduled or off a chain of its clock, or a distance above its bound (section Spare check)
    * - static drop before routing
      - ``make drop-check`` (``scripts/drop_check.tcl``, ``scripts/drop_check.py``)
      - a rail whose worst pin drops more than the limits' ir_drop_pct of the supply, workload activity on fewer than 95% of the registers, a macro without its power, a grid connectivity fault, or a missing or unreadable voltage table (section Static drop before routing)

@@ -51,6 +51,64 @@ The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage 
 | capture leg | x 0 to 104 um, y 90 to 170 um |
 | replica leg | x 0 to 255 um, y 0 to 90 um |
 
+## Release 1.4
+
+Release 1.4 is revision B of the 1.35 GHz block, configuration `asv_top_b` (signoff/asv_top_b.toml, the block's limits locked under the revision's name), built by `make REV=B` in build/asv_top_b. It has release 1.3's function and register map, and is laid out again from synthesis with groups of spare cells over the standard-cell rows, so that the next functional change can be made in the metal layers alone. The released block, grade and ECO stay as they are.
+
+- Sources: the ECO's patched copy of the frozen RTL (rtl/ with eco/rtl.patch, no second copy) and its synthesis, which is also the ECO's equivalence reference. The testbench is tb/ with eco/tb.patch and revision B's own revision_b/tb.patch, which adds a capture reset in a wrapped step, hresetn in mid-search with WRAP set and eight random reset rounds with WRAP set; each new case fails on a fault copy written for it (run 023, `make revision-faults`).
+- The spare stage, `flow/spares.tcl`, runs inside placement after global placement and before the chains are stitched, for revision B only. It places groups of 15 LVT cells (a scan flop, two NAND2, two NOR2, two inverters, AOI22, OAI22, XOR2, two x2 buffers, a hold delay cell, tie-low and tie-high) on a 14 um grid over the L and a 7 um grid over the far end, away from the congested regions of release 1.2's global route (`make congestion-map`), ties every input to its own group's ties, fixes the spares and holds the combinational ones from repair, and hangs each spare flop on the ungated net of its neighbourhood's clock before the trees (doc/floorplan.rst, section Spare groups).
+- The block's flow then runs unchanged, and the grade's scripted ECO stage on the routed database (`flow/eco.tcl`, margins in flow/revision_b.tcl) closed a hold miss of 0.81 ps at FF that detailed routing left on `scan_in[7]` (run 024).
+- The spare check (`make REV=B spare-check`) holds the spares to the stage's list at the end and measures their coverage; it fails on each of five bad copies (`make REV=B spare-check-faults`).
+- Views in views/asv_top_b: the abstract (release 1.2's size and pins, new obstructions in the notch bands), the written constraints (byte-identical to release 1.2's), the four timing models and the spare list as placed (doc/integration.rst, section Revision B).
+
+![revision B, spares marked](doc/images/layout_b_spares.png)
+
+The picture is revision B's routed layout (run 024) with the routing layers off and the spares marked, the flops in yellow. The control region closer is doc/images/layout_b_control.png, the routed layout doc/images/layout_b.png and the congestion map at global route doc/images/congestion_b.png.
+
+| figure | release 1.2 block | run | release 1.3 ECO | run | revision B | run |
+|---|---|---|---|---|---|---|
+| setup slack, func SS | +24.9 ps | 016 | +24.8 ps | 021 | +26.2 ps | 025 |
+| hold slack, func FF | +5.2 ps | 016 | +5.2 ps | 021 | +5.8 ps | 025 |
+| power at TT, of which leakage | 211.28 mW, 2.62 mW | 016 | 211.29 mW, 2.62 mW | 021 | 211.64 mW, 2.63 mW | 025 |
+| synthesized cells | 81,146 | 016 | 81,125 (patched RTL) | 021 | 81,125 (patched RTL) | 025 |
+| placed cells, cell area | 87,995, 12,915 um2 | 016 | 88,042, 12,920 um2 | 021 | 91,406, 13,169 um2 | 024 |
+| spare groups, cells, share of cell area | none | | none | | 205, 3,075, 263.0 um2 (2.00%) | 024 |
+| leg utilization after placement (L, capture, replica) | 64.2%, 63.0%, 64.7% | 016 | as release 1.2 (placement frozen) | 020 | 65.1%, 63.5%, 65.7% | 024 |
+| hold buffers | 1,678, 1.01% | 016 | 1,678, 1.01% | 020 | 1,727, 1.05% (spares apart) | 024 |
+| SLVT cells | 0% | 016 | 0% | 020 | 0% | 024 |
+| static drop VDD, VSS (sign-off) | 2.00%, 2.32% | 016 | 2.00%, 2.32% | 021 | 2.00%, 2.32% | 025 |
+| static drop, project check | 1.94%, 2.33% | 017 | 1.94%, 2.33% | 020 | 1.95%, 2.33% (clock-tree stage) | 025 |
+| core_clk insertion at SS, latest late with derate | 345.1 ps | 020 | 345.1 ps | 020 | 356.0 ps | 024 |
+| unscheduled skew at SS (core_clk, cap_clk, hclk) | 12.2, 16.5, 4.8 ps | 020 | 12.2, 16.5, 5.0 ps | 020 | 20.7, 12.5, 5.0 ps | 024 |
+| mean arrival of the unscheduled sinks at SS (core_clk, cap_clk, hclk) | 316.7, 215.2, 121.1 ps | 020 | 316.7, 215.2, 122.0 ps | 020 | 326.4, 216.8, 121.7 ps | 024 |
+| scheduled groups at SS, error against plan (capture read, capture write, trial log) | +6.3, +10.2, -1.1 ps | 020 | +6.3, +10.2, -0.8 ps | 020 | -1.0, +6.0, +0.4 ps | 024 |
+| scan chain lengths | 2071 ×5, 2066, 539, 441 | 016 | chains 3 and 7 one longer | 020 | 2102 ×5, 2097, 543, 458 | 024 |
+| router and DRC markers | 0, 0 | 016 | 0, 0 | 021 | 0, 0 | 025 |
+| coverage, mutants | 100%/100%, 27/30 and 19/20 | 016 | 100%/100%, 27/30 and 19/20 | 021 | 100%/100%, 27/30 and 19/20 | 023 |
+| largest distance to a spare of each kind (L, control region) | | | | | 41.5 um, 24.0 um (bounds 47.7, 30.4) | 024 |
+
+The release 1.2 and ECO columns come from the runs named; the ECO keeps release 1.2's placement and clock tree. Revision B's clock figures are the clock report of its final layout (`make REV=B clock-report`), which counts the spare flops among the unscheduled sinks.
+
+Signed off: commit @COMMIT@. @RELEASE@
+
+What changed and why:
+
+- The spare stage's count follows its grid, not the row area: points over macros and channels too narrow for a group get a group in the nearest row with room unless one already stands as close, which gives 205 groups (2.00% of cell area) where the plan estimated about 140 (1.4%). Both legs stay below the 70% placed limit (doc/floorplan.rst, section Spare groups).
+- The grid avoids the congested regions of release 1.2's global route, taken by a threshold of at most two free tracks, since neither router left overflow there to take them from (run 024).
+- Hold after detailed routing was 0.81 ps short on one scan input, so revision B runs the grade's scripted ECO stage on the routed database, which padded 376 ends with every placed cell and every spare held (run 024).
+- The grade's ECO stage now takes the router's own repair option from tools/repair_hook.tcl, as the phase-wrap ECO's repair does, and CI rebuilt the grade's routed DEF byte for byte (d05e05bb…).
+- CI runs revision B's function checks, its flow through detailed routing and the ECO stage after the grade's flow, its early run, routed checks, spare check with its five bad copies and equivalence. A local run of .ci/run in a fresh clone of commit 6f90e3d with an empty HOME passed 50 checks in 87 minutes (5,198 s, 9.1 GB at most), against about 65 expected; it shared the machine with revision B's record sign-off and views for most of that time. It rebuilt the block's, the grade's and the ECO's routed DEFs byte for byte (4f652a22…, d05e05bb…, d4d800bd…) and revision B's as in the working build (fab008fe…). The commits after it change no stage input of those three flows: the Makefile's later change adds a step to `make views` for revision B alone.
+
+Open or weak:
+
+- Spare coverage is uneven. Half of the cells lie within 5.3 um of every kind of spare over the L and 2.9 um over the control region, but the largest distances are 41.5 um at the top of the capture leg and 24.0 um in the channel between the trial-log columns, because the 7 um channels between facing macros leave 4.62 um of row between their taps, less than a group's 4.75 um, and their nearest rows with room lie beyond the macros or the congested regions. The check's bound (47.7 and 30.4 um) is derived from the grid and holds, but it is far above the plan's "about 10 um". Groups split over two rows would reach the channels; that was not tried.
+- Eight spare groups stand in a strip beside the AHB pins (x 246 to 255, y 42 to 66) that revision B's own global route shows with its vertical tracks full, which release 1.2's map did not (run 024).
+- core_clk's insertion delay is 356.0 ps late at SS, 10.9 ps above release 1.2's and 24.0 ps inside the limit, and its unscheduled skew 20.7 ps against 12.2. A trial without the spare stage showed that the fresh placement, not the spares, accounts for most of it (doc/clocking.rst, section Revision B).
+- The spare flops of the capture leg mostly took core_clk (the read side outnumbers the capture writers within 10 um), so only four spare flops are on cap_clk.
+- The 1.5 GHz grade keeps release 1.2's function. The ECO's own testbench still lacks the new cases; they run on the same patched RTL in revision B, and the ECO's routed netlist is proved equivalent to that RTL's synthesis, but they were never simulated on the ECO's netlist.
+- No metal-only change has been made yet; it is planned for the next release with the sign-off's frozen check keeping the base layers.
+- As before, power and drop are estimates (typical-only SRAM views, the limits' macro power added to the Liberty power).
+
 ## Release 1.3
 
 Release 1.3 adds a wrap option to the phase axis of the 1.35 GHz block, for PHYs whose 64 phase codes span one unit interval: with AXIS 0 bit 31 (WRAP) set, the phase candidates are taken modulo 64, the phase axis's min and max are neither used nor checked, and at S = 32 only c - S is costed. ID reads version 2. With WRAP clear the block behaves as release 1.2 (doc/spec.rst, section Phase wrap; doc/interface.rst). The change is a functional ECO on the block's routed database, configuration `asv_top_eco1` (signoff/asv_top_eco1.toml, the block's limits locked under the ECO's name), built by `make ECO=1` in build/asv_top_eco1:
@@ -198,7 +256,7 @@ The project needs the machine's `signoff` command (the sign-off), Verilator, Ope
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts: cases against the model, the grade's design description against the block's, the function sign-off with coverage and mutants of the block and then of the 1.5 GHz grade, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL, then the same for the 1.5 GHz grade with its ECO stage, the phase-wrap ECO's function sign-off, its round on the block's routed database beside the grade's flow, its early run, routed checks with the frozen check, and equivalence, and the occupancy limit's proof and its mutant |
+| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts: cases against the model, the grade's design description against the block's, the function sign-off with coverage and mutants of the block and then of the 1.5 GHz grade, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL, then the same for the 1.5 GHz grade with its ECO stage, the phase-wrap ECO's function sign-off, its round on the block's routed database beside the grade's flow, its early run, routed checks with the frozen check, and equivalence, then revision B's function sign-off, its flow with the ECO stage after the grade's, its early run, routed checks, spare check with its five bad copies and equivalence, and the occupancy limit's proof and its mutant |
 | `make cases` | rebuilds tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes; with `GRADE=1500` the 1.5 GHz grade's flow in build/asv_top_1500, which adds the ECO stage `eco` between routing and the final stage, and every other target below then works on the grade |
 | `make proof`, `proof-mutant` | the occupancy limit's proof and its mutant copy, which must fail it (`proof-candidate`, `proof-candidate-mutant` for the family that the grade leaves out) |
@@ -208,6 +266,7 @@ The project needs the machine's `signoff` command (the sign-off), Verilator, Ope
 | `make clock-report`, `skew-study`, `worst-paths` | the clock tables of doc/clocking.rst, the reading of the sign-off's skew figure, the worst paths by class of the run records (`WORST_PATHS_GRADE=1500` for the grade's constraints) |
 | `make function`, `function-1500` | the function sign-off (lock, design, bench, coverage, mutants) of the block or of the 1.5 GHz grade |
 | `make ECO=1 ...` | the phase-wrap ECO (release 1.3) in build/asv_top_eco1: `wrap-source` applies eco/rtl.patch and eco/tb.patch to a copy of rtl/ and tb/, `wrap-synth` synthesizes the patched RTL, `wrap-round` builds the block's routed database and runs the patch and repair stages on it, and `final`, `views`, `views-check`, `project-checks`, `equivalence` and `signoff` then work on the ECO; `wrap-function` is its function sign-off and `wrap-picture` draws its layout and the region of the change |
+| `make REV=B ...` | revision B (release 1.4) in build/asv_top_b: `revision-source` applies revision_b/tb.patch after the ECO's patches, `revision-function` is its function sign-off and `revision-faults` runs its fault copies; the flow reads the patched RTL's synthesis (`wrap-synth`), adds the spare stage inside `place` and the ECO stage `eco` after routing, and `final`, `views`, `views-check`, `project-checks`, `equivalence`, `spare-check`, `spare-check-faults` and `signoff` then work on revision B; `make spare-picture` draws its spares and `make congestion-map` the congestion of a clock-tree stage's global route with its avoided regions |
 | `make grade-start`, `grade-whatif` | the 1.5 GHz grade's starting table on the block's routed layout (sign-off timing under the grade's constraints, then the worst paths by class), and what the occupancy limit's two-cycle path and SLVT on the failing paths would reach there |
 | `python3 scripts/pin_table.py build/layout/5_final.def -o doc/dsp_pins.rst` | regenerates the DSP pin order, which the floorplan check compares with the placed pins |
 | `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check, views read-back); about 110 minutes from a clean checkout with THREADS=8, and SIGNOFF_FLAGS passes options such as `--record` to the sign-off |

@@ -91,8 +91,9 @@ all: final
 cases:
 	python3 model/make_cases.py
 
+# revision B's testbench is built with its synthesis, so that the sign-off finds it in a clean build
 ifeq ($(REV),B)
-SYNTH_TARGET := wrap-synth
+SYNTH_TARGET := wrap-synth revision-source
 else
 SYNTH_TARGET := synth-rtl
 endif

@@ -290,7 +290,7 @@ A group is 15 cells and 4.752 um of row, 1.283 um2. Every input of a combination
 Grid and count
 ~~~~~~~~~~~~~~
 
-The L grid has a pitch of 14 um from (8.08, 8.08) um, and reaches half a pitch beyond the core's edges so that every cell has the four points around it. The control grid over the far-end region (the search controller, SER estimator, trial log and AHB slave, with the settings port along its top) adds the points of the half pitch, 7 um, that the L grid does not hold, a quarter pitch beyond the region. A point takes the nearest row with room for a whole group where that lies within 2.5 um. The others, in macros, macro keep-outs, channels narrower than a group or the congested regions below, are then taken in order of distance: a point moves to the nearest row with room, unless a group already stands no further from it than that room, in which case it is dropped and served by that group.
+The L grid has a pitch of 14 um from (8.08, 8.08) um, and reaches half a pitch beyond the core's edges so that every cell has the four points around it. The control grid over the far-end region (the search controller, SER estimator, trial log and AHB slave, with the settings port along its top) adds the points of the half pitch, 7 um, that the L grid does not hold, up to 3.5 um beyond the region. A point takes the nearest row with room for a whole group where that lies within 2.5 um. The others, in macros, macro keep-outs, channels narrower than a group or the congested regions below, are then taken in order of distance: a point moves to the nearest row with room, unless a group already stands no further from it than that room, in which case it is dropped and served by that group.
 
 .. list-table:: Figures of revision B (run 024)
    :header-rows: 1

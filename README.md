@@ -8,13 +8,13 @@ The picture is the routed layout of runs 008 and 009, which are the same layout:
 
 ## Status
 
-Release 1.3 is **signed off**: commit 9336f7e. It adds the phase wrap to the 1.35 GHz block as a functional ECO on its routed database (configuration `asv_top_eco1`). In a clean clone beside the locked limits with an empty HOME, `make signoff ECO=1 SIGNOFF_FLAGS="-j 8 --release"` rebuilt the block's base, whose synthesized netlist and routed DEF equal release 1.2's by SHA-256 (66edbf3d…, 4f652a22…), made the ECO on it, and gave SIGNOFF PASS asv_top_eco1 with nothing open (run 022, 31 passed, the lock, frozen, equivalence, rebuilt and record checks among them). The project's checks and the ECO's views read-back passed on the same build. The block's and the grade's configurations changed no input since release 1.2, whose runs 016 and 018 stand for them, and CI rebuilds both of their routed DEFs byte for byte (section Release 1.3).
+Release 1.4 is **signed off**: commit e872b8b. It is revision B of the 1.35 GHz block (configuration `asv_top_b`): release 1.3's function, laid out again from the patched RTL's synthesis with 205 groups of spare cells over the rows, so that the next functional change can be made in the metal layers alone. In a clean clone beside the locked limits with an empty HOME, `make signoff REV=B SIGNOFF_FLAGS="-j 12 --release"` built it from synthesis, with a routed DEF equal to the record run's (fab008fe…), and gave SIGNOFF PASS asv_top_b with nothing open (run 026, @PASSED@ passed, the lock, rebuilt and record checks among them). The project's checks, the spare check among them, and the views read-back passed on the same build. A local CI run rebuilt the block's, the grade's and the ECO's routed DEFs byte for byte, so their release runs 016, 018 and 022 stand (section Release 1.4).
 
-Release 1.2 (commit 520b43d, runs 016 and 018) signed off the 1.35 GHz block `asv_top` and the 1.5 GHz grade `asv_top_1500`, each in a clean clone beside the locked limits with SIGNOFF PASS and nothing open. The RTL in rtl/ is frozen and locked, the ECO changes it only through eco/rtl.patch, the outline is a locked goal, and signoff/pending is empty.
+Release 1.3 (commit 9336f7e, run 022) signed off the phase-wrap ECO `asv_top_eco1` on the block's routed database, and release 1.2 (commit 520b43d, runs 016 and 018) the 1.35 GHz block `asv_top` and the 1.5 GHz grade `asv_top_1500`, each in a clean clone beside the locked limits with SIGNOFF PASS and nothing open. The RTL in rtl/ is frozen and locked, the ECO and revision B change it only through eco/rtl.patch, the outline is a locked goal, and signoff/pending is empty.
 
 Release 1.1 (run 010) keeps the RTL and the routed layout of release 1.0 and repairs the hand-off: the flow's parasitics equal the sign-off's extraction, and timing models of both modes at SS and FF hold the block's port timing. In release 1.0 (run 009), `make signoff` with `--record` and with `--release` gave SIGNOFF PASS with nothing open. In every release setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars.
 
-Open: nothing of the release bars. What stays open or weak against the project's own targets is listed in the sections Release 1.3, 1.2 and 1.1: chiefly that the block carries no spare cells, so an ECO adds cells on all layers, and that the 1.5 GHz grade keeps release 1.2's function.
+Open: nothing of the release bars. What stays open or weak against the project's own targets is listed in the sections Release 1.4 to 1.1: chiefly that revision B's spare coverage is uneven (up to 41.5 um from a spare at the top of the capture leg), that no metal-only change has been made yet, and that the 1.5 GHz grade keeps release 1.2's function.
 
 The figures of this table are the block's. They come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Runs 010, 013 (commit f9249ea) and 016 (commit 520b43d, release 1.2) rebuilt the same DEF again, and the sign-offs of runs 013 and 016 gave the same figures. The grade's figures are in the section Release 1.2. Each run is recorded in runs/.
 

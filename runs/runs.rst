@@ -240,3 +240,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 13,169
+   * - :doc:`026_release_14`
+     - 65e8e9f with ``eco/rtl.patch``
+     - release 1.4: ``make signoff REV=B`` with ``--release`` in a clean clone beside the locked limits (commit e872b8b), with the project's checks and read-back on the same build; local CI
+     - +26.2 (sign-off, func SS)
+     - 0
+     - +5.8 (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 13,169

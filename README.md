@@ -8,7 +8,7 @@ The picture is the routed layout of runs 008 and 009, which are the same layout:
 
 ## Status
 
-Release 1.4 is **signed off**: commit e872b8b. It is revision B of the 1.35 GHz block (configuration `asv_top_b`): release 1.3's function, laid out again from the patched RTL's synthesis with 205 groups of spare cells over the rows, so that the next functional change can be made in the metal layers alone. In a clean clone beside the locked limits with an empty HOME, `make signoff REV=B SIGNOFF_FLAGS="-j 12 --release"` built it from synthesis, with a routed DEF equal to the record run's (fab008fe…), and gave SIGNOFF PASS asv_top_b with nothing open (run 026, @PASSED@ passed, the lock, rebuilt and record checks among them). The project's checks, the spare check among them, and the views read-back passed on the same build. A local CI run rebuilt the block's, the grade's and the ECO's routed DEFs byte for byte, so their release runs 016, 018 and 022 stand (section Release 1.4).
+Release 1.4 is **signed off**: commit e872b8b. It is revision B of the 1.35 GHz block (configuration `asv_top_b`): release 1.3's function, laid out again from the patched RTL's synthesis with 205 groups of spare cells over the rows, so that the next functional change can be made in the metal layers alone. In a clean clone beside the locked limits with an empty HOME, `make signoff REV=B SIGNOFF_FLAGS="-j 12 --release"` built it from synthesis, with a routed DEF equal to the record run's (fab008fe…), and gave SIGNOFF PASS asv_top_b with nothing open (run 026, 30 passed, the lock, rebuilt and record checks among them). The project's checks, the spare check among them, and the views read-back passed on the same build. A local CI run rebuilt the block's, the grade's and the ECO's routed DEFs byte for byte, so their release runs 016, 018 and 022 stand (section Release 1.4).
 
 Release 1.3 (commit 9336f7e, run 022) signed off the phase-wrap ECO `asv_top_eco1` on the block's routed database, and release 1.2 (commit 520b43d, runs 016 and 018) the 1.35 GHz block `asv_top` and the 1.5 GHz grade `asv_top_1500`, each in a clean clone beside the locked limits with SIGNOFF PASS and nothing open. The RTL in rtl/ is frozen and locked, the ECO and revision B change it only through eco/rtl.patch, the outline is a locked goal, and signoff/pending is empty.
 
@@ -89,7 +89,7 @@ The picture is revision B's routed layout (run 024) with the routing layers off 
 
 The release 1.2 and ECO columns come from the runs named; the ECO keeps release 1.2's placement and clock tree. Revision B's clock figures are the clock report of its final layout (`make REV=B clock-report`), which counts the spare flops among the unscheduled sinks.
 
-Signed off: commit @COMMIT@. @RELEASE@
+Signed off: commit e872b8b. In a clean clone of it beside the locked limits, with an empty HOME, `make signoff REV=B SIGNOFF_FLAGS="-j 12 --release"` (the flow at eight threads as always) built the ECO's patched sources and revision B's testbench, the patched RTL's synthesis (492db9a7…, as in release 1.3), revision B's layout, whose routed DEF equals the record run's (fab008fe…), and its views, and gave SIGNOFF PASS asv_top_b with nothing open (run 026, 30 passed: lock, rebuilt and record among them; frozen, antenna, levels and faults not applicable). The project's checks, the spare check among them, and `make REV=B views-check` passed on the same build. A first release run on commit b99e32f failed nine checks, because `make signoff REV=B` did not build revision B's testbench in a clean build; commit e872b8b builds it with the synthesis and changes nothing else. The record run 025 (`--record`, SIGNOFF PASS, 29 passed) was on the same layout.
 
 What changed and why:
 

@@ -45,6 +45,7 @@ module candidate #(
     .clk              (clk),
     .reset            (reset),
     .stop             (stop),
+    .restart          (1'b0),
     .request          (request),
     .request_mask     (request_mask),
     .request_clear    (request_clear),

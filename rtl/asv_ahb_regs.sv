@@ -101,6 +101,7 @@ module asv_ahb_regs #(
   logic              busy;
   logic              core_lost;
   logic              run_end;
+  logic              run_kept;
   logic [3:0]        result;
   logic [35:0]       setting;
   logic [27:0]       cost;
@@ -248,6 +249,8 @@ module asv_ahb_regs #(
   // start handshake and result
   assign core_lost = busy & core_reset_synced;
   assign run_end = busy & ~start_request & ~run_synced & ~core_reset_synced;
+  // the core reset ended the run if its code is still 0 when run has fallen
+  assign run_kept = run_end & (result_code != 4'd0);
 
   always_ff @(posedge hclk) begin
     if (reset) begin
@@ -266,7 +269,7 @@ module asv_ahb_regs #(
     end else if (run_end) begin
       busy <= 1'b0;
       abort_request <= 1'b0;
-      result <= result_code;
+      result <= run_kept ? result_code : 4'd6;
     end else begin
       if (run_synced)
         start_request <= 1'b0;
@@ -280,18 +283,26 @@ module asv_ahb_regs #(
       command_measure <= command[1];
   end
 
-  // the core holds these from before run falls, so they are taken without synchronizers
+  // The core writes these before run falls and holds them until the next start, through a core
+  // reset too, so they are taken without synchronizers. The pass figures are 0 in a run that ended
+  // before its first pass, which leaves the last pass's.
   always_ff @(posedge hclk) begin
     if (reset) begin
       setting <= 36'd0;
       cost <= 28'd0;
       record_count <= 32'd0;
-      last_pass_cycles <= 16'd0;
-      last_fill_cycles <= 8'd0;
-    end else if (run_end) begin
+    end else if (run_kept) begin
       setting <= result_setting;
       cost <= result_cost;
       record_count <= log_count;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      last_pass_cycles <= 16'd0;
+      last_fill_cycles <= 8'd0;
+    end else if (run_kept && pass_cycles != 16'd0) begin
       last_pass_cycles <= pass_cycles;
       last_fill_cycles <= fill_cycles;
     end

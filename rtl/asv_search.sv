@@ -320,6 +320,7 @@ module asv_search #(
     .clk              (clk),
     .reset            (reset),
     .stop             (halted),
+    .restart          (log_restart),
     .request          (pass_request),
     .request_mask     (pass_mask),
     .request_clear    (!(state == MEASURE_PASS && capture_count != 7'd0)),
@@ -397,7 +398,6 @@ module asv_search #(
     if (reset) begin
       state <= IDLE;
       core_run <= 1'b0;
-      result_code <= 4'd0;
     end else if (!halted && stop) begin
       result_code <= stop_code;
       state <= FINISH;
@@ -423,6 +423,9 @@ module asv_search #(
             end else begin
               core_run <= 1'b1;
               log_restart <= 1'b1;
+              // 0 while the run goes on: each ending writes its code before run falls, and a core
+              // reset leaves it, so a run that the core reset ended reads 0 after run falls
+              result_code <= 4'd0;
               centre_cost <= '1;
               axis <= 3'd0;
               shift <= start_shift[0];

@@ -4,6 +4,7 @@ module asv_search_pass #(
   input  logic                             clk,
   input  logic                             reset,
   input  logic                             stop,
+  input  logic                             restart,
 
   input  logic                             request,
   input  logic [REPLICAS-1:0]              request_mask,
@@ -84,11 +85,13 @@ module asv_search_pass #(
     end
   end
 
+  // the run's last pass, 0 until one ends; the AHB side copies them after run falls, so a core
+  // reset keeps them and a pass that runs on after a stop leaves them
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (restart) begin
       pass_cycles <= 16'd0;
       fill_cycles <= 8'd0;
-    end else if (state == RUN && finished) begin
+    end else if (state == RUN && finished && !stop) begin
       pass_cycles <= pass_count + 16'd1;
       fill_cycles <= fill_count;
     end

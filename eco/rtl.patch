@@ -1,5 +1,5 @@
 diff --git a/rtl/asv_ahb_regs.sv b/rtl/asv_ahb_regs.sv
-index e28497d..b130935 100644
+index 7d80c7a..6342e90 100644
 --- a/rtl/asv_ahb_regs.sv
 +++ b/rtl/asv_ahb_regs.sv
 @@ -28,6 +28,7 @@ module asv_ahb_regs #(
@@ -10,7 +10,7 @@ index e28497d..b130935 100644
    output logic            log_read_request,
    output logic [8:0]      log_read_slot,
    output logic [1:0]      log_read_word,
-@@ -238,7 +239,12 @@ module asv_ahb_regs #(
+@@ -239,7 +240,12 @@ module asv_ahb_regs #(
      assign min_key = axis_min[a] ^ FLIP;
      assign max_key = axis_max[a] ^ FLIP;
      assign start_key = axis_start[a] ^ FLIP;
@@ -24,7 +24,7 @@ index e28497d..b130935 100644
    end
  
    assign ctrl_refused = starting & (busy | ~idle_synced | run_synced | core_reset_synced | (command[0] & command[1]) | (|axis_bad));
-@@ -367,7 +373,7 @@ module asv_ahb_regs #(
+@@ -378,7 +384,7 @@ module asv_ahb_regs #(
    end
  
    for (genvar a = 0; a < 6; a++) begin : g_axis
@@ -33,7 +33,7 @@ index e28497d..b130935 100644
      assign axis_next[a] = merged(axis_word[a], hwdata, write_mask);
  
      always_ff @(posedge hclk) begin
-@@ -385,10 +391,17 @@ module asv_ahb_regs #(
+@@ -396,10 +402,17 @@ module asv_ahb_regs #(
      end
    end
  
@@ -53,7 +53,7 @@ index e28497d..b130935 100644
        RESULT_SETTING: hrdata = setting[31:0];
        RESULT_PHASE_H1: hrdata = {28'd0, setting[35:32]};
 diff --git a/rtl/asv_search.sv b/rtl/asv_search.sv
-index b818c86..c755afc 100644
+index 7bc78c9..31c2c16 100644
 --- a/rtl/asv_search.sv
 +++ b/rtl/asv_search.sv
 @@ -20,6 +20,7 @@ module asv_search #(
@@ -100,7 +100,7 @@ index b818c86..c755afc 100644
    assign half_minus_ok = REPLICAS >= 4 && shift != 3'd0 && in_bounds(half_minus, low_value, high_value);
    assign half_plus_ok = REPLICAS >= 4 && shift != 3'd0 && in_bounds(half_plus, low_value, high_value);
    assign moved = minus_wins || plus_wins;
-@@ -360,6 +375,7 @@ module asv_search #(
+@@ -361,6 +376,7 @@ module asv_search #(
        ser_captures_less_one <= command_measure ? captures_less_one : 7'd0;
        sweep_limit <= sweeps;
        wait_limit <= timeout;

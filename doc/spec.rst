@@ -183,7 +183,7 @@ Crossings
 Every crossing uses two-flop synchronizers behind ``asv_sync``. Data that crosses is held stable from before its qualifying level changes until the other side has answered.
 
 - Arm and done (core and capture). The core raises arm with a bank and tag that it holds. The writer answers by raising done with the bank and tag, and the core drops arm, after which the writer drops done. The writer also returns its synchronized arm level. The core cancels by dropping arm. After every fall of arm, whether done answered it or the core cancelled it, and after a core reset, the core arms again only after seeing both that level and done low, and after at least 16 core cycles with arm low, so a short low on arm can never be missed by a writer that has seen the earlier arm. If the writer does not return to idle within TIMEOUT, the search ends with RESULT 2. A reset on either side ends the exchange with an abort that STATUS shows.
-- Start (hclk to core). A START or MEASURE write sets BUSY and raises the request, with the command and configuration held. The core copies them, keeps the copy only if the request is still high after the copy, and raises its run level. The hclk side drops the request on seeing run. The core drops run when the search has ended and the request is low, and the hclk side then clears BUSY and takes RESULT and the result registers, which the core held since before run fell.
+- Start (hclk to core). A START or MEASURE write sets BUSY and raises the request, with the command and configuration held. The core copies them, keeps the copy only if the request is still high after the copy, and raises its run level. The hclk side drops the request on seeing run. The core drops run when the search has ended and the request is low, and the hclk side then clears BUSY and takes RESULT and the result registers. The core writes them before run falls and holds them until the next start, through a core reset too. Its result code is 0 while a run goes on, so a run that a core reset ended still reads 0 after run has fallen, and the hclk side then sets RESULT 6 and takes nothing, whichever of run and the core reset it sees first. A run that ends before its first pass holds pass and fill figures of 0, and PASS_CYCLES then keeps the last pass.
 - Abort. CTRL.ABORT raises an abort level that the core samples through a synchronizer. The core sees hresetn through a synchronizer too and treats it as an abort that leaves no result.
 - Trial-log reads. The hclk side raises a request with a held slot and word and inserts wait states. The core reads the record when the log's writer leaves the macro free, holds the word and raises an acknowledge. The hclk side takes the word, ends the transfer and drops the request, and the core then drops the acknowledge. While the core is in reset, such reads end with ERROR.
 - Status. The core's reset, idle state and the capture reset are synchronized into hclk as levels. The capture reset is synchronized into the core.

@@ -392,6 +392,17 @@ module asv_search #(
     end
   end
 
+  // A run that ended by itself leaves a nonzero code, and the ahb slave then copies these without
+  // synchronizers after run falls, so they must hold until the next start.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && !core_run) begin
+      results_held: assert ($past(result_code) == 4'd0
+                            || $past({result_code, centre, centre_cost, pass_cycles, fill_cycles})
+                               === {result_code, centre, centre_cost, pass_cycles, fill_cycles}
+                               && !log_write && !log_restart);
+    end
+  end
+
   // search sequence
   always_ff @(posedge clk) begin
     log_restart <= 1'b0;

@@ -53,7 +53,7 @@ index 7d80c7a..6342e90 100644
        RESULT_SETTING: hrdata = setting[31:0];
        RESULT_PHASE_H1: hrdata = {28'd0, setting[35:32]};
 diff --git a/rtl/asv_search.sv b/rtl/asv_search.sv
-index 7bc78c9..31c2c16 100644
+index 900249e..a3ebf50 100644
 --- a/rtl/asv_search.sv
 +++ b/rtl/asv_search.sv
 @@ -20,6 +20,7 @@ module asv_search #(

@@ -86,7 +86,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cap_clk] -
 set_false_path -hold -from [get_clocks cap_clk] -to [get_clocks core_clk]
 # run, idle, reset levels, results and trial-log words into the ahb slave
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# core results and log words are held while their qualifying level is up, so hold does not apply
+# core results hold from before run falls until the next start, and log words while their acknowledge is up, so hold does not apply
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # start, abort, hclk reset, configuration and log read requests into the core; the configuration is
 # held from an hclk cycle before the request, which the core sees two core cycles later at the earliest

@@ -22,20 +22,11 @@ ROUTED_STAGE := 4_eco
 ROUTED_TARGET := eco
 CORE_PERIOD_NS := 0.6666
 endif
-# ECO=1 selects the phase-wrap ECO of the 1.35 GHz block (asv_top_eco1): the frozen RTL and testbench
-# patched in a copy, the patched RTL's synthesis, and a round on the block's routed database
-ECO ?=
+# the phase-wrap ECO's sources (asv_top_eco1): the RTL and testbench patched in a copy, and the
+# patched RTL's synthesis, which revision B lays out
 BLOCK_LAYOUT_DIR := $(BUILD)/layout
 ECO_DIR := $(BUILD)/asv_top_eco1
 ECO_SOURCE := $(ECO_DIR)/source
-ifneq ($(ECO),)
-SYNTH_DIR := $(ECO_DIR)/synth
-LAYOUT_DIR := $(ECO_DIR)/layout
-SIGNOFF_CONFIG := signoff/asv_top_eco1.toml
-ROUTED_STAGE := 4_wrap_repair
-ROUTED_TARGET := wrap-round
-ECO_ENV := ROUTED_STAGE=4_wrap_repair
-endif
 # REV=B selects revision B of the 1.35 GHz block (asv_top_b): the ECO's patched RTL and its
 # synthesis, laid out again by the block's flow with the spare stage after global placement
 REV ?=
@@ -53,16 +44,7 @@ SPARE_INPUTS := flow/spares.tcl flow/spare_avoid.tsv
 SPARE_OPTION := --spares $(LAYOUT_DIR)/2_spares.tsv
 SCAN_WORK := --work $(LAYOUT_DIR)/scan_shift
 endif
-# the project checks read the ECO's routed stages, the block's floorplan and the patched bench
-ifneq ($(ECO),)
-FLOORPLAN_CHECK_DEF := $(LAYOUT_DIR)/5_final.def
-DROP_BEFORE := wrap-round
-DROP_DATABASE := $(LAYOUT_DIR)/4_wrap_repair.odb
-DROP_FLOORPLAN := $(BLOCK_LAYOUT_DIR)/1_floorplan.def
-BENCH_FILES := $(ECO_SOURCE)/tb/files.f
-XCHECK_LOG := $(ECO_DIR)/xcheck/xcheck.log
-RTL_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
-else ifeq ($(REV),B)
+ifeq ($(REV),B)
 FLOORPLAN_CHECK_DEF := $(LAYOUT_DIR)/2_place.def
 DROP_BEFORE := cts
 DROP_DATABASE := $(LAYOUT_DIR)/3_cts.odb
@@ -79,7 +61,7 @@ BENCH_FILES := tb/files.f
 XCHECK_LOG := $(BUILD)/xcheck/xcheck.log
 RTL_FILE_LIST := rtl/files.f
 endif
-LAYOUT_ENV := $(strip $(GRADE_ENV) $(ECO_ENV) $(REV_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
+LAYOUT_ENV := $(strip $(GRADE_ENV) $(REV_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK))
 LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl $(LAYOUT_HOOK) constraints $(if $(GRADE_ENV),flow/grade_$(GRADE).tcl) $(REV_SETTINGS)
 
 .PHONY: all cases synth floorplan place cts route eco final picture check-floorplan early equivalence \
@@ -138,8 +120,8 @@ final: $(ROUTED_TARGET)
 	        $(strip $(GRADE_ENV) LAYOUT_DIR=$(LAYOUT_DIR)) $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/5_extract.log 2>&1 && \
 	        python3 scripts/merge_gds.py $(LAYOUT_DIR)' || { tail -20 $(LAYOUT_DIR)/5_final.log $(LAYOUT_DIR)/5_extract.log 2>/dev/null; exit 1; }
 
-# the ECO's sources: release 1.2's RTL and testbench with the patches in eco/ applied
-.PHONY: wrap-source wrap-synth wrap-round wrap-function
+# the ECO's sources: the RTL and testbench with the patches in eco/ applied
+.PHONY: wrap-source wrap-synth wrap-function
 wrap-source:
 	$(STAGE) $(ECO_SOURCE)/.stamp rtl tb eco -- \
 	    sh -c 'rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb && mkdir -p $(ECO_SOURCE) && cp -r rtl tb $(ECO_SOURCE)/ && \
@@ -147,22 +129,12 @@ wrap-source:
 	        sed -i "s#^rtl/#$(ECO_SOURCE)/rtl/#" $(ECO_SOURCE)/rtl/files.f && \
 	        sed -i "s#^-f rtl/#-f $(ECO_SOURCE)/rtl/#; s#^tb/#$(ECO_SOURCE)/tb/#" $(ECO_SOURCE)/tb/files.f'
 
-# the patched RTL's synthesis, the reference of the ECO's equivalence
+# the patched RTL's synthesis
 wrap-synth: wrap-source
 	mkdir -p $(ECO_DIR)/synth
 	$(STAGE) $(ECO_DIR)/synth/.stamp $(ECO_SOURCE)/rtl constraints/func.sdc tools/synth.tcl -- \
 	    sh -c '$(SYNTHESIZE) $(ECO_DIR)/synth $(THREADS) $(ECO_SOURCE)/rtl/files.f > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -30 $(ECO_DIR)/synth/synth.log; exit 1; }'
 	python3 scripts/cell_count.py $(ECO_DIR)/synth/synth.v
-
-# the round on the block's routed database, from its own stamp
-wrap-round: wrap-synth
-	$(MAKE) --no-print-directory final ECO= THREADS=$(THREADS)
-	mkdir -p $(ECO_DIR)/layout
-	$(STAGE) $(ECO_DIR)/layout/4_wrap.stamp $(BLOCK_LAYOUT_DIR)/5_final.stamp flow/wrap_eco.tcl $(LAYOUT_COMMON) -- \
-	    sh -c '$(LAYOUT_ENV) BASE_LAYOUT_DIR=$(BLOCK_LAYOUT_DIR) $(LAYOUT) flow/wrap_eco.tcl > $(ECO_DIR)/layout/4_wrap.log 2>&1 || { tail -30 $(ECO_DIR)/layout/4_wrap.log; exit 1; }'
-	$(STAGE) $(ECO_DIR)/layout/4_wrap_repair.stamp $(ECO_DIR)/layout/4_wrap.stamp flow/wrap_repair.tcl flow/extract.tcl $(REPAIR_HOOK) $(LAYOUT_COMMON) -- \
-	    sh -c 'LAYOUT_DIR=$(LAYOUT_DIR) EXTRACT_STAGE=4_wrap $(EXTRACT) flow/extract.tcl > $(LAYOUT_DIR)/4_wrap_extract.log 2>&1 && \
-	        $(LAYOUT_ENV) REPAIR_HOOK=$(REPAIR_HOOK) $(LAYOUT) flow/wrap_repair.tcl > $(LAYOUT_DIR)/4_wrap_repair.log 2>&1' || { tail -20 $(LAYOUT_DIR)/4_wrap_extract.log $(LAYOUT_DIR)/4_wrap_repair.log 2>/dev/null; exit 1; }
 
 wrap-function: wrap-source
 	signoff run signoff/asv_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/asv_top_eco1_function
@@ -187,7 +159,6 @@ revision-function: revision-source
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
-# the ECO's layout, and its region with the added cells marked (marks need the viewer's session)
 # congestion map of a clock-tree-stage layout, with the spare stage's avoid boxes and a picture;
 # the viewer session returns 0 even on an error, so the picture is checked afterwards
 CONGESTION_LAYOUT ?= $(BLOCK_LAYOUT_DIR)
@@ -209,12 +180,6 @@ congestion-map:
 .PHONY: spare-picture
 spare-picture:
 	LAYOUT_DIR=$(REV_DIR)/layout QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/spare_picture.tcl
-
-.PHONY: wrap-picture
-wrap-picture:
-	LAYOUT_DIR=$(ECO_DIR)/layout QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
-	LAYOUT_DIR=$(ECO_DIR)/layout BASE_DEF=$(BLOCK_LAYOUT_DIR)/5_final.def QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -gui scripts/eco_picture.tcl
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_DEF) $(SPARE_OPTION)

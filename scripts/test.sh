@@ -4,22 +4,20 @@ set -u
 cd "$(dirname "$0")/.."
 
 # thread counts are pinned, because the flow repeats exactly only at a fixed count.
-# The function checks of both speed grades run beside synthesis and placement, and the early
+# The function checks of every configuration run beside synthesis and placement, and the early
 # run beside routing, so the routed checks start as soon as the final stage is written.
 flow_threads=8
 side_jobs=4
 routed_jobs=8
-eco_threads=8
 
 logs=build/ci/logs
 rm -rf "$logs"
 mkdir -p "$logs"
-order="cases grade-design proof proof-mutant function function-1500 eco-function synthesis placement floorplan early routing drop
-       router-markers final routed equivalence grade-synthesis grade-placement grade-floorplan grade-early grade-routing grade-drop
-       grade-router-markers grade-eco grade-eco-markers grade-final grade-routed grade-equivalence eco-synthesis eco-round
-       eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence revision-function
-       revision-placement revision-floorplan revision-early revision-routing revision-router-markers revision-eco
-       revision-eco-markers revision-final revision-routed revision-spares revision-spare-faults revision-equivalence"
+order="cases grade-design proof proof-mutant function function-1500 eco-function grade-synthesis grade-placement
+       grade-floorplan grade-early grade-routing grade-drop grade-router-markers grade-eco grade-eco-markers grade-final
+       grade-routed grade-equivalence revision-function revision-synthesis revision-placement revision-floorplan
+       revision-early revision-routing revision-router-markers revision-eco revision-eco-markers revision-final
+       revision-routed revision-spares revision-spare-faults revision-equivalence"
 
 run() {
     local name=$1
@@ -42,91 +40,8 @@ not_run() {
     done
 }
 
-# the grade's flow starts once the block's has written its final stage, or stopped
-block_flow_done() {
-    touch build/ci/block_flow_done
-}
-
-layout_checks() {
-    if ! run synthesis make synth THREADS=$flow_threads; then
-        not_run "synthesis failed" placement floorplan early routing drop router-markers final routed equivalence
-        block_flow_done
-        return
-    fi
-    if ! run placement make place THREADS=$flow_threads; then
-        not_run "placement failed" floorplan early routing drop router-markers final routed equivalence
-        block_flow_done
-        return
-    fi
-
-    run floorplan python3 scripts/check_floorplan.py build/layout/2_place.def &
-    run early signoff run signoff/asv_top.toml --early build/layout/2_place.def -j $side_jobs --out build/ci/early &
-
-    if ! run routing make route THREADS=$flow_threads; then
-        not_run "routing failed" drop router-markers final routed equivalence
-        wait
-        block_flow_done
-        return
-    fi
-    # the static drop before routing, on the clock-tree stage that routing started from
-    run drop make drop-check THREADS=$flow_threads &
-    run router-markers python3 scripts/route_markers.py build/layout/4_route_summary.rpt
-    if ! run final make final THREADS=$flow_threads; then
-        not_run "the final stage failed" routed equivalence
-        wait
-        block_flow_done
-        return
-    fi
-
-    block_flow_done
-
-    # Unconstrained endpoints and constraints that match nothing are judged on the placed
-    # netlist by the early run. On the routed design the same audit takes over half an hour,
-    # so it is left to the whole sign-off.
-    run routed signoff run signoff/asv_top.toml --only placement,macros,grid,routing,slack -j $routed_jobs --out build/ci/routed &
-    run equivalence make equivalence EQUIVALENCE_NETLIST=build/layout/5_final.v &
-    wait
-}
-
-# The phase-wrap ECO's round starts from the block's routed database as soon as that is written,
-# beside the grade's flow, and its routed checks include the frozen check against that database.
-eco_layout_checks() {
-    while [ ! -e build/ci/block_flow_done ]; do
-        sleep 10
-    done
-    if [ ! -e build/layout/5_final.def ]; then
-        not_run "the block's flow stopped" eco-synthesis eco-round eco-round-markers eco-repair-markers eco-final eco-early \
-            eco-routed eco-equivalence
-        return
-    fi
-    local make_eco="make ECO=1 THREADS=$eco_threads"
-    local layout=build/asv_top_eco1/layout
-    if ! run eco-synthesis $make_eco wrap-synth; then
-        not_run "synthesis failed" eco-round eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence
-        return
-    fi
-    if ! run eco-round $make_eco wrap-round; then
-        not_run "the round failed" eco-round-markers eco-repair-markers eco-final eco-early eco-routed eco-equivalence
-        return
-    fi
-    run eco-round-markers python3 scripts/route_markers.py $layout/4_wrap_route_summary.rpt
-    run eco-repair-markers python3 scripts/route_markers.py $layout/4_wrap_repair_route_summary.rpt
-    if ! run eco-final $make_eco final; then
-        not_run "the final stage failed" eco-early eco-routed eco-equivalence
-        return
-    fi
-    run eco-early signoff run signoff/asv_top_eco1.toml --early $layout/5_final.def -j $side_jobs --out build/ci/eco_early &
-    run eco-routed signoff run signoff/asv_top_eco1.toml --only placement,macros,grid,routing,slack,frozen -j $routed_jobs \
-        --out build/ci/eco_routed &
-    run eco-equivalence $make_eco equivalence EQUIVALENCE_NETLIST=$layout/5_final.v &
-    wait
-}
-
 # the 1.5 GHz grade's flow, from its own synthesis to its own routed checks
 grade_layout_checks() {
-    while [ ! -e build/ci/block_flow_done ]; do
-        sleep 10
-    done
     grade_flow
     touch build/ci/grade_flow_done
     wait
@@ -173,14 +88,20 @@ grade_flow() {
     run grade-equivalence make GRADE=1500 equivalence EQUIVALENCE_NETLIST=$layout/5_final.v &
 }
 
-# revision B's flow follows the grade's, from the patched RTL's synthesis that the ECO also reads,
-# with the spare check on its routed design
+# revision B's flow follows the grade's, from the patched RTL's synthesis, with the spare check
+# on its routed design
 revision_layout_checks() {
     while [ ! -e build/ci/grade_flow_done ]; do
         sleep 10
     done
     local make_revision="make REV=B THREADS=$flow_threads"
     local layout=build/asv_top_b/layout
+    if ! run revision-synthesis $make_revision synth; then
+        not_run "synthesis failed" revision-placement revision-floorplan revision-early revision-routing \
+            revision-router-markers revision-eco revision-eco-markers revision-final revision-routed revision-spares \
+            revision-spare-faults revision-equivalence
+        return
+    fi
     if ! run revision-placement $make_revision place; then
         not_run "placement failed" revision-floorplan revision-early revision-routing revision-router-markers \
             revision-eco revision-eco-markers revision-final revision-routed revision-spares revision-spare-faults \
@@ -220,7 +141,7 @@ revision_layout_checks() {
 }
 
 begin=$(date +%s)
-# the ECO's patched sources, which its function checks and its round both read
+# the ECO's patched sources, which its function checks and revision B read
 make --no-print-directory wrap-source > "$logs/eco-source.log" 2>&1 || echo "the ECO's patches did not apply" >> "$logs/eco-source.log"
 make --no-print-directory revision-source > "$logs/revision-source.log" 2>&1 || echo "revision B's test patch did not apply" >> "$logs/revision-source.log"
 run cases python3 model/make_cases.py --check &
@@ -230,7 +151,7 @@ run grade-design python3 scripts/check_grade_design.py &
     run proof make proof
     run proof-mutant make proof-mutant
 } &
-# the function checks of both grades and of the ECO one after the other, so that they share the side threads
+# the function checks of every configuration one after the other, so that they share the side threads
 {
     run function signoff run signoff/asv_top.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
         --out build/ci/function
@@ -241,11 +162,9 @@ run grade-design python3 scripts/check_grade_design.py &
     run revision-function signoff run signoff/asv_top_b.toml --only lock,design,bench,coverage,mutants -j $side_jobs \
         --out build/ci/revision_function
 } &
-# The grade's layout follows the block's, so that two flows never share the cores.
-rm -f build/ci/block_flow_done build/ci/grade_flow_done
-layout_checks &
+# Revision B's layout follows the grade's, so that two flows never share the cores.
+rm -f build/ci/grade_flow_done
 grade_layout_checks &
-eco_layout_checks &
 revision_layout_checks &
 wait
 

@@ -101,7 +101,7 @@ A trace entry is the search's centre and cost after a decision, which a search c
    * - timeout
      - second capture never arrives
    * - start21
-     - configuration that differs from reset in every field, for resets during the start handshake
+     - configuration that differs from reset in every field, for resets during the start handshake, and the second search of the result crossing, whose setting and cost differ from tiny's
    * - tie
      - c0 = -8 and c0 = +8 both cost 0 (bins too wide for any tail) below the starved centre c0 = 0, so the step must take c - S; a phase axis from its minimum, where only c + S is in bounds; c1 and h1 with step exponents 6 and 7, which count as 5
    * - occupancy_l0, occupancy_l1, occupancy_l2, occupancy_l3
@@ -133,7 +133,7 @@ The testbench drives core_clk at the period given by ``+period_ns``, which it ne
    * - abort
      - ABORT in the phase axis, in the tap sweeps and as the search ends; BUSY falls within 64 core cycles and the synchronizers' 8 core and 10 hclk cycles (78.3 ns at 740.7 ps), and the result and the log so far match the model. ABORT halfway through the start phase's pass must leave LOG_COUNT 0, the start setting and the cost 2^28 - 1, and halfway through the centre pass on a tap capture taken again, the phase axis's records, its winner and its cost from the older capture.
    * - core_reset
-     - core reset in mid-capture with a START in the first hclk cycle after it and a new search behind it, START and a trial-log read during the reset (ERROR, the read after one wait state), coef_valid low, CORE_RESET falling within 8 hclk cycles, result registers and log kept; the reset swept one core cycle at a time over the start handshake, over a trial-log read and over the arm and done exchange. Each sweep prints its positions beside the event it straddles, and the arm and done sweep fails unless its resets land on every cycle from done minus 6 to done plus 13, where done is the cycle at which the core sees it. Abort points after a capture count from that cycle too
+     - core reset in mid-capture with a START in the first hclk cycle after it and a new search behind it, START and a trial-log read during the reset (ERROR, the read after one wait state), coef_valid low, CORE_RESET falling within 8 hclk cycles, result registers and log kept; the reset swept one core cycle at a time over the start handshake, over a trial-log read and over the arm and done exchange. Each sweep prints its positions beside the event it straddles, and the arm and done sweep fails unless its resets land on every cycle from done minus 6 to done plus 13, where done is the cycle at which the core sees it. Abort points after a capture count from that cycle too. The result crossing follows. A search whose DSP holds the setting word ends in one of four ways, the word taken (RESULT 1), ABORT (4), a capture reset (5) or a settings timeout with TIMEOUT 40 (3). Each ending runs first without a core reset on tiny and on start21, whose results must match the model. Then core_rst_n falls at each core cycle of the 12 ns after the take, the ABORT write's OKAY, the fall of cap_rst_n or the timeout's nominal edge, 16 TIMEOUT core cycles after the word appears (from two cycles before that edge). Each such search is the one of the two cases whose results the registers do not hold already. Once CORE_IDLE is 1 and CORE_RESET is 0, RESULT and the five result registers must read as the search without a reset or as RESULT 6 with every register as before the START, and each ending must read as the search without a reset at one position at least. A line per position gives its cycle and its reading. Last, PASS_CYCLES must keep 0x000D040D through a core reset while idle and through a search aborted while its first phase request waits, which must leave RESULT 4, LOG_COUNT 0, the start setting and the cost 2^28 - 1
    * - cap_reset
      - capture reset swept over the arm and done exchange, cycle by cycle around the arm and around done (RESULT 5), STATUS.CAP_RESET, START taken during the reset (RESULT 5), a reset while the search only replays, START swept over the release, and a cancelled capture armed again with the same tag while cap_clk stands
    * - hclk_reset
@@ -143,12 +143,12 @@ The testbench drives core_clk at the period given by ``+period_ns``, which it ne
 
 ``+test=xcheck`` is the four-state run behind ``scripts/x_check.py``, which fails if hreadyout, hresp, coef_valid, coef_data while valid or hrdata on a read is unknown once reset has acted. It is not one of the sign-off runs because a two-state simulator cannot fail it. The simulator command is in ``tools/``.
 
-The ten runs together take 12.1 s in Verilator at 740.7 ps and 11.7 s at 666.6 ps (run 011, sum of the runs' wall times), and about 7 s in the four-state simulator on this machine. The four-state run is given the core period as well, the block's by ``make x-check`` and the 1.5 GHz grade's by ``make x-check-1500``.
+The ten runs together simulate 1,073.9 us at 740.7 ps and 1,023.5 us at 666.6 ps, of which the core_reset run takes 298.3 us at 740.7 ps, and their wall times in Verilator add up to 9 to 13 s over the four configurations on a shared machine (run 027). They took about 7 s in the four-state simulator before the result crossing's sweeps were added (run 011). The four-state run is given the core period as well, the block's by ``make x-check`` and the 1.5 GHz grade's by ``make x-check-1500``.
 
 Limits
 ------
 
-Every capture that follows one phase request is the same frame, so the captures of a measure are identical and a design that replayed one capture for all of them would pass. A search cut by hresetn shows nothing of its configuration but its first phase request. The testbench cannot see which replica costs a candidate, so equal pairs rest on the model's replica order. The X check uses the simulator's initial X state and does not try other start values. The latency of done into the core that the sweeps aim at is the specification's, and the bench checks its prediction against its own model of the frame, so a design whose latency differed by a cycle would show only in the printed positions. The sweeps take phase requests inside a frame, while the other runs take them wherever they fall.
+Every capture that follows one phase request is the same frame, so the captures of a measure are identical and a design that replayed one capture for all of them would pass. A search cut by hresetn shows nothing of its configuration but its first phase request. The testbench cannot see which replica costs a candidate, so equal pairs rest on the model's replica order. The X check uses the simulator's initial X state and does not try other start values. The latency of done into the core that the sweeps aim at is the specification's, and the bench checks its prediction against its own model of the frame, so a design whose latency differed by a cycle would show only in the printed positions. The sweeps take phase requests inside a frame, while the other runs take them wherever they fall. The bench sees the setting word but not its request, so the settings timeout that the result crossing aims at is placed from the cycle in which the word appears. A two-state simulation cannot show a register that takes a mix of old and new bits on the edge at which the value changes, so the crossing sweeps show only which of the two readings each position gives.
 
 Surviving mutants
 -----------------
@@ -178,7 +178,7 @@ The function run of 24 December 2026 (``signoff run signoff/asv_top.toml --only 
 Coverage
 --------
 
-All runs together reach 100% of the RTL's 798 lines and 333 branches in the sign-off's coverage check (function run of 24 December 2026). One exclusion stands in the sign-off configuration: the SER cost's saturation, which no legal input reaches because the weighted tail sum is at most 255 x 128 x 8,189 = 267,288,960, below 2^28.
+All runs together reach 100% of the RTL's 805 lines and 339 of its 340 branches in the sign-off's coverage check (run 027). The branch left is RESULT 6 for a run whose end the hclk side sees before the core reset, the arm of ``run_kept`` in ``asv_ahb_regs``. The core's reset level rises one core edge before run falls, and both pass the same synchronizer, so without metastability or unequal wire delays the hclk side always sees the reset first and ends the run through its core-lost branch instead. The arm stays for the block as built and is not excluded. One exclusion stands in the sign-off configuration: the SER cost's saturation, which no legal input reaches because the weighted tail sum is at most 255 x 128 x 8,189 = 267,288,960, below 2^28.
 
 Phase-wrap ECO (release 1.3)
 ----------------------------

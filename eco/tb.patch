@@ -1,5 +1,5 @@
 diff --git a/tb/asv_tb.sv b/tb/asv_tb.sv
-index dbcba04..cb78f46 100644
+index da8d23d..6a2bc0a 100644
 --- a/tb/asv_tb.sv
 +++ b/tb/asv_tb.sv
 @@ -239,9 +239,11 @@ module asv_tb;
@@ -23,7 +23,7 @@ index dbcba04..cb78f46 100644
    int phy_mode = PHY_CLEAN;
    int phy_beat = 0;
    logic [5:0] phy_tag = '0;
-@@ -380,7 +383,8 @@ module asv_tb;
+@@ -381,7 +384,8 @@ module asv_tb;
      if (allowed_phase >= 0 && !(word[63:62] == 2'b10 && word[5:0] == 6'(allowed_phase)))
        fail($sformatf("settings word %h after a start cut by hresetn", word));
      if (word[63:62] == 2'b10) begin
@@ -33,7 +33,7 @@ index dbcba04..cb78f46 100644
        phy_tag = word[5:0];
        request_beat = phy_beat;
        request_time = $realtime;
-@@ -667,7 +671,7 @@ module asv_tb;
+@@ -674,7 +678,7 @@ module asv_tb;
      wait_core_ready();
      powered_up = 1'b1;
      read_register(ID, id);
@@ -42,7 +42,7 @@ index dbcba04..cb78f46 100644
      else replicas = int'(id[3:0]);
    endtask
  
-@@ -713,6 +717,7 @@ module asv_tb;
+@@ -720,6 +724,7 @@ module asv_tb;
      words_taken = 0;
      phase_requests = 0;
      phy_seed = header(2);
@@ -50,7 +50,7 @@ index dbcba04..cb78f46 100644
      words_checked = check_words;
      setting_seen = 1'b0;
    endtask
-@@ -1097,7 +1102,7 @@ module asv_tb;
+@@ -1104,7 +1109,7 @@ module asv_tb;
      logic [127:0] record;
  
      // reset values
@@ -59,7 +59,7 @@ index dbcba04..cb78f46 100644
      expect_register(CTRL, 32'h0, "CTRL");
      expect_register(STATUS, 32'h2, "STATUS after reset");
      expect_register(RESULT_SETTING, 32'h0, "RESULT_SETTING");
-@@ -1823,7 +1828,7 @@ module asv_tb;
+@@ -2022,7 +2027,7 @@ module asv_tb;
      hresetn = 1'b1;
      drive_address_now(1'b0, ID, 32'h0);
      ahb_data_phase(1'b0, 32'h0, data, response);
@@ -68,7 +68,7 @@ index dbcba04..cb78f46 100644
  
      // near an hclk edge while START's request is high: no start from a partly cleared configuration
      started = 0;
-@@ -1956,6 +1961,247 @@ module asv_tb;
+@@ -2155,6 +2160,247 @@ module asv_tb;
      end
    endtask
  
@@ -316,7 +316,7 @@ index dbcba04..cb78f46 100644
    // four-state check: no control output unknown once reset has acted
    task automatic run_xcheck();
      repeat (200) begin
-@@ -1997,6 +2243,8 @@ module asv_tb;
+@@ -2196,6 +2442,8 @@ module asv_tb;
        "hclk_reset": run_hclk_reset();
        "resets": run_resets();
        "xcheck": run_xcheck();

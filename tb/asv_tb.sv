@@ -349,6 +349,7 @@ module asv_tb;
   // DSP: takes settings words and forwards phase requests to the PHY
   int ready_percent = 100;
   bit ready_hold = 1'b0;
+  bit setting_hold = 1'b0;
   bit words_checked = 1'b1;
   int words_taken = 0;
   int request_beat = 0;
@@ -415,7 +416,7 @@ module asv_tb;
       previous_waiting = 1'b0;
     end
     if (powered_up && coef_valid === 1'b1 && coef_ready === 1'b1) take_word(coef_data);
-    coef_ready <= !ready_hold && next_random(100) < ready_percent && !holding_request();
+    coef_ready <= !ready_hold && next_random(100) < ready_percent && !holding_request() && !holding_setting();
   end
 
   // With mid_frame set, the DSP takes a phase request only while the PHY is well inside a frame, so that the arm
@@ -424,6 +425,12 @@ module asv_tb;
   function automatic bit holding_request();
     return mid_frame && (coef_valid !== 1'b1 || coef_data[63:62] == 2'b10)
            && (phy_beat < FRAME_MARGIN || phy_beat > ROWS - FRAME_MARGIN);
+  endfunction
+
+  // With setting_hold set, ready is high only while a phase request waits, so that a setting word waits from the
+  // cycle in which it appears.
+  function automatic bit holding_setting();
+    return setting_hold && !(coef_valid === 1'b1 && coef_data[63:62] == 2'b10);
   endfunction
 
   // AHB-Lite master, with a second slave on the bus for hready
@@ -1636,6 +1643,198 @@ module asv_tb;
     end
     for (int offset = 0; offset < 20; offset++)
       if (!offset_hit[offset]) fail($sformatf("arm and done sweep has no core reset at done %0d", offset - 6));
+
+    run_result_crossing();
+    run_pass_kept();
+  endtask
+
+  // search endings while the setting word waits
+  localparam int END_TAKEN = 0;
+  localparam int END_ABORT = 1;
+  localparam int END_CAPTURE_RESET = 2;
+  localparam int END_TIMEOUT = 3;
+  localparam int SETTING_TIMEOUT = 40;
+  localparam real CROSSING_WINDOW_NS = 12.0;
+
+  // STATUS, then RESULT and the result registers from RESULT_SETTING to PASS_CYCLES
+  task automatic read_results(output logic [31:0] status, output logic [5:0][31:0] values);
+    logic [31:0] word;
+    read_status(status);
+    values[0] = {28'd0, status[7:4]};
+    for (int i = 1; i < 6; i++) begin
+      read_register(RESULT_SETTING + 16'(4 * (i - 1)), word);
+      values[i] = word;
+    end
+  endtask
+
+  function automatic string results_text(input logic [5:0][31:0] values);
+    return $sformatf("RESULT %0d, setting %h_%h, cost %0d, LOG_COUNT %0d, PASS_CYCLES %h", values[0], values[2][3:0],
+                     values[1], values[3], values[4], values[5]);
+  endfunction
+
+  // A search of a case whose DSP holds the setting word, ended as given. With cut set, core_rst_n falls DRIVE_NS
+  // after core edge number position from the end, edge 0 being the last one at or before it.
+  task automatic crossing_search(input string name, input int ending, input bit cut, input int position);
+    realtime ended;
+    int words;
+    load_case(name);
+    configure_case();
+    if (ending == END_TIMEOUT) write_register(TIMEOUT, SETTING_TIMEOUT);
+    arm_bench(1'b1);
+    setting_hold = 1'b1;
+    issue_command(START);
+    wait (setting_seen);
+    ended = $realtime;
+    repeat (4) @(posedge core_clk);
+    #(DRIVE_NS);
+
+    if (ending == END_TAKEN) begin
+      words = header(11);
+      setting_hold = 1'b0;
+      wait (words_taken == words);
+      ended = $realtime;
+    end else if (ending == END_ABORT) begin
+      write_register(CTRL, ABORT);
+      ended = sequence_end_time[0];
+    end else if (ending == END_CAPTURE_RESET) begin
+      ended = $realtime;
+    end else begin
+      // the bench sees the word, not its request, so this edge is nominal and the timeout's sweep starts two
+      // cycles before it
+      ended = (picoseconds(ended) + 16 * SETTING_TIMEOUT * core_period_ps) / 1000.0;
+    end
+
+    fork
+      begin
+        if (ending == END_CAPTURE_RESET) pulse_cap_reset(MIN_RESET_NS);
+      end
+      begin
+        if (cut) begin
+          wait_until(core_drive_time(ended, position), "core reset after a search's end");
+          pulse_core_reset(MIN_RESET_NS);
+        end
+      end
+    join
+  endtask
+
+  // A core reset a few cycles after a search's end may end it or not, but either way the registers must agree:
+  // the search's own code and results, or RESULT 6 with every result register as before the START.
+  task automatic run_result_crossing();
+    string names [0:1];
+    string endings [0:3];
+    string events [0:3];
+    int codes [0:3];
+    logic [5:0][31:0] own [0:1];
+    logic [5:0][31:0] earlier;
+    logic [5:0][31:0] seen;
+    logic [31:0] status;
+    string reading;
+    int first;
+    int last;
+    int pick;
+    int kept;
+    int cut;
+    int neither;
+    names[0] = "tiny";
+    names[1] = "start21";
+    endings[END_TAKEN] = "setting word taken";
+    endings[END_ABORT] = "ABORT";
+    endings[END_CAPTURE_RESET] = "capture reset";
+    endings[END_TIMEOUT] = "settings timeout";
+    events[END_TAKEN] = "the take";
+    events[END_ABORT] = "ABORT's OKAY";
+    events[END_CAPTURE_RESET] = "cap_rst_n's fall";
+    events[END_TIMEOUT] = "the nominal timeout";
+    codes[END_TAKEN] = 1;
+    codes[END_ABORT] = 4;
+    codes[END_CAPTURE_RESET] = 5;
+    codes[END_TIMEOUT] = 3;
+    last = int'($floor(CROSSING_WINDOW_NS / core_period));
+
+    for (int ending = 0; ending < 4; ending++) begin
+      // each case once without a core reset gives its own reading, which must match the model
+      for (int c = 0; c < 2; c++) begin
+        crossing_search(names[c], ending, 1'b0, 0);
+        wait_not_busy(140, status);
+        wait_core_ready();
+        read_results(status, own[c]);
+        expect_equal($sformatf("%s, %s: STATUS.RESULT", endings[ending], case_name), own[c][0], codes[ending]);
+        expect_equal($sformatf("%s, %s: RESULT_SETTING", endings[ending], case_name), own[c][1], case_words[5]);
+        expect_equal($sformatf("%s, %s: RESULT_PHASE_H1", endings[ending], case_name), own[c][2],
+                     {28'd0, case_words[6][3:0]});
+        expect_equal($sformatf("%s, %s: RESULT_COST", endings[ending], case_name), own[c][3], case_words[7]);
+        expect_equal($sformatf("%s, %s: LOG_COUNT", endings[ending], case_name), own[c][4], case_words[8]);
+        expect_equal($sformatf("%s, %s: PASS_CYCLES", endings[ending], case_name), own[c][5], header(15));
+        setting_hold = 1'b0;
+        wait_words(header(11));
+        wait_words_drained();
+      end
+
+      // each search follows one of the other case, so that the setting and cost before it differ from its own
+      first = ending == END_ABORT ? 1 : ending == END_TIMEOUT ? -2 : 0;
+      kept = 0;
+      cut = 0;
+      neither = 0;
+      for (int position = first; position <= last; position++) begin
+        wait_core_ready();
+        read_results(status, earlier);
+        pick = earlier[3:1] == own[0][3:1] ? 1 : 0;
+        crossing_search(names[pick], ending, 1'b1, position);
+        wait_core_ready();
+        read_results(status, seen);
+        setting_hold = 1'b0;
+        if (status[0] !== 1'b0) fail($sformatf("STATUS %h once the core is idle after a core reset", status));
+        if (seen == own[pick]) begin
+          reading = "ended by itself";
+          kept = kept + 1;
+        end else if (seen[0] == 6 && seen[5:1] == earlier[5:1]) begin
+          reading = "ended by the core reset";
+          cut = cut + 1;
+        end else begin
+          reading = "neither";
+          neither = neither + 1;
+          fail($sformatf("%s, %s, core reset at core cycle %0d: %s, where %s ends with %s or, cut, RESULT 6 and %s",
+                         endings[ending], names[pick], position, results_text(seen), names[pick],
+                         results_text(own[pick]), results_text(earlier)));
+        end
+        $display("result crossing, %s, %s: core reset at core cycle %0d after %s, %s (RESULT %0d)", endings[ending],
+                 names[pick], position, events[ending], reading, seen[0]);
+      end
+      $display("result crossing, %s: %0d positions ended by itself, %0d by the core reset, %0d neither",
+               endings[ending], kept, cut, neither);
+      if (kept == 0) fail($sformatf("result crossing, %s: no core reset came after the result was taken",
+                                    endings[ending]));
+    end
+  endtask
+
+  // PASS_CYCLES keeps the last pass through a core reset while idle and through a search stopped before a pass
+  task automatic run_pass_kept();
+    logic [31:0] status;
+    logic [31:0] searched;
+    logic [31:0] idle_reset;
+    logic [31:0] aborted;
+    run_case("tiny", 140);
+    read_register(PASS_CYCLES, searched);
+    expect_equal("PASS_CYCLES after a search", searched, header(15));
+    pulse_core_reset(MIN_RESET_NS);
+    wait_core_ready();
+    read_register(PASS_CYCLES, idle_reset);
+    expect_equal("PASS_CYCLES after a core reset while idle", idle_reset, header(15));
+    arm_bench(1'b1);
+    ready_hold = 1'b1;
+    issue_command(START);
+    while (coef_valid !== 1'b1) @(posedge core_clk);
+    write_register(CTRL, ABORT);
+    wait_not_busy(70, status);
+    expect_equal("abort at the first phase request: STATUS.RESULT", status[7:4], 4);
+    read_register(PASS_CYCLES, aborted);
+    expect_equal("PASS_CYCLES after an abort at the first phase request", aborted, header(15));
+    check_stopped_after(0);
+    $display("pass kept: PASS_CYCLES %h after a search, %h after a core reset while idle, %h after RESULT %0d",
+             searched, idle_reset, aborted, status[7:4]);
+    ready_hold = 1'b0;
+    wait_words(1);
+    wait_words_drained();
   endtask
 
   task automatic run_cap_reset();

@@ -456,7 +456,7 @@ cap_clk is the selected lane's recovered clock, muxed in the PHY, and is asynchr
 Resets
 ------
 
-Each reset is active low and must be held for at least 40 ns while all three clocks run (:doc:`Interface <interface>`, section Resets). The resets may assert and release in any order. The table gives what a reset of one domain alone does at the ports.
+Each reset is active low and must be held for at least 40 ns while all three clocks run (:doc:`Interface <interface>`, section Resets, which also gives how soon STATUS follows each reset pin). The resets may assert and release in any order. The table gives what a reset of one domain alone does at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -465,11 +465,11 @@ Each reset is active low and must be held for at least 40 ns while all three clo
    * - reset
      - alone, at the ports
    * - ``core_rst_n``
-     - The core domain enters reset two core cycles after the pin falls and leaves it two cycles after the pin rises. ``coef_valid`` falls. The capture in progress is cancelled, and later beats are ignored until the core arms again. A running search or measure ends with RESULT 6. While STATUS.CORE_RESET is 1, START, MEASURE and trial-log reads get ERROR, also a trial-log read that is already waiting. LOG_COUNT, the result registers and the trial log keep their contents. CORE_RESET falls within 8 hclk cycles after the pin rises.
+     - The core domain enters reset two core cycles after the pin falls and leaves it two cycles after the pin rises. ``coef_valid`` falls. The capture in progress is cancelled, and later beats are ignored until the core arms again. A running search or measure ends with RESULT 6. While STATUS.CORE_RESET is 1, START, MEASURE and trial-log reads get ERROR, also a trial-log read that is already waiting. LOG_COUNT, the result registers and the trial log keep their contents.
    * - ``cap_rst_n``
      - The capture domain enters reset two cap_clk cycles after the pin falls. ``cap_valid`` is ignored during the reset and a capture in progress is dropped. A running search or measure ends with RESULT 5 and sends no further word, but a word already valid stays until the DSP takes it. START is taken while STATUS.CAP_RESET is 1, and the search then ends with RESULT 5.
    * - ``hresetn``
-     - The hclk domain enters reset at the third hclk edge after the pin falls and leaves it at the first edge after the pin rises, so a transfer in the cycle after the release is taken. ``hreadyout`` is high and ``hresp`` low during the reset. STATUS.BUSY and RESULT read 0 after it. The core ends a running search or measure without a settings word, and a word already valid stays on the settings port. START and MEASURE get ERROR until STATUS.CORE_IDLE is 1.
+     - The hclk domain enters reset at the third hclk edge after the pin falls and leaves it at the first edge after the pin rises, so a transfer in the cycle after the release is taken. ``hreadyout`` is high and ``hresp`` low during the reset. STATUS.BUSY, RESULT, RESULT_SETTING, RESULT_PHASE_H1, RESULT_COST, LOG_COUNT and PASS_CYCLES read 0 after it. The core ends a running search or measure without a settings word, and a word already valid stays on the settings port. START and MEASURE get ERROR until STATUS.CORE_IDLE is 1.
 
 Power
 -----

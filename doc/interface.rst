@@ -168,7 +168,7 @@ A transfer is taken in a cycle with hsel, hready and htrans[1] high. IDLE and BU
 - it writes CTRL with START or MEASURE set and STATUS.BUSY is 1, STATUS.CORE_IDLE is 0, the end of the previous run has not yet been seen, STATUS.CORE_RESET is 1, both START and MEASURE are set, or an axis has min above max or its start outside min to max (the phase axis only while WRAP is clear),
 - it reads the trial-log window while STATUS.CORE_RESET is 1, or the core reset asserts while the read waits.
 
-A write of CTRL takes one wait state, in which the slave decides on its data. If it is refused, the two ERROR cycles follow the wait state. BUSY reads 1 to every transfer after the OKAY of an accepted START or MEASURE. A read of the trial-log window waits (hreadyout low) until the core returns the word, and a trial-log read while CORE_RESET is 1 ends with ERROR after one wait state. Every other transfer is zero-wait.
+A CTRL write that passes the size, alignment and address checks takes one wait state, in which the slave decides on its data. If it is then refused, the two ERROR cycles follow the wait state. BUSY reads 1 to every transfer after the OKAY of an accepted START or MEASURE. A read of the trial-log window waits (hreadyout low) until the core returns the word, for at most 9 wait states, also right behind another trial-log read or during a pass's record writes. A trial-log read while CORE_RESET is 1 ends with ERROR after one wait state. Every other transfer is zero-wait.
 
 Only byte lane 0 of CTRL holds commands, so a CTRL write without it does nothing and gets OKAY. START or MEASURE with ABORT also set starts and ignores ABORT when not busy, and is refused, without the abort, when busy. The step exponent of an AXIS register is stored and read back as written.
 
@@ -199,7 +199,7 @@ Addresses are byte offsets. Taps, bounds and starts are 6-bit two's complement e
    * - 0x008
      - STATUS
      - RO
-     - 0 BUSY, 1 CORE_IDLE, 2 CORE_RESET, 3 CAP_RESET, 7:4 RESULT
+     - 0 BUSY, 1 CORE_IDLE (the core is out of reset, waits for a start and runs no pass), 2 CORE_RESET, 3 CAP_RESET, 7:4 RESULT
      - 0x0
    * - 0x00C
      - RESULT_SETTING
@@ -267,9 +267,9 @@ Addresses are byte offsets. Taps, bounds and starts are 6-bit two's complement e
      - word w (bits 32w+31 to 32w) of slot s at 0x2000 + 16s + 4w
      - unknown
 
-Axis a is 0 for the phase, 1 to 4 for c0 to c3 and 5 for h1. The phase axis resets to min 0, max 63, start 32, step exponent 4 and WRAP 0. The tap axes reset to min -32, max 31, start 0, step exponent 3. Weights 2v and 2v+1 apply to bins 0 and 7 of level v. Configuration registers are LEVEL, OCCUPANCY, SWEEP, TIMEOUT, WEIGHT_LOW, WEIGHT_HIGH and the AXIS registers. Bits of an AXIS register outside its fields read 0.
+Axis a is 0 for the phase, 1 to 4 for c0 to c3 and 5 for h1. The phase axis resets to min 0, max 63, start 32, step exponent 4 and WRAP 0. The tap axes reset to min -32, max 31, start 0, step exponent 3. Weights 2v and 2v+1 apply to bins 0 and 7 of level v. Configuration registers are LEVEL, OCCUPANCY, SWEEP, TIMEOUT, WEIGHT_LOW, WEIGHT_HIGH and the AXIS registers. Bits outside a register's fields read 0 and ignore writes.
 
-WRAP exists in release 1.3 only, on AXIS 0, and makes the phase axis circular (:doc:`spec`, section Phase wrap). It is held in byte lane 3 with the step exponent. Bit 31 of AXIS 1 to 5, and of AXIS 0 in release 1.2, reads 0 and ignores writes.
+WRAP exists in the phase-wrap ECO and in revision B, which carries its function, on AXIS 0, and makes the phase axis circular (:doc:`spec`, section Phase wrap). It is held in byte lane 3 with the step exponent. Release 1.2 and the 1.5 GHz grade have no WRAP.
 
 STATUS.RESULT gives how the last search or measure ended.
 
@@ -338,8 +338,8 @@ Each reset must be held low for at least 40 ns while all three clocks run. That 
    * - reset
      - effect of that reset alone
    * - core_rst_n
-     - The core domain resets on one edge, two core cycles after the pin falls, and leaves reset two cycles after it rises. A running search or measure ends with RESULT 6. coef_valid falls. The capture in progress is cancelled and both banks are free. LOG_COUNT, the result registers and the configuration registers (WRAP included) keep their last values in the hclk domain, and the trial-log contents are kept. While STATUS.CORE_RESET is 1, START, MEASURE and trial-log reads get ERROR, and a trial-log read that waits ends with ERROR. CORE_RESET falls within 8 hclk cycles after core_rst_n rises.
+     - The core domain resets on one edge, two core cycles after the pin falls, and leaves reset two cycles after it rises. A running search or measure ends with RESULT 6. coef_valid falls. The capture in progress is cancelled and both banks are free. LOG_COUNT, the result registers and the configuration registers (WRAP included) keep their last values in the hclk domain, and the trial-log contents are kept. While STATUS.CORE_RESET is 1, START, MEASURE and trial-log reads get ERROR, and a trial-log read that waits ends with ERROR. CORE_RESET rises within 3 hclk cycles after core_rst_n falls and falls within 8 hclk cycles after it rises.
    * - cap_rst_n
-     - The capture domain resets on one edge, two cap_clk cycles after the pin falls. A capture in progress is dropped. A search or measure that is running when the core sees the capture reset ends with RESULT 5, also when it is only replaying stored captures. cap_valid is ignored during the reset, and a capture can be armed again once STATUS.CAP_RESET is 0. START is taken while CAP_RESET is 1, and the search then ends with RESULT 5.
+     - The capture domain resets on one edge, two cap_clk cycles after the pin falls. A capture in progress is dropped. A search or measure that is running when the core sees the capture reset ends with RESULT 5, also when it is only replaying stored captures. cap_valid is ignored during the reset, and a capture can be armed again once STATUS.CAP_RESET is 0. CAP_RESET rises within 4 hclk cycles after cap_rst_n falls and falls within 4 hclk cycles after it rises, while cap_clk runs. START is taken while CAP_RESET is 1, and the search then ends with RESULT 5.
    * - hresetn
-     - The hclk domain enters reset at the third hclk edge after hresetn falls and leaves it at the first edge after hresetn rises, so a transfer in the cycle after the release is taken. A low shorter than two hclk cycles may be ignored. hreadyout is high and hresp low during the reset. The configuration registers, WRAP included, return to their reset values. STATUS.BUSY and RESULT reset to 0, while CORE_IDLE, CORE_RESET and CAP_RESET always show the synchronized levels. The core sees the reset and ends a running search or measure without a settings word. STATUS.CORE_IDLE is 0 until it has done so, and START and MEASURE get ERROR until then.
+     - The hclk domain enters reset at the third hclk edge after hresetn falls and leaves it at the first edge after hresetn rises, so a transfer in the cycle after the release is taken. A low shorter than two hclk cycles may be ignored. hreadyout is high and hresp low during the reset. The configuration registers, WRAP included, return to their reset values, and STATUS.BUSY, RESULT, RESULT_SETTING, RESULT_PHASE_H1, RESULT_COST, LOG_COUNT and PASS_CYCLES to 0. CORE_IDLE, CORE_RESET and CAP_RESET always show the synchronized levels. The core sees the reset and ends a running search or measure without a settings word. STATUS.CORE_IDLE is 0 until it has done so, and START and MEASURE get ERROR until then.

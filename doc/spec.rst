@@ -107,9 +107,9 @@ A pass costs up to ``REPLICAS`` candidates at once, in replica order: c - S and 
 
 A measure costs the start setting (the start values of all axes) over SWEEP's measure count plus one fresh captures at the start phase, accumulating one histogram on replica 0, and writes one record. It sends one phase request first and no setting word.
 
-The search controller waits for three things: a capture's done, the settings port's ready, and the writer's return to idle before each arm (see Crossings). Each wait is limited by TIMEOUT (16 core cycles a unit). The settings wait runs from the request for a word until the DSP takes it, so it includes the time that an older word, left on the port by an ended search, still waits. A capture wait that runs out, for done or for the writer's return to idle, ends the search with RESULT 2, and a settings wait with RESULT 3.
+The search controller waits for three things: a capture's done, the settings port's ready, and the writer's return to idle before each arm (see Crossings). A wait runs out when it has lasted 16 core cycles for each unit of TIMEOUT. The settings wait starts at the request for a word, the wait for the writer's return one cycle after the phase request is taken (for a measure's later captures, as the pass before them starts), and the wait for done at the arm. The settings wait ends when the DSP takes the word, so it includes the time that an older word, left on the port by an ended search, still waits. A capture wait that runs out, for done or for the writer's return to idle, ends the search with RESULT 2, and a settings wait with RESULT 3.
 
-A stop (ABORT, hresetn, a capture reset, or a wait that runs out) ends a search or measure in the core cycle after the core sees it. It puts no word on the port after that cycle, but a word that is already valid, even the setting word, stays until the DSP takes it. It cancels an arm in progress. A pass in progress runs to its end without writing its remaining records, and STATUS.CORE_IDLE rises only after it. When stops coincide, RESULT takes the first of 5 (capture reset), 4 (abort), 2 and 3. A search or measure that a stop ends with RESULT 2 to 5 leaves the centre of the axis in progress and its cost in the result registers. Until a pass has costed the start setting, that cost reads 2^28 - 1, and while the centre pass on the tap capture runs, the cost from the phase axis stands.
+A stop (ABORT, hresetn, a capture reset, or a wait that runs out) ends a search or measure in the core cycle after the core sees it. It puts no word on the port after that cycle, but a word that is already valid, even the setting word, stays until the DSP takes it. It cancels an arm in progress. A pass in progress runs to its end without writing its remaining records, and STATUS.CORE_IDLE rises only after it, at most 1,085 core cycles and 2 hclk cycles after the search or measure has ended. When stops coincide, RESULT takes the first of 5 (capture reset), 4 (abort), 2 and 3. A search or measure that a stop ends with RESULT 2 to 5 leaves the centre of the axis in progress and its cost in the result registers. Until a pass has costed the start setting, that cost reads 2^28 - 1, and while the centre pass on the tap capture runs, the cost from the phase axis stands.
 
 Phase wrap
 ----------
@@ -123,7 +123,7 @@ WRAP is a configuration bit. It is written only while STATUS.BUSY is 0 and cross
 Pipeline and fill
 -----------------
 
-A pass issues 1,024 read addresses on consecutive core cycles. From a replay address to the last histogram update that it causes takes at most 14 cycles. The stages use 13, so a pass is complete 1,037 cycles after its first address.
+A pass issues 1,024 read addresses on consecutive core cycles. From a replay address to the last histogram update that it causes takes at most 14 cycles. The stages use 13, so a pass is complete 1,037 cycles after its first address. A measure starts each later pass 1,043 cycles after the one before, or later if its capture is not yet complete. BUSY falls at most 49 core cycles and 3 hclk cycles after a measure's last histogram update, and at most 5 core cycles and 3 hclk cycles after a search's setting word is taken.
 
 .. list-table::
    :header-rows: 1

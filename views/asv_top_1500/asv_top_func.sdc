@@ -1411,11 +1411,11 @@ set_multicycle_path -hold\
            [get_cells {u_search.ser_occupancy[7]$_DFFE_PP_}]\
            [get_cells {u_ser.symbol_count[0]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[10]$_DFF_P_}]\
-           [get_cells {u_ser.symbol_count[10]$_DFF_P__5661}]\
+           [get_cells {u_ser.symbol_count[10]$_DFF_P__5907}]\
            [get_cells {u_ser.symbol_count[11]$_DFF_P_}]\
-           [get_cells {u_ser.symbol_count[11]$_DFF_P__5663}]\
+           [get_cells {u_ser.symbol_count[11]$_DFF_P__5908}]\
            [get_cells {u_ser.symbol_count[12]$_DFF_P_}]\
-           [get_cells {u_ser.symbol_count[12]$_DFF_P__5664}]\
+           [get_cells {u_ser.symbol_count[12]$_DFF_P__5909}]\
            [get_cells {u_ser.symbol_count[13]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[14]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[15]$_DFF_P_}]\
@@ -1432,7 +1432,7 @@ set_multicycle_path -hold\
            [get_cells {u_ser.symbol_count[7]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[8]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[9]$_DFF_P_}]\
-           [get_cells {u_ser.symbol_count[9]$_DFF_P__5662}]]\
+           [get_cells {u_ser.symbol_count[9]$_DFF_P__5906}]]\
     -to [list [get_cells {u_ser.occupancy_limit[0]$_DFF_P_}]\
            [get_cells {u_ser.occupancy_limit[10]$_DFF_P_}]\
            [get_cells {u_ser.occupancy_limit[11]$_DFF_P_}]\
@@ -1472,11 +1472,11 @@ set_multicycle_path -setup\
            [get_cells {u_search.ser_occupancy[7]$_DFFE_PP_}]\
            [get_cells {u_ser.symbol_count[0]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[10]$_DFF_P_}]\
-           [get_cells {u_ser.symbol_count[10]$_DFF_P__5661}]\
+           [get_cells {u_ser.symbol_count[10]$_DFF_P__5907}]\
            [get_cells {u_ser.symbol_count[11]$_DFF_P_}]\
-           [get_cells {u_ser.symbol_count[11]$_DFF_P__5663}]\
+           [get_cells {u_ser.symbol_count[11]$_DFF_P__5908}]\
            [get_cells {u_ser.symbol_count[12]$_DFF_P_}]\
-           [get_cells {u_ser.symbol_count[12]$_DFF_P__5664}]\
+           [get_cells {u_ser.symbol_count[12]$_DFF_P__5909}]\
            [get_cells {u_ser.symbol_count[13]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[14]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[15]$_DFF_P_}]\
@@ -1493,7 +1493,7 @@ set_multicycle_path -setup\
            [get_cells {u_ser.symbol_count[7]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[8]$_DFF_P_}]\
            [get_cells {u_ser.symbol_count[9]$_DFF_P_}]\
-           [get_cells {u_ser.symbol_count[9]$_DFF_P__5662}]]\
+           [get_cells {u_ser.symbol_count[9]$_DFF_P__5906}]]\
     -to [list [get_cells {u_ser.occupancy_limit[0]$_DFF_P_}]\
            [get_cells {u_ser.occupancy_limit[10]$_DFF_P_}]\
            [get_cells {u_ser.occupancy_limit[11]$_DFF_P_}]\

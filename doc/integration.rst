@@ -31,7 +31,7 @@ asv_top is handed over as one flat hard block with the views below. ``make views
 Release 1.3
 -----------
 
-Release 1.3 is the block of release 1.2 with the phase wrap (:doc:`spec`, section Phase wrap), made as a functional ECO on the routed database (configuration ``asv_top_eco1``, build folder ``build/asv_top_eco1``, ``make ECO=1``). Its views are built by ``make ECO=1 views`` and committed under ``views/asv_top_eco1``. The views of release 1.2 stay under ``views/`` for the block and ``views/asv_top_1500`` for the 1.5 GHz grade, which keeps release 1.2's function.
+Release 1.3 is the block of release 1.2 with the phase wrap (:doc:`spec`, section Phase wrap), made as a functional ECO on the routed database (configuration ``asv_top_eco1``, build folder ``build/asv_top_eco1``, ``make ECO=1``). Its views were built by ``make ECO=1 views`` at commit 0897525, the last at which the ECO's round is part of the build, and are committed under ``views/asv_top_eco1``. The views of release 1.2's block stay under ``views/``. The 1.5 GHz grade's views under ``views/asv_top_1500`` and revision B's under ``views/asv_top_b`` are those of release 1.5, which carries the mended result crossing (:doc:`spec`, section Crossings).
 
 .. list-table::
    :header-rows: 1

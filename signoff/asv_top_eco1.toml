@@ -2,7 +2,7 @@ include = ["signoff/asv_top_eco1.limits.toml", "signoff/asv_block.toml"]
 design = "designs/asv_top_eco1.json"
 patience = 3
 
-# the patched RTL's synthesis and the ECO's routed design (make ECO=1 final)
+# the patched RTL's synthesis and the ECO's routed design (make ECO=1 final at commit 0897525)
 [files]
 synth = "build/asv_top_eco1/synth/synth.v"
 def = "build/asv_top_eco1/layout/5_final.def"
@@ -54,7 +54,7 @@ max = 0
 figure = "nets_rerouted"
 max = 238
 
-# the ECO's hand-off views, committed beside the flow that builds them (make ECO=1 views)
+# the ECO's hand-off views, built by make ECO=1 views at commit 0897525
 [[rebuilt]]
 committed = "views/asv_top_eco1/asv_top.lef"
 built = "build/asv_top_eco1/layout/views/asv_top.lef"

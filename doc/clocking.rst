@@ -260,43 +260,53 @@ The phase-wrap ECO of release 1.3 adds two flops to the routed block and no cloc
 Revision B
 ----------
 
-Revision B's spare flops are clocked from the ungated net of their neighbourhood's clock before the trees are built, so the tree builder balances them as unscheduled sinks: 185 on core_clk, 16 on hclk and 4 on cap_clk (:doc:`floorplan`, section Spare groups). None is behind a clock gate or on a leaf of a scheduled group, which the spare check holds. The clock report of revision B's routed layout has no miss, and its spare flops arrive within the spread of the other unscheduled sinks (run 024).
+Revision B's spare flops are clocked from the ungated net of their neighbourhood's clock before the trees are built, so the tree builder balances them as unscheduled sinks: 185 on core_clk, 16 on hclk and 4 on cap_clk (:doc:`floorplan`, section Spare groups). None is behind a clock gate or on a leaf of a scheduled group, which the spare check holds. The clock report of revision B's routed layout has no miss, and its spare flops arrive within the spread of the other unscheduled sinks. Release 1.5 lays revision B out again with the mended RTL (run 028), which puts 183 spare flops on core_clk and 18 on hclk.
 
 .. list-table:: func mode at SS, ps
    :header-rows: 1
 
    * - figure
      - release 1.2 (asv_top)
-     - revision B (asv_top_b)
+     - revision B, release 1.4 (run 024)
+     - release 1.5 (run 028)
    * - core_clk unscheduled sinks
      - 12,445
      - 12,631, of which 185 spare flops
+     - 12,629, of which 183 spare flops
    * - core_clk mean of the unscheduled sinks, latest, latest late
      - 316.7, 322.7, 345.1
      - 326.4, 333.7, 356.0
+     - 319.1, 328.6, 350.7
    * - core_clk skew of the unscheduled sinks
      - 12.2
      - 20.7
+     - 20.8
    * - spare flops, core_clk
      -
      - 312.9 to 333.2
+     - 307.8 to 326.8
    * - cap_clk mean of the unscheduled sinks, skew
      - 215.2, 16.5
      - 216.8, 12.5
+     - 221.0, 8.7
    * - hclk mean of the unscheduled sinks, skew
      - 121.1, 4.8
      - 121.7, 5.0
+     - 120.7, 3.0
    * - capture read offset (planned -80)
      - -73.7
      - -81.0
+     - -79.1
    * - capture write offset (planned -80)
      - -69.8
      - -74.0
+     - -76.9
    * - trial-log offset (planned -60)
      - -61.1
      - -59.6
+     - -58.1
 
-core_clk's tree is 9.7 ps later on average than release 1.2's, and the latest late arrival keeps 24.0 ps to the 380 ps limit. The spares are not the main cause. The same flow on the patched RTL's synthesis without the spare stage, to the tree stage only (a trial outside the release, run 024), put the core_clk mean at 351.8 ps after the tree stage against 334.6 ps for release 1.2, and revision B's first layout put it at 355.0 ps. A fresh placement gives a different tree, and revision B's second layout, with the congested regions avoided, read 337.3 ps at that stage.
+In release 1.4 core_clk's tree was 9.7 ps later on average than release 1.2's, and the latest late arrival kept 24.0 ps to the 380 ps limit, where release 1.5's layout keeps 29.3 ps. The spares are not the main cause. The same flow on the patched RTL's synthesis without the spare stage, to the tree stage only (a trial outside the release, run 024), put the core_clk mean at 351.8 ps after the tree stage against 334.6 ps for release 1.2, and revision B's first layout put it at 355.0 ps. A fresh placement gives a different tree, and revision B's second layout, with the congested regions avoided, read 337.3 ps at that stage.
 
 1.5 GHz grade
 -------------
@@ -527,7 +537,9 @@ The clock was measured first. On run 012's layout ``make clock-paths`` tables, f
 
 The derates spread every path's clock by 44 to 51 ps before the credit, as the starting table said, but the credit leaves 6 to 15 ps on the replica classes, whose launch and capture already share the gated root. Of the 1,160 failing endpoints, 729 part at a replica's gated root and 359 one level below it. With every failing endpoint's clock cost set to zero, 769 of 1,159 would still fail (the worst at -36.8 ps), so regrouping the leaves could not close the grade, and the tree variants of run 014 (stronger drivers with larger clusters, and smaller clusters) gained nothing at the tree stage. The grade's tree keeps the block's settings, and the clock's only changes are the roots at the pins and cap_clk's delay buffer.
 
-Closure then came from the repair with SLVT allowed. The grade's routed layout (run 014, layout t2) meets setup at SS by 26.2 ps and hold at FF by 4.2 ps in the sign-off's timing, with 5,758 SLVT cells (6.15%), fewer than the what-if's 9,996, because the repair also sized and rebuffered. Every class meets: SER and search +34.8, other +31.8, FFE +27.6, settings port +26.2, histogram +57.7. The first layout, which repaired with a 10 ps margin at global route, reached +38.5 ps but with 16,601 SLVT cells (17.8%) and +1.0 ps of hold. Hold buffers take 1.04% of cell area against 6%. The static drop, read on the routed design with the grade's power, is 2.18% on VDD and 2.53% on VSS, and the power at TT is 231.9 mW, of which 2.70 mW is leakage and 193.5 mW the macros' (estimates: typical-only SRAM views and the limits' macro power). The grade keeps the block's grid, whose drop at the block's power was 2.32% on VSS. Checked before routing, on the floorplan's grid under the clock-tree stage's cells at the bench workload's activity (``make drop-check GRADE=1500``, run 017), the grade drops 2.11% on VDD and 2.54% on VSS, within 0.07 points of the routed figures.
+Closure then came from the repair with SLVT allowed. The grade's routed layout of release 1.2 (run 014, layout t2) met setup at SS by 26.2 ps and hold at FF by 4.2 ps in the sign-off's timing, with 5,758 SLVT cells (6.15%), fewer than the what-if's 9,996, because the repair also sized and rebuffered. Every class meets: SER and search +34.8, other +31.8, FFE +27.6, settings port +26.2, histogram +57.7. The first layout, which repaired with a 10 ps margin at global route, reached +38.5 ps but with 16,601 SLVT cells (17.8%) and +1.0 ps of hold. Hold buffers take 1.04% of cell area against 6%. The static drop, read on the routed design with the grade's power, is 2.18% on VDD and 2.53% on VSS, and the power at TT is 231.9 mW, of which 2.70 mW is leakage and 193.5 mW the macros' (estimates: typical-only SRAM views and the limits' macro power). The grade keeps the block's grid, whose drop at the block's power was 2.32% on VSS. Checked before routing, on the floorplan's grid under the clock-tree stage's cells at the bench workload's activity (``make drop-check GRADE=1500``, run 017), the grade drops 2.11% on VDD and 2.54% on VSS, within 0.07 points of the routed figures.
+
+Release 1.5 lays the grade out again from the mended RTL with the same flow (run 028). Its sign-off timing meets setup at SS by 32.3 ps and hold at FF by 9.8 ps (run 029), with 6,773 SLVT cells (7.17%), hold buffers at 1.37% of standard-cell area, core_clk's latest late arrival at 322.8 ps at SS and scheduled groups within +9.1, -5.0 and +0.1 ps of plan. Its power at TT is 232.0 mW, of which 2.71 mW is leakage, and its static drop 2.17% on VDD and 2.53% on VSS.
 
 The router's timer read the capture bus's hold paths about 5 ps better than OpenSTA on the same parasitics, so the ECO stage pads hold to 8 ps in that timer to leave 4 ps in the sign-off's.
 

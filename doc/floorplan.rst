@@ -292,17 +292,17 @@ Grid and count
 
 The L grid has a pitch of 14 um from (8.08, 8.08) um, and reaches half a pitch beyond the core's edges so that every cell has the four points around it. The control grid over the far-end region (the search controller, SER estimator, trial log and AHB slave, with the settings port along its top) adds the points of the half pitch, 7 um, that the L grid does not hold, up to 3.5 um beyond the region. A point takes the nearest row with room for a whole group where that lies within 2.5 um. The others, in macros, macro keep-outs, channels narrower than a group or the congested regions below, are then taken in order of distance: a point moves to the nearest row with room, unless a group already stands no further from it than that room, in which case it is dropped and served by that group.
 
-.. list-table:: Figures of revision B (run 024)
+.. list-table:: Figures of revision B (run 028, and run 024 where named)
    :header-rows: 1
 
    * - figure
      - value
    * - synthesis of the patched RTL
-     - 81,125 cells (the sign-off's size figure), 11,099.7 um2 of standard cells
+     - 81,125 cells (the sign-off's size figure), 11,099.7 um2 of standard cells (run 024, before the result crossing's mend)
    * - standard-cell rows of the L, outside macros and keep-outs
      - 21,605.9 um2, of which 2,536.6 um2 in the far-end region
    * - count from row area alone (14 um pitch over the rows, 7 um over the far end)
-     - 110 + 39 = 149 groups, 191 um2, 1.45% of the final standard-cell area
+     - 110 + 39 = 149 groups, 191 um2, 1.45% of the final standard-cell area (run 024)
    * - L grid points
      - 173: 101 in place, 38 moved, 34 dropped
    * - control grid points
@@ -310,18 +310,18 @@ The L grid has a pitch of 14 um from (8.08, 8.08) um, and reaches half a pitch b
    * - groups
      - 205 (139 and 66), 3,075 cells, 263.0 um2
    * - share of the final standard-cell area
-     - 2.00% of 13,169.2 um2
+     - 1.99% of 13,196.9 um2
    * - spare flops by clock
-     - core_clk 185, hclk 16, cap_clk 4
+     - core_clk 183, hclk 18, cap_clk 4
    * - utilization after placement, spares counted
-     - L 65.1% (release 1.2: 64.2%), capture leg 63.5% (63.0%), replica leg 65.7% (64.7%); spares 0.84 points of the L
+     - L 65.1% (release 1.2: 64.2%), capture leg 63.6% (63.0%), replica leg 65.6% (64.7%); spares 0.84 points of the L
 
 The count from row area is the plan's estimate, about 140 groups and 1.4%. The built count is higher because a point over a macro or a channel too narrow for a group gets a group of its own in the nearest row with room, unless one already stands as close. The 7 um channels between facing macros leave 4.84 um of row, and the taps at both ends of each row piece leave 4.62 um, less than a group. The utilization stays below the 70% placed limit in both legs.
 
 Coverage
 ~~~~~~~~
 
-The spare check measures, for each kind of spare, the largest distance from a standard cell to the nearest spare of that kind. Half of the cells lie within 5.3 um of every kind over the L and within 2.9 um over the control region. The largest distances are 41.5 um over the L, at the top of the capture leg between the upper macros, and 24.0 um over the control region, in the channel between the trial-log columns. In both places the channels are too narrow for a group and the nearest rows with room lie beyond the macros or the congested regions. The bound is derived from the geometry as the larger of pitch/sqrt(2) and the largest distance from a cell to its nearest grid point, plus the largest distance from a grid point to its group, plus the largest offset of a kind's cell from its group's centre: 47.7 um over the L and 30.4 um over the control region.
+The spare check measures, for each kind of spare, the largest distance from a standard cell to the nearest spare of that kind. Half of the cells lie within 5.4 um of every kind over the L and within 3.0 um over the control region (run 028). The largest distances are 41.6 um over the L, at the top of the capture leg between the upper macros, and 24.0 um over the control region, in the channel between the trial-log columns. In both places the channels are too narrow for a group and the nearest rows with room lie beyond the macros or the congested regions. The bound is derived from the geometry as the larger of pitch/sqrt(2) and the largest distance from a cell to its nearest grid point, plus the largest distance from a grid point to its group, plus the largest offset of a kind's cell from its group's centre: 47.7 um over the L and 30.4 um over the control region.
 
 Congested regions
 ~~~~~~~~~~~~~~~~~

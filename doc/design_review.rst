@@ -267,7 +267,7 @@ The plan of release 1.3, the phase wrap made as a functional ECO on the routed 1
      - The ECO's round starts from the block's routed database late in CI, and detailed routing, antenna rounds, equivalence, the early run and the patched RTL's function checks come on top, so CI would grow well past its plan of 45 minutes.
      - serious
      - CI runs the ECO's round straight from the block's routed database while the grade's flow runs, and its time is measured.
-     - run 022: a local .ci/run in a fresh clone of commit 787ec4a with an empty HOME passed 37 checks in 2,978 s (50 minutes), the ECO's round, repair and final stage taking 553 and 496 s beside the grade's flow
+     - run 022: a local .ci/run in a fresh clone of commit 787ec4a with an empty HOME passed 37 checks in 2,978 s (50 minutes), the ECO's round, repair and final stage taking 553 and 496 s beside the grade's flow. From release 1.5, which supersedes the ECO's layout with revision B's, the round is outside the build and CI and runs at commit 0897525 (run 028)
    * - 2
      - Repair after the patch upsizes a start cell, legalization moves it at 62 to 70% utilization, and the frozen placement fails, since its exceptions list only added flops and removed cells. Antenna diodes meet the same case.
      - serious

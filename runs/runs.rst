@@ -249,3 +249,30 @@ Each row is a run that decided something; its record is the file named in the fi
      - none
      - 0 router, 0 DRC
      - 13,169
+   * - :doc:`027_result_crossing_bench`
+     - 0897525 and f18a31e
+     - the result crossing's sweeps and the last pass kept: fail on the unmended RTL, pass on the mended RTL in all four configurations
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`028_mended_layouts`
+     - a7f7e4f
+     - release 1.5 layouts: the mended grade and revision B from synthesis, with the project's checks
+     - +32.25 grade, +28.59 revision B (flow, func SS)
+     - 0
+     - +9.41 grade, +8.56 revision B (flow)
+     - none
+     - 0 router
+     - 13,579 grade, 13,197 revision B
+   * - :doc:`029_mended_record`
+     - 0b5dade
+     - record runs of the mended grade and revision B (``--record``)
+     - +32.3 grade, +28.6 revision B (sign-off, func SS)
+     - 0
+     - +9.8 grade, +9.1 revision B (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 13,579 grade, 13,197 revision B

@@ -78,6 +78,8 @@ Revision B (release 1.4, configuration ``asv_top_b``, build folder ``build/asv_t
    * - clock arrivals at SS (mean of the unscheduled sinks)
      - core_clk 326.4 ps against 316.7, cap_clk 216.8 against 215.2, hclk 121.7 against 121.1 (the clock report's mean of the unscheduled sinks, spare flops included). At FF core_clk 183.1, cap_clk 109.7 and hclk 67.6 ps
 
+Release 1.5 lays revision B out again from the synthesis of the mended RTL (:doc:`spec`, section Crossings, and run 028). The pins, pin order and outline, the abstract's size and pins and both written constraints files are unchanged, the constraints byte for byte, and the abstract's obstructions follow the new placement. The netlist holds 91,492 placed standard cells, 3,075 of them spares, in chains of 2,100 and 2,101 flops on core_clk, 543 on cap_clk and 460 on hclk, and the models are characterized on the new layout. The read-back of release 1.5's views misses no check, with the largest model slack 1.03 ps above the block's on hold and 0.12 ps on setup (run 030). The table above compares release 1.4 with release 1.2.
+
 A later change that fits the spares is made in the metal layers alone. Each group holds one scan flop, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, two x2 buffers, a hold delay cell and its two ties. A change lifts a spare's input from its tie and wires it, and takes its open output to the new loads. A spare flop already has its clock from an ungated leaf of its neighbourhood's clock and sits in a scan chain of that domain, so only its D is rewired and its QN gains the new loads beside its chain link. Such a change leaves the base layers, the clock tree and the chains as they are, and is planned and reviewed in the next release with the sign-off's frozen check keeping the base layers.
 
 Extraction
@@ -508,6 +510,8 @@ The block's drop adds to the chip's drop from its supply to the bumps, so the ch
 The grade ``asv_top_1500`` (:doc:`Clocking <clocking>`, section 1.5 GHz grade) is handed over with views of its own, of the same kinds and file names as the block's. ``make views GRADE=1500`` builds them under ``build/asv_top_1500/layout/views``, the abstract, the timing models and the written constraints are committed under ``views/asv_top_1500/``, and the rebuilt check of ``signoff/asv_top_1500.toml`` proves the committed files equal to the ones just built. ``make views-check GRADE=1500`` reads them back by the block's rules and comparison rule, with the wrapper's functional constraints taking the grade's period from ``ASV_GRADE``. Both grades describe a cell named ``asv_top``, so a chip reads the views of one grade only.
 
 The figures of this section come from the grade's routed layout t2 of run 014, before the grade's sign-off. The views were built and read back with ``make views views-check GRADE=1500`` on a copy of that layout, and the clock figures are those of the sign-off's clocks check on the same layout. The clock arrivals rest on the loads that the abstract SRAM views give the macros' clock pins, and the SLVT and hold-buffer counts on repairs timed with those views, so these figures are estimates.
+
+Release 1.5 lays the grade out again from the mended RTL (run 028). The abstract keeps its size and pins, the shift constraints are byte for byte the same, and the functional constraints differ only in the names that synthesis gives four registers of the occupancy limit's path. The mean clock arrivals at SS are 293.5 ps on core_clk, 198.2 ps on cap_clk and 109.5 ps on hclk, and 174.3 ps on core_clk at FF (run 029). The read-back of its views misses no check, with the largest model slack 1.03 ps above the block's on hold and 0.13 ps on setup (run 030). The tables below keep the figures of run 014.
 
 What differs from the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

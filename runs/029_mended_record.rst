@@ -69,6 +69,6 @@ On the layouts of run 028, in the working checkout with the sign-off's inputs of
      - 27/30, 19/20
      - 27/30, 19/20
 
-The mend costs about 40 synthesized cells in the ECO's patched RTL and 387 in the grade's netlist, where the fresh synthesis lands differently. Both layouts have more slack than before, as a fresh placement may give. The branch that coverage leaves is the same in both, the RESULT 6 arm of ``run_kept`` in ``asv_ahb_regs`` (run 027). Gate-level simulation ran every bench run, the new core_reset sweeps included, on both netlists of each configuration from three random starts and from all ones (20 and 24 items).
+The patched RTL synthesizes to 57 more cells than before the mend, and the grade to 387 more, where the fresh synthesis lands differently. Both layouts have more slack than before, as a fresh placement may give. The branch that coverage leaves is the same in both, the RESULT 6 arm of ``run_kept`` in ``asv_ahb_regs`` (run 027). Gate-level simulation ran every bench run, the new core_reset sweeps included, on both netlists of each configuration from three random starts and from all ones (20 and 24 items).
 
 The record runs do not compare figures. The release runs (run 030) compare theirs with these.

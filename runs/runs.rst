@@ -250,7 +250,7 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0 router, 0 DRC
      - 13,169
    * - :doc:`027_result_crossing_bench`
-     - 0897525 and f18a31e
+     - 0897525 (before the mend) and e6d9bc2 (mended)
      - the result crossing's sweeps and the last pass kept: fail on the unmended RTL, pass on the mended RTL in all four configurations
      -
      -
@@ -259,7 +259,7 @@ Each row is a run that decided something; its record is the file named in the fi
      -
      -
    * - :doc:`028_mended_layouts`
-     - a7f7e4f
+     - e6d9bc2, with ``eco/rtl.patch`` for revision B
      - release 1.5 layouts: the mended grade and revision B from synthesis, with the project's checks
      - +32.25 grade, +28.59 revision B (flow, func SS)
      - 0
@@ -268,8 +268,17 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0 router
      - 13,579 grade, 13,197 revision B
    * - :doc:`029_mended_record`
-     - 0b5dade
+     - e6d9bc2, with ``eco/rtl.patch`` for revision B
      - record runs of the mended grade and revision B (``--record``)
+     - +32.3 grade, +28.6 revision B (sign-off, func SS)
+     - 0
+     - +9.8 grade, +9.1 revision B (sign-off, func FF)
+     - none
+     - 0 router, 0 DRC
+     - 13,579 grade, 13,197 revision B
+   * - :doc:`030_release_15`
+     - e6d9bc2, with ``eco/rtl.patch`` for revision B
+     - release 1.5: ``make signoff GRADE=1500`` and ``make signoff REV=B`` with ``--release`` in clean clones beside the locked limits (commit 5ac08d1), with the project's checks and read-back on the same builds
      - +32.3 grade, +28.6 revision B (sign-off, func SS)
      - 0
      - +9.8 grade, +9.1 revision B (sign-off, func FF)

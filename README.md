@@ -8,15 +8,22 @@ The picture is the routed layout of runs 008 and 009, which are the same layout:
 
 ## Status
 
-Release 1.4 is **signed off**: commit e872b8b. It is revision B of the 1.35 GHz block (configuration `asv_top_b`): release 1.3's function, laid out again from the patched RTL's synthesis with 205 groups of spare cells over the rows, so that the next functional change can be made in the metal layers alone. In a clean clone beside the locked limits with an empty HOME, `make signoff REV=B SIGNOFF_FLAGS="-j 12 --release"` built it from synthesis, with a routed DEF equal to the record run's (fab008fe…), and gave SIGNOFF PASS asv_top_b with nothing open (run 026, 30 passed, the lock, rebuilt and record checks among them). The project's checks, the spare check among them, and the views read-back passed on the same build. A local CI run rebuilt the block's, the grade's and the ECO's routed DEFs byte for byte, so their release runs 016, 018 and 022 stand (section Release 1.4).
+Release 1.5 mends the result crossing in the two configurations that are handed over as current, revision B of the 1.35 GHz block (`asv_top_b`) and the 1.5 GHz grade (`asv_top_1500`). The core now keeps a run's results through a core reset and writes them before run falls, and the AHB side copies them only for a run that ended by itself, so a core reset just after a run's end reads either as that run's own result or as RESULT 6 with every result register unchanged (doc/spec.rst, section Crossings). Both configurations were laid out again from synthesis (run 028) and passed their record sign-offs (run 029). Release 1.5 is **signed off**: commit 5ac08d1. In clean clones of it beside the locked limits with an empty HOME, `make signoff GRADE=1500` and `make signoff REV=B`, each with `SIGNOFF_FLAGS="-j 12 --release"`, built both configurations from synthesis, with routed DEFs equal to the record runs' (8493f38c…, a71c88be…), and gave SIGNOFF PASS asv_top_1500 and SIGNOFF PASS asv_top_b with nothing open (run 030, 30 passed each, the lock, rebuilt and record checks among them). The project's checks and the views read-back passed on the same builds.
 
-Release 1.3 (commit 9336f7e, run 022) signed off the phase-wrap ECO `asv_top_eco1` on the block's routed database, and release 1.2 (commit 520b43d, runs 016 and 018) the 1.35 GHz block `asv_top` and the 1.5 GHz grade `asv_top_1500`, each in a clean clone beside the locked limits with SIGNOFF PASS and nothing open. The RTL in rtl/ is frozen and locked, the ECO and revision B change it only through eco/rtl.patch, the outline is a locked goal, and signoff/pending is empty.
+| configuration | RTL and bench | layout | release |
+|---|---|---|---|
+| `asv_top_b`, revision B of the 1.35 GHz block | mended | laid out again (run 028) | 1.5, commit 5ac08d1 (run 030) |
+| `asv_top_1500`, the 1.5 GHz grade with release 1.2's function | mended | laid out again (run 028) | 1.5, commit 5ac08d1 (run 030) |
+| `asv_top`, the 1.35 GHz block of release 1.2 | mended, bench passes (run 027) | not laid out again: release 1.2's layout (commit 520b43d) predates the mend | superseded by revision B |
+| `asv_top_eco1`, the phase-wrap ECO of release 1.3 | mended, bench passes (run 027) | not laid out again: the ECO's round on release 1.2's routed database runs at commit 0897525 | superseded by revision B |
 
-Release 1.1 (run 010) keeps the RTL and the routed layout of release 1.0 and repairs the hand-off: the flow's parasitics equal the sign-off's extraction, and timing models of both modes at SS and FF hold the block's port timing. In release 1.0 (run 009), `make signoff` with `--record` and with `--release` gave SIGNOFF PASS with nothing open. In every release setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved, coverage is 100% and mutants pass their bars.
+Release 1.4 (commit e872b8b, run 026) signed off revision B before the mend, release 1.3 (commit 9336f7e, run 022) the phase-wrap ECO `asv_top_eco1` on the block's routed database, and release 1.2 (commit 520b43d, runs 016 and 018) the 1.35 GHz block `asv_top` and the 1.5 GHz grade, each in a clean clone beside the locked limits with SIGNOFF PASS and nothing open. The RTL in rtl/ is frozen and locked except `asv_search.sv`, `asv_search_pass.sv`, `asv_ahb_regs.sv` and `asv_top.sv`, which the lock released for the mend. The ECO and revision B change the RTL only through eco/rtl.patch, the outline is a locked goal, and signoff/pending is empty: the locked rows for the three benches that the mend touches were dropped, since every bench passes (run 027).
 
-Open: nothing of the release bars. What stays open or weak against the project's own targets is listed in the sections Release 1.4 to 1.1: chiefly that revision B's spare coverage is uneven (up to 41.5 um from a spare at the top of the capture leg), that no metal-only change has been made yet, and that the 1.5 GHz grade keeps release 1.2's function.
+Release 1.1 (run 010) keeps the RTL and the routed layout of release 1.0 and repairs the hand-off: the flow's parasitics equal the sign-off's extraction, and timing models of both modes at SS and FF hold the block's port timing. In release 1.0 (run 009), `make signoff` with `--record` and with `--release` gave SIGNOFF PASS with nothing open. In every release setup and hold are met in both modes at SS, TT and FF, routing and DRC are clean, LVS passes, equivalence of the routed netlist is proved and mutants pass their bars.
 
-The figures of this table are the block's. They come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Runs 010, 013 (commit f9249ea) and 016 (commit 520b43d, release 1.2) rebuilt the same DEF again, and the sign-offs of runs 013 and 016 gave the same figures. The grade's figures are in the section Release 1.2. Each run is recorded in runs/.
+Open: nothing of the release bars. What stays open or weak against the project's own targets is listed in the sections Release 1.5 to 1.1: chiefly that one branch of the mend (RESULT 6 for a run whose end the AHB side sees before the core reset) is out of the bench's reach, that revision B's spare coverage is uneven (up to 41.6 um from a spare at the top of the capture leg), that no metal-only change has been made yet, and that the 1.5 GHz grade keeps release 1.2's function.
+
+The figures of the next table are the 1.35 GHz block's of release 1.2. They come from run 009 (commits 64ff3dc and 8860f8d) and the project's scripts on the same layout, which repeats run 008's synthesized netlist and routed DEF byte for byte. Runs 010, 013 (commit f9249ea) and 016 (commit 520b43d, release 1.2) rebuilt the same DEF again, and the sign-offs of runs 013 and 016 gave the same figures. The figures of release 1.5's configurations are in its section. Each run is recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -41,7 +48,7 @@ The figures of this table are the block's. They come from run 009 (commits 64ff3
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage and mutants (declared with commit e27eb49). Later RTL changes need a reason from a report, a review or a failing test. The outline is frozen with it, and its die area is a goal of the locked limits:
+The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage and mutants (declared with commit e27eb49). Later RTL changes need a reason from a report, a review or a failing test. Release 1.5's mend of the result crossing changed `asv_search.sv`, `asv_search_pass.sv` and `asv_ahb_regs.sv`, which the lock released for it, on the failing tests of run 027. The outline is frozen with it, and its die area is a goal of the locked limits:
 
 | figure | value |
 |---|---|
@@ -50,6 +57,51 @@ The RTL is frozen as it stands since commit 65e8e9f, whose runs closed coverage 
 | L area | 31,270 um2 |
 | capture leg | x 0 to 104 um, y 90 to 170 um |
 | replica leg | x 0 to 255 um, y 0 to 90 um |
+
+## Release 1.5
+
+Release 1.5 mends the result crossing between the core and the AHB slave in revision B (`asv_top_b`) and in the 1.5 GHz grade (`asv_top_1500`), and lays both out again from synthesis with their unchanged flows. Everything else of releases 1.2 and 1.4 stands: function, register map, pins, outline, floorplan, spare grid, constraints and views' kinds.
+
+- The mend (rtl/asv_search.sv, rtl/asv_search_pass.sv, rtl/asv_ahb_regs.sv). The core no longer clears its result code or pass figures on a core reset. It sets the code to 0 and clears the pass figures when a run starts, writes the ending's code before run falls, and a pass that runs on after a stop no longer writes its figures. The AHB side copies the results once the synchronized run level has fallen, and only when the code is nonzero, which marks a run that ended by itself. A run that the core reset ended reads RESULT 6 with the registers unchanged, whichever level the AHB side sees first. PASS_CYCLES is copied only when a pass ran, so a run stopped before its first pass keeps the last pass's. The crossing entry in signoff/asv_block.toml and the constraints' hold comment say what the RTL now does, and eco/rtl.patch is rebased with its changed lines as before.
+- The check: the search's assertion `results_held` holds the copied values (code, setting, cost, pass figures, no log write or restart) from the fall of run until the next start, after any run that ended by itself. The bench cannot reach inside the block, so the assertion stands in the RTL, where every bench run checks it. Synthesis drops it (the netlist is byte for byte the same), and the occupancy proof cuts it, since its first step is free.
+- The tests (tb/asv_tb.sv, at the end of the core_reset run, so the run counts stay at 10 and 12) place a core reset at each core cycle of the 12 ns after four run endings (setting word taken, ABORT, capture reset, settings timeout) on two cases, each read as the run's own results or as RESULT 6 with every register as before, and PASS_CYCLES kept through a core reset while idle and an abort before the first pass. On the unmended RTL (commit 0897525) core_reset fails with 28 positions reading RESULT 0 and PASS_CYCLES 0 at 666.6 ps (24 at 740.7 ps), and the assertion copied into that RTL fails core_reset and resets. On the mended RTL every configuration's bench passes (run 027).
+- Layouts and sign-off: both configurations were laid out again at the first attempt (run 028), passed every project check, and passed their record sign-offs (run 029, SIGNOFF PASS, 29 passed each).
+- Build and CI: the block's release 1.2 layout and the ECO's round on it are no longer built in CI, since revision B supersedes them. The ECO's round (flow/wrap_eco.tcl, flow/wrap_repair.tcl, scripts/eco_picture.tcl) stays in the tree outside the build and runs at commit 0897525 (`make ECO=1 wrap-round`). The ECO's sources and the patched RTL's synthesis stay, since revision B reads them, and CI runs the function checks of all four configurations. A local run of .ci/run in a fresh clone of commit 12810d6 with an empty HOME passed 33 checks in 2,827 s (47 minutes, beside revision B's record run) and rebuilt both routed DEFs of run 028 byte for byte. The commits after it, up to the signed-off 5ac08d1, change documents, records and runs/signoff.csv only.
+
+![revision B of release 1.5, spares marked](doc/images/layout_b_spares.png)
+
+The picture is revision B's routed layout of release 1.5 (run 028) with the routing layers off and the spares marked, the flops in yellow. The routed layouts are doc/images/layout_b.png and doc/images/layout_1500.png.
+
+| figure | grade, release 1.2 | run | grade, release 1.5 | run | revision B, release 1.4 | run | revision B, release 1.5 | run |
+|---|---|---|---|---|---|---|---|---|
+| setup slack, func SS | +26.2 ps | 018 | +32.3 ps | 029 | +26.2 ps | 025 | +28.6 ps | 029 |
+| hold slack, func FF | +4.2 ps | 018 | +9.8 ps | 029 | +5.8 ps | 025 | +9.1 ps | 029 |
+| power at TT, of which leakage | 231.9 mW, 2.70 mW | 018 | 232.0 mW, 2.71 mW | 029 | 211.6 mW, 2.63 mW | 025 | 211.5 mW, 2.62 mW | 029 |
+| synthesized cells | 85,941 | 018 | 86,328 | 029 | 81,125 | 025 | 81,182 | 029 |
+| placed cells, cell area | 93,622, 13,518 um2 | 018 | 94,400, 13,579 um2 | 029 | 91,406, 13,169 um2 | 024 | 91,492, 13,197 um2 | 029 |
+| SLVT cells | 6.15% | 018 | 7.17% (6,773) | 028 | 0% | 024 | 0% | 028 |
+| hold buffers, share of cell area | 1.04% | 018 | 1.37% | 028 | 1.05% | 024 | 1.07% | 028 |
+| utilization of the L after placement | 66.1% | 015 | 66.1% | 028 | 65.1% | 024 | 65.1% | 028 |
+| static drop VDD, VSS (sign-off) | 2.18%, 2.53% | 015 | 2.17%, 2.53% | 029 | 2.00%, 2.32% | 025 | 2.01%, 2.32% | 029 |
+| static drop before routing | 2.11%, 2.54% | 017 | 2.11%, 2.53% | 028 | 1.95%, 2.33% | 025 | 1.94%, 2.33% | 028 |
+| core_clk latest late arrival at SS, unscheduled skew | 321.9 ps, 14.4 ps | 015 | 322.8 ps, 12.9 ps | 028 | 356.0 ps, 20.7 ps | 024 | 350.7 ps, 20.8 ps | 028 |
+| scheduled groups at SS, error against plan | +9.9, -4.9, -0.9 ps | 015 | +9.1, -5.0, +0.1 ps | 028 | -1.0, +6.0, +0.4 ps | 024 | +0.9, +3.1, +1.9 ps | 028 |
+| spare groups, largest distance to a spare (L, control) | | | | | 205, 41.5 and 24.0 um | 024 | 205, 41.6 and 24.0 um | 028 |
+| router and DRC markers | 0, 0 | 018 | 0, 0 | 029 | 0, 0 | 025 | 0, 0 | 029 |
+| coverage, lines and branches | 100%, 100% | 018 | 100%, 99.7% | 029 | 100%, 100% | 023 | 100%, 99.7% | 029 |
+| mutants | 27/30, 19/20 | 018 | 27/30, 19/20 | 029 | 27/30, 19/20 | 023 | 27/30, 19/20 | 029 |
+
+Signed off: commit 5ac08d1 (run 030). In a clean clone of it beside the locked limits, with an empty HOME, `make signoff GRADE=1500 SIGNOFF_FLAGS="-j 12 --release"` (75 minutes, the flow at eight threads as always) built the grade from synthesis (netlist 06baaa72…, routed DEF 8493f38c…, both equal to the record run's) and gave SIGNOFF PASS asv_top_1500 with nothing open (30 passed). In a second clean clone, `make signoff REV=B SIGNOFF_FLAGS="-j 12 --release"` (74 minutes) built the ECO's patched sources and revision B's testbench, the patched RTL's synthesis (7e0b538c…) and revision B's layout (routed DEF a71c88be…, equal to the record run's) and gave SIGNOFF PASS asv_top_b with nothing open (30 passed). The project's checks, the spare check among them, and the views read-back passed on both builds (0 missed, largest model slack above the block's +1.03 ps on hold).
+
+Open or weak:
+
+- Branch coverage is 339 of 340 (342 of 343 in revision B's patched RTL). The branch left is RESULT 6 for a run whose end the AHB side sees before the core reset: the core's reset level rises one core edge before run falls and both pass the same synchronizer, so only unequal wire delays or metastability on the block as built reverse the order. The arm is kept and not excluded.
+- A register that takes a mix of old and new bits on the edge at which a value changes cannot show in the two-state simulation. The mend removes every such edge between run's fall and the copy, which the assertion checks, but the sample itself is argued, not simulated.
+- The settings timeout's sweep is placed from the cycle in which the bench sees the setting word, since the bench cannot see the core's request.
+- Releases 1.2 and 1.3 of the 1.35 GHz block (`asv_top`, `asv_top_eco1`) keep their signed-off layouts, which predate the mend. Their configurations read the mended RTL and their benches pass, but they were not laid out or signed off again.
+- The figures of doc/integration.rst's tables for the grade and revision B are those of the layouts they name (runs 014 and 024); release 1.5's views are read back in the release runs, whose results are given beside those tables.
+- The grade needed 1,015 more SLVT cells than in release 1.2 and its hold buffers rose from 1.04% to 1.37% of cell area, both far inside their limits, with a fresh placement of an almost equal netlist.
+- Release 1.4's open points on revision B stand: uneven spare coverage, the strip of spare groups beside the AHB pins, only four spare flops on cap_clk, no metal-only change yet, and power and drop as estimates.
 
 ## Release 1.4
 
@@ -111,7 +163,7 @@ Open or weak:
 
 ## Release 1.3
 
-Release 1.3 adds a wrap option to the phase axis of the 1.35 GHz block, for PHYs whose 64 phase codes span one unit interval: with AXIS 0 bit 31 (WRAP) set, the phase candidates are taken modulo 64, the phase axis's min and max are neither used nor checked, and at S = 32 only c - S is costed. ID reads version 2. With WRAP clear the block behaves as release 1.2 (doc/spec.rst, section Phase wrap; doc/interface.rst). The change is a functional ECO on the block's routed database, configuration `asv_top_eco1` (signoff/asv_top_eco1.toml, the block's limits locked under the ECO's name), built by `make ECO=1` in build/asv_top_eco1:
+Release 1.3 adds a wrap option to the phase axis of the 1.35 GHz block, for PHYs whose 64 phase codes span one unit interval: with AXIS 0 bit 31 (WRAP) set, the phase candidates are taken modulo 64, the phase axis's min and max are neither used nor checked, and at S = 32 only c - S is costed. ID reads version 2. With WRAP clear the block behaves as release 1.2 (doc/spec.rst, section Phase wrap; doc/interface.rst). The change is a functional ECO on the block's routed database, configuration `asv_top_eco1` (signoff/asv_top_eco1.toml, the block's limits locked under the ECO's name), built by `make ECO=1` in build/asv_top_eco1 up to commit 0897525:
 
 - The frozen RTL and testbench stay in rtl/ and tb/ as at release 1.2. eco/rtl.patch and eco/tb.patch are applied to a copy (`make wrap-source`), and the patched RTL is synthesized as the equivalence reference (`make wrap-synth`).
 - `flow/wrap_eco.tcl` patches the block's routed database at the nets where the function differs: two scan flops (WRAP on hclk, its copy in the core at START), each on a register leaf of its own clock and in a chain of its own domain, and 45 gates in free sites beside their fan-in, with every start cell locked. `flow/wrap_repair.tcl` repairs on the patched layout's extraction with the block's cells untouchable, then by threshold flavour only, and pads hold only where it is missed. No register's cone was copied from the new synthesis (run 020).
@@ -256,17 +308,17 @@ The project needs the machine's `signoff` command (the sign-off), Verilator, Ope
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts: cases against the model, the grade's design description against the block's, the function sign-off with coverage and mutants of the block and then of the 1.5 GHz grade, the flow at full size through detailed routing and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the router's marker count, the placement, macro, grid, routing and slack checks of the sign-off on the routed design, and the equivalence of the routed netlist with the RTL, then the same for the 1.5 GHz grade with its ECO stage, the phase-wrap ECO's function sign-off, its round on the block's routed database beside the grade's flow, its early run, routed checks with the frozen check, and equivalence, then revision B's function sign-off, its flow with the ECO stage after the grade's, its early run, routed checks, spare check with its five bad copies and equivalence, and the occupancy limit's proof and its mutant |
+| `make test` | the checks that CI runs (.ci/run), side by side with pinned thread counts: cases against the model, the grade's design description against the block's, the occupancy limit's proof and its mutant, the function sign-off with coverage and mutants of the block, the 1.5 GHz grade, the phase-wrap ECO and revision B, then the 1.5 GHz grade's flow at full size through detailed routing, the ECO stage and the final stage, the early sign-off on the placed DEF (unconstrained endpoints, constraints that match nothing, exceptions), the floorplan check with the DSP pin order, the drop check before routing, the router's marker counts, the placement, macro, grid, routing and slack checks of the sign-off on the routed design and the equivalence of the routed netlist with the RTL, and then the same for revision B from the patched RTL's synthesis, with its spare check and the spare check's five bad copies |
 | `make cases` | rebuilds tests/cases from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes; with `GRADE=1500` the 1.5 GHz grade's flow in build/asv_top_1500, which adds the ECO stage `eco` between routing and the final stage, and every other target below then works on the grade |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage redone only when its inputs' content changes (without options the 1.35 GHz block of release 1.2, now from the mended RTL, which is no longer laid out for a release); with `GRADE=1500` the 1.5 GHz grade's flow in build/asv_top_1500, which adds the ECO stage `eco` between routing and the final stage, and every other target below then works on the grade |
 | `make proof`, `proof-mutant` | the occupancy limit's proof and its mutant copy, which must fail it (`proof-candidate`, `proof-candidate-mutant` for the family that the grade leaves out) |
 | `make clock-paths`, `clock-ports` | where the clock paths of each failing class part, and the grade's check that each clock port drives one root buffer beside its pin |
 | `make views` | the hand-off views (doc/integration.rst): abstract, netlist and SDC from the layout, and the four timing models characterized side by side (about 25 minutes with THREADS=8); the committed copies in views/ must then be refreshed from build/layout/views |
 | `make views-check` | reads the views back as an integrator would: abstract and GDS in KLayout, the abstract routed in a wrapper, the four timing models against the block's own port slack (3 ps above, 10 ps below), the netlist view's equivalence with the RTL; `-j 4` runs the block sessions side by side |
 | `make clock-report`, `skew-study`, `worst-paths` | the clock tables of doc/clocking.rst, the reading of the sign-off's skew figure, the worst paths by class of the run records (`WORST_PATHS_GRADE=1500` for the grade's constraints) |
 | `make function`, `function-1500` | the function sign-off (lock, design, bench, coverage, mutants) of the block or of the 1.5 GHz grade |
-| `make ECO=1 ...` | the phase-wrap ECO (release 1.3) in build/asv_top_eco1: `wrap-source` applies eco/rtl.patch and eco/tb.patch to a copy of rtl/ and tb/, `wrap-synth` synthesizes the patched RTL, `wrap-round` builds the block's routed database and runs the patch and repair stages on it, and `final`, `views`, `views-check`, `project-checks`, `equivalence` and `signoff` then work on the ECO; `wrap-function` is its function sign-off and `wrap-picture` draws its layout and the region of the change |
-| `make REV=B ...` | revision B (release 1.4) in build/asv_top_b: `revision-source` applies revision_b/tb.patch after the ECO's patches, `revision-function` is its function sign-off and `revision-faults` runs its fault copies; the flow reads the patched RTL's synthesis (`wrap-synth`), adds the spare stage inside `place` and the ECO stage `eco` after routing, and `final`, `views`, `views-check`, `project-checks`, `equivalence`, `spare-check`, `spare-check-faults` and `signoff` then work on revision B; `make spare-picture` draws its spares and `make congestion-map` the congestion of a clock-tree stage's global route with its avoided regions |
+| `make wrap-source`, `wrap-synth`, `wrap-function` | the phase-wrap ECO's sources in build/asv_top_eco1: eco/rtl.patch and eco/tb.patch applied to a copy of rtl/ and tb/, the patched RTL's synthesis, which revision B lays out, and the ECO's function sign-off. The ECO's round on release 1.2's routed database (`make ECO=1 wrap-round`, `wrap-picture` and the ECO's `final`, `views` and `signoff`) is no longer part of the build; it runs at commit 0897525 |
+| `make REV=B ...` | revision B (releases 1.4 and 1.5) in build/asv_top_b: `revision-source` applies revision_b/tb.patch after the ECO's patches, `revision-function` is its function sign-off and `revision-faults` runs its fault copies; the flow reads the patched RTL's synthesis (`wrap-synth`), adds the spare stage inside `place` and the ECO stage `eco` after routing, and `final`, `views`, `views-check`, `project-checks`, `equivalence`, `spare-check`, `spare-check-faults` and `signoff` then work on revision B; `make spare-picture` draws its spares and `make congestion-map` the congestion of a clock-tree stage's global route with its avoided regions |
 | `make grade-start`, `grade-whatif` | the 1.5 GHz grade's starting table on the block's routed layout (sign-off timing under the grade's constraints, then the worst paths by class), and what the occupancy limit's two-cycle path and SLVT on the failing paths would reach there |
 | `python3 scripts/pin_table.py build/layout/5_final.def -o doc/dsp_pins.rst` | regenerates the DSP pin order, which the floorplan check compares with the placed pins |
 | `make signoff` | the whole flow, the views, the whole sign-off and the project's own checks (scan shift, clock report, cell mix, floorplan check, four-state X check, views read-back); about 110 minutes from a clean checkout with THREADS=8, and SIGNOFF_FLAGS passes options such as `--record` to the sign-off |

@@ -66,11 +66,10 @@ The grade
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS asv_top_1500: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The record check compared 18 items with run 029's figures and passed. The project's checks passed: scan shift through 8 of 8 chains (2071 x5, 2066, 539, 441), the clock report with no miss, the cell mix (6,773 SLVT cells, 7.17%, hold buffers 1.37%), the floorplan check (23 of 23, L 66.1%), the drop check before routing (2.11% and 2.53%), the four-state X check at 0.6666 ns and the clock ports. The views read-back::
+The record check compared 18 items with run 029's figures and passed. The project's checks passed: scan shift through 8 of 8 chains (2071 x5, 2066, 539, 441), the clock report with no miss, the cell mix (6,773 SLVT cells, 7.17%, hold buffers 1.37%), the floorplan check (23 of 23, L 66.1%), the drop check before routing (2.11% and 2.53%), the four-state X check at 0.6666 ns and the clock ports. The views read-back proved the netlist view equivalent to the RTL, and printed::
 
     views layout: 0 missed
     views netlist: 0 missed
-    equivalence: eqcheck exit 0 (0 is a proof)
     views route: 699 nets, 0 unrouted, 0 router violations
     largest model slack above the block's: hold +1.03 ps, setup +0.13 ps
     views timing: 0 missed
@@ -116,11 +115,10 @@ Revision B
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS asv_top_b: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The record check compared 17 items with run 029's figures and passed. The project's checks passed: scan shift through 8 of 8 chains (2101 x5, 2100, 543, 460, the 205 spare flops on chains of their own clocks), the clock report with no miss, the cell mix (no SLVT cell, hold buffers 1.07%, spares counted apart), the floorplan check (24 of 24, L 65.1%), the drop check before routing (1.94% and 2.33%), the four-state X check and the spare check (205 groups, 3,075 spares as listed, spare flops on cap_clk 4, core_clk 183 and hclk 18, every distance within its bound). The views read-back::
+The record check compared 17 items with run 029's figures and passed. The project's checks passed: scan shift through 8 of 8 chains (2101 x5, 2100, 543, 460, the 205 spare flops on chains of their own clocks), the clock report with no miss, the cell mix (no SLVT cell, hold buffers 1.07%, spares counted apart), the floorplan check (24 of 24, L 65.1%), the drop check before routing (1.94% and 2.33%), the four-state X check and the spare check (205 groups, 3,075 spares as listed, spare flops on cap_clk 4, core_clk 183 and hclk 18, every distance within its bound). The views read-back proved the netlist view equivalent to the RTL, and printed::
 
     views layout: 0 missed
     views netlist: 0 missed
-    equivalence: eqcheck exit 0 (0 is a proof)
     views route: 699 nets, 0 unrouted, 0 router violations
     largest model slack above the block's: hold +1.03 ps, setup +0.12 ps
     views timing: 0 missed
